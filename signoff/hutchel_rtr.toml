@@ -1,0 +1,39 @@
+include = "signoff/hutchel_rtr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/hutchel_rtr/results/base/1_2_yosys.v"
+def = "build/hutchel_rtr/results/base/6_final.def"
+gds = "build/hutchel_rtr/results/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "rtr_port"
+lef = "build/rtr_port/results/base/rtr_port.lef"
+gds = "build/rtr_port/results/base/6_final.gds"
+lib = { slow = "build/rtr_port/results/base/rtr_port_slow.lib", fast = "build/rtr_port/results/base/rtr_port_fast.lib", typical = "build/rtr_port/results/base/rtr_port_typ.lib" }
+report = "build/signoff/rtr_port/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hutchel_rtr/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hutchel_rtr/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "raw asynchronous resets, each released through its own two-flop synchronizer"
