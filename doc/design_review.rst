@@ -1,0 +1,159 @@
+Hutchel-RTR design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through
+it, and its faults are listed below as R1 to R14. A second review of the
+reset and error handling found S1 to S4. Every finding is fixed in the plan as
+the specification now states it. Bench runs are runs of the top-level
+testbench, selected by ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Packet A (head and body, going east) waits in SA while packet B's
+       head, behind it on the same VC, is routed north. One route register
+       per VC then sends A's body north or B east.
+     - serious
+     - A route queue per VC (normal candidate, escape candidate, length),
+       pushed in RC and popped with the packet's last flit.
+     - bench run test=contention (back-to-back packets on one VC, the
+       first held), bench run test=workload
+   * - R2
+     - In a fault-free 2x2 corner, four flows turning clockwise fill the
+       VC 0 buffers of a cycle. The escape VC was offered only when no
+       productive output existed, so the normal channels deadlock.
+     - serious
+     - Every head gets a normal and an escape candidate, and the allocator
+       takes the escape VC when the normal one is owned or has no credit.
+     - ``make mesh`` (2x2 mesh of the RTL at full load, every packet
+       delivered within a bound)
+   * - R3
+     - Credits came back only for granted flits. Eight discarded 4-flit
+       packets on one VC leave the sender's count at 0 for good.
+     - serious
+     - Every discarded flit returns its credit, except an uncorrectable flit
+       in an idle VC.
+     - bench run test=discard
+   * - R4
+     - A self-addressed head from the local port has only its own port as
+       output, which was never selected, so it was discarded.
+     - serious
+     - The local input may use the local output.
+     - bench run test=selfaddr
+   * - R5
+     - A counter at 12 with 20 flits in the neighbour's buffer is reset to 32
+       and reaches 52. Flits sent into a router in reset are lost, and a cut
+       packet leaves the neighbour's VC waiting for body flits.
+     - serious
+     - The link-reset code on all credit outputs during a core reset. The
+       neighbour stops, frees its output VCs, drops the rest of its packet
+       and closes cut packets with poisoned fillers (see S1 for the credits).
+     - bench run test=core_reset
+   * - R6
+     - A double error in a head's length makes the discard swallow the next
+       head, and one that sets a body flit's head bit starts a false packet.
+     - serious
+     - Framing follows the VC's state. Mid-packet flits are body flits until
+       the count runs out, and an idle VC drops body and uncorrectable flits.
+     - bench run test=errors
+   * - R7
+     - A single-bit error on ``vc[0]`` moves a head from VC 0 to VC 1. The
+       VC 0 count leaks, the VC 1 count reaches 33 and the body arrives on an
+       idle VC.
+     - serious
+     - The check bits cover data, head and ``vc`` (131 bits). Idle cycles
+       carry a non-codeword, so a false ``valid`` is uncorrectable.
+     - bench run test=errors
+   * - R8
+     - A write accepted one core cycle before ``core_rst_n`` waits through the
+       reset and lands afterwards on a register that the reset cleared.
+     - serious
+     - The AXI engine follows the core reset, accepts nothing during it and
+       ends a pending transaction with SLVERR.
+     - bench run test=core_reset (accesses 0 to 4 cycles before the reset
+       and in the first cycle after)
+   * - R9
+     - A core reset from cycle 100 to 160 zeroed ``wbus_out`` for 61 cycles
+       while ``wbus_in`` kept taking words.
+     - serious
+     - The two bus stages have no reset.
+     - bench run test=core_reset (counting pattern across the reset)
+   * - R10
+     - The loop split 150, 750 and 310 ps used the whole 1,210 ps. With
+       30 ps skew each side and the tree derate, flat timing fails by about
+       75 ps while both levels pass.
+     - serious
+     - Split 140, 700 and 295 ps with 75 ps kept, and a tighter skew target
+       on the loop's registers.
+     - flat timing script, every request-to-grant path for each pair of
+       ports
+   * - R11
+     - The top's estimate of 16,000 cells left out the local port's input
+       unit, about 18,000 cells.
+     - serious
+     - Size table corrected to about 25,000 cells at the top, and the spine
+       sized from it.
+     - first synthesis per level against the size table, CI floorplan script
+       (utilization)
+   * - R12
+     - An outline of 18,000 um2 at 52% and 2:1 leaves about 1 um at each
+       side edge once the partitions and the spine are in, room for about
+       980 buffers against 1,092 ports per edge.
+     - serious
+     - Outline derived from partition, spine and strip widths (strips of at
+       least 3 um) with the corrected area.
+     - CI floorplan script, global placement of the top
+   * - R13
+     - The 512 bus wires need 14 to 19 um of height on M4 and M6, and the
+       allocator's pins were planned in the same place at mid-height.
+     - serious
+     - 8 um either side of mid-height kept for the allocator and its pins.
+       The north copies carry half the bus above it, the south copies half
+       below.
+     - congestion at the spine's centre in the first global route of the
+       top, flat timing script
+   * - R14
+     - All signal pins of the macro are on one edge, so in a row of six
+       abutted macros five pin edges face the next macro.
+     - minor
+     - Rows of three mirrored pairs (R0 and MY) sharing a pin channel.
+     - CI floorplan script (macro orientation), pin access in the first
+       global route
+   * - S1
+     - After a core reset, a router starts with 32 credits toward neighbour
+       buffers that still hold its flits, and the count reaches 52.
+     - serious
+     - Output credits reset to 0. Every receiver recounts after a quiet
+       period and returns one credit per free entry, never on all four wires
+       at once. Cut packets are closed with poisoned fillers before the
+       recount.
+     - bench run test=core_reset, bench run test=link_reset
+   * - S2
+     - An uncorrectable flit that moves from a normal to an escape VC gets a
+       third flipped bit in ``vc`` and can be miscorrected downstream.
+     - serious
+     - For every flit the output XORs the code columns of the changed ``vc``
+       bits into the check bits.
+     - bench run test=errors
+   * - S3
+     - Each uncorrectable head in an idle VC lost a credit for good, and 32
+       of them stopped the channel.
+     - serious
+     - Every uncorrectable flit starts a resync (one-cycle code, quiet
+       period, recount from free entries).
+     - bench run test=link_reset
+   * - S4
+     - An asynchronously asserted reset used as a synchronous reset could
+       clear some AXI flops and not others at one edge.
+     - serious
+     - Each synchronizer is followed by plain flops (two or more) whose
+       output is the synchronous reset.
+     - four-state simulation after each reset, bench run test=axi_reset. A
+       timing check cannot show it, so the structure is the fix.

@@ -1,0 +1,899 @@
+Hutchel-RTR specification
+=========================
+
+Hutchel-RTR is the five-port mesh router in every tile of the wafer-scale
+processor, built in ASAP7 for 800 MHz. Each of its four mesh links and its
+local port takes and forwards one 138-bit flit per cycle. On the way through,
+the router corrects single-bit link errors, translates logical destinations
+past the rows and columns that wafer repair has mapped out, and routes around
+dead links with logic-based routing and escape channels. A 512-bit weight bus
+of the tile's memory block crosses the outline in exactly two cycles.
+
+We harden one port partition and place it four times around a spine. The
+spine holds the switch allocator, the crossbar, the local port, the weight-bus
+stages and the configuration behind an AXI4-Lite slave. Ports and registers
+are listed in the Hutchel-RTR interface document, and the notes for the tile
+owner are in the Hutchel-RTR integration notes.
+
+Levels and names
+----------------
+
+=========  ===============  ==================================================
+level      module           instances
+=========  ===============  ==================================================
+top        ``hutchel_rtr``  one, with the spine and the local port (``u_local``)
+partition  ``rtr_port``     ``u_port_north`` (NW, MX), ``u_port_east`` (NE,
+                            R180), ``u_port_south`` (SE, MY), ``u_port_west``
+                            (SW, R0)
+=========  ===============  ==================================================
+
+Both levels are signed off under their module names. The four partitions share
+one RTL with no parameter override. The top ties the 2-bit strap ``port_id``
+of each copy, and the port logic inside takes a 3-bit ``port_index`` built
+from it. The local port uses the same port logic (``rtr_port_logic``) with
+index 4.
+
+===========  =====  ===========================
+port         index  link pins on
+===========  =====  ===========================
+north        0      west edge, upper
+east         1      east edge, upper
+south        2      east edge, lower
+west         3      west edge, lower
+local        4      south edge
+===========  =====  ===========================
+
+The modes are ``func`` and ``shift``, and the clocks are ``core_clk`` and
+``axi_clk``. The one sizing parameter is ``REPAIR_ENTRIES``, the number of
+repair-table entries per dimension (default 16, legal 8 to 32).
+
+Flit and link
+-------------
+
+A flit is 138 bits wide, with data in ``[127:0]``, the SEC-DED check bits in
+``[136:128]`` and the head bit, 1 on the first flit of a packet, in ``[137]``.
+
+A head flit carries the logical destination x in data ``[9:0]``, the logical
+destination y in ``[19:10]`` and the length in ``[24:20]``. The length is the
+number of body flits that follow (0 to 31). Bits ``[127:25]`` of a head are
+payload and are not interpreted. A packet keeps its VC on a link from head to
+last flit.
+
+VC 0 and VC 1 are the normal and escape channels of message class 0, and VC 2
+and VC 3 those of class 1. The class is ``vc[1]`` and never changes in the
+router. Each link direction carries ``valid``, ``vc[1:0]`` and
+``flit[137:0]`` forward and ``credit[3:0]`` backward. A credit wire gives a
+one-cycle pulse for each freed buffer entry of its VC. Every VC buffer is 32
+flits deep, and a sender sends on VC *v* only while it holds a credit for *v*.
+
+On idle cycles a sender drives ``valid`` 0, ``vc`` 0 and a flit with head 0,
+data 0 and check ``9'h003``. This is not a codeword (its syndrome has weight
+two), so a ``valid`` that is raised by a fault decodes as uncorrectable.
+
+A cut packet is closed with poisoned filler flits. A filler has head 0, data 0
+and check ``encode(0, 0, vc) ^ 9'h003``, where ``vc`` is the VC it is written
+into, so it decodes as uncorrectable wherever it goes.
+
+SEC-DED code
+------------
+
+The nine check bits protect 131 bits, so a single-bit error on the data, the
+head bit or either ``vc`` wire is corrected. The protected positions *j* are
+numbered as follows:
+
+* *j* = 0 to 127 is ``data[j]``
+* *j* = 128 is ``head``
+* *j* = 129 is ``vc[0]`` and *j* = 130 is ``vc[1]``
+
+The code is a Hsiao code with odd-weight columns. Let W3 be every 9-bit value
+with exactly three ones in increasing numeric order (84 values), and W5 every
+9-bit value with exactly five ones in increasing numeric order (126 values, of
+which the first 47 are used). The column of position *j* is
+
+* h(*j*) = W3[*j*] for *j* < 84
+* h(*j*) = W5[*j* - 84] for 84 <= *j* < 131
+
+For reference, h(0) = ``0x007``, h(1) = ``0x00B``, h(83) = ``0x1C0``,
+h(84) = ``0x01F``, h(127) = ``0x0D9``, h(128) = ``0x0DA``,
+h(129) = ``0x0DC`` and h(130) = ``0x0E3``. Check bit *k* is the XOR over all
+*j* of bit *j* AND bit *k* of h(*j*). The check bits themselves have the unit
+columns.
+
+The receiver computes the syndrome *s* as the received check bits XOR the
+encoding of the received data, head and ``vc``.
+
+==========================  ======================================  ==============
+syndrome                    action                                  counted as
+==========================  ======================================  ==============
+*s* = 0                     none                                    clean
+one bit set                 check bit is corrected                  corrected
+*s* = h(*j*)                bit *j* (data, head or vc) is flipped   corrected
+anything else               flit is kept exactly as received        uncorrectable
+==========================  ======================================  ==============
+
+The corrected ``vc`` selects the buffer. A corrected flit is stored with the
+corrected data, head and check bits, which form a codeword for its input VC.
+An uncorrectable flit is stored as received, in the buffer that its received
+``vc`` selects.
+
+When a flit leaves on output VC *ov* from input VC *iv*, the output port XORs
+h(129) into the check bits if ``iv[0]`` and ``ov[0]`` differ, and h(130) if
+``iv[1]`` and ``ov[1]`` differ. This is done for every flit, so the syndrome
+seen downstream is the one the flit had on arrival, whether clean, corrected or
+uncorrectable. Since the class never changes, only the h(129) term is ever
+used.
+
+Pipeline
+--------
+
+A head that meets no contention takes five cycles from pin to pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 83
+
+   * - cycle
+     - stage
+     - work
+   * - *t*
+     - RX
+     - flit, ``vc`` and ``valid`` on the ``rx`` pins, captured by the link
+       input register at the end of the cycle
+   * - *t* + 1
+     - DC
+     - syndrome, correction, detection and error counters, result in the DC
+       register
+   * - *t* + 2
+     - RC
+     - repair translation, route compute and framing from the DC register.
+       At the end of the cycle the flit is written to its VC buffer, a head's
+       route is pushed on the route queue and the request register is set
+   * - *t* + 3
+     - SA
+     - the request crosses into the spine, the allocator grants, and the grant
+       sets the winner's macro read enable (address from its read pointer)
+       and the destination's credit counter and ownership
+   * - *t* + 4
+     - ST
+     - macro read data (218 ps) through the source VC multiplexer, the
+       crossbar and the check fix-up into the output register
+   * - *t* + 5
+     -
+     - flit on the ``tx`` pins
+
+The head leaves in cycle *t* + 5, one cycle inside the six that the
+requirements allow. Body flits follow one per cycle. A flit written at the end
+of cycle *k* can be requested in cycle *k* + 1 and read at the end of it, so an
+entry is never read at the edge that writes it. The request registers are
+loaded from the buffer and queue contents as they will be after the edge,
+including that edge's write, push, grant and pop. A VC that wins can therefore
+win again in the next cycle, and every port can forward a flit every cycle.
+
+Link receiver and framing
+-------------------------
+
+The link receiver holds the RX and DC registers and three 16-bit saturating
+counters per port. DC counts every corrected and every uncorrectable flit that
+arrives with ``valid`` (fillers excluded), and the discarded counter counts
+every flit dropped on the write side or the read side. The counters are cleared by a core reset and
+by the clear bit of ``CTRL``.
+
+SEC-DED cannot tell which bits a double error hit, so framing never trusts an
+uncorrectable flit's fields. It follows the write-side state of the VC, which
+is either idle or mid-packet with a count of the body flits still expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - VC state
+     - arriving flit
+     - result
+   * - idle
+     - clean or corrected head with at least one legal candidate
+     - written, route pushed, state becomes mid-packet with count = length
+       (stays idle when the length is 0)
+   * - idle
+     - clean or corrected head with no legal candidate
+     - discarded, credit returned
+   * - idle
+     - clean or corrected body flit
+     - discarded, credit returned
+   * - idle
+     - uncorrectable flit
+     - discarded, no credit returned, resync started
+   * - mid-packet
+     - clean or corrected flit, whatever its head bit
+     - written as a body flit, count decremented, idle at zero
+   * - mid-packet
+     - uncorrectable flit
+     - written as a body flit, count decremented, resync started
+   * - either, buffer full
+     - any flit (the sender broke the credit rule)
+     - ignored, not counted, no credit returned
+
+An uncorrectable flit in an idle VC may be a false ``valid``, so it returns no
+credit. The resync that follows restores the count. A flit written as a body
+flit is stored and forwarded unchanged, head bit included, so a router
+downstream frames it by the same count. Flits that arrive while the core logic
+is in reset are ignored.
+
+Repair translation
+------------------
+
+Every port logic holds a shadow copy of both repair tables. Each table has
+``REPAIR_ENTRIES`` entries of a 10-bit threshold and a valid bit. Entry *i*
+holds the logical index of the *i*-th repaired physical row or column, so the
+order of entries is free. The physical coordinate is
+
+   physical = logical + (number of valid entries with threshold <= logical)
+
+taken modulo 1024, per dimension. A dead physical column 3 gives threshold 3,
+so logical 2 stays 2 and logical 3 becomes 4. Two adjacent dead columns 3 and 4
+give two entries of threshold 3, and logical 3 becomes 5. Only the
+destination is translated. The router's own coordinate is written by software
+as a physical one.
+
+Route compute
+-------------
+
+Route compute is logic, following logic-based distributed routing (LBDR) as
+described in "A Survey on Design Approaches to Circumvent Permanent Faults in
+Networks-on-Chip" (Werner, Navaridas and Luján, ACM Computing Surveys 48(4),
+2016), section 3.4.3 "Reducing the Impact of Routing Tables", with escape
+channels and turn restrictions for deadlock avoidance as in section 3.1.1
+"Deadlock Avoidance Techniques". Software writes a connectivity bit per mesh
+output (``cfg_connect``, bit order N, E, S, W) and eight routing bits
+(``cfg_turn``).
+
+From the translated destination and the own coordinate, the desired
+directions are E (dst_x > my_x), W (dst_x < my_x), N (dst_y > my_y) and
+S (dst_y < my_y), with unsigned compares. x grows eastward and y northward. A
+mesh output *d* is allowed when ``connect[d]`` is 1 and *d* is not the input
+port. The local output is always allowed, from every input including the local
+one, so a tile can send to itself.
+
+When the destination equals the own coordinate, both candidates are the local
+port. Otherwise each head gets two candidates, as Duato's condition for escape
+channels needs.
+
+* The normal candidate (heads on a normal VC only) is the first allowed of the
+  desired E or W, then the desired N or S. It uses output VC ``{class, 0}``.
+* The escape candidate (every head) is the first allowed of E', W', N', S' in
+  that order, from the LBDR terms below. It uses output VC ``{class, 1}``.
+
+::
+
+   N' = N & !E & !W  |  N & E & Rne  |  N & W & Rnw
+   E' = E & !N & !S  |  E & N & Ren  |  E & S & Res
+   W' = W & !N & !S  |  W & N & Rwn  |  W & S & Rws
+   S' = S & !E & !W  |  S & E & Rse  |  S & W & Rsw
+
+A candidate with no allowed output is invalid. A head on an escape VC has only
+its escape candidate, so a packet in an escape channel stays in escape
+channels. A head with neither candidate valid has no legal output and is
+discarded. With Ren = Res = Rwn = Rws = 1 and the other bits 0, the escape
+route is XY routing. The candidates are computed once, in RC, and kept in the
+route queue, so a later configuration write does not change a packet that has
+already been routed.
+
+Input VCs and route queues
+--------------------------
+
+Each port has four input VCs. A VC holds its buffer (three macros), write and
+read pointers, an occupancy count (0 to 32), the write-side framing state, the
+read-side state and a route queue.
+
+A VC buffer can hold the tail of one packet and the heads of several more, so
+routes are queued per packet. Each queue entry holds the normal candidate
+(valid and port), the escape candidate (valid and port) and the length, 13 bits
+in all. The queue is 32 entries deep, one per possible head in the buffer, so
+it never overflows. An entry is pushed in RC and popped when the packet's last
+flit is granted or discarded. Push and pop can happen in the same cycle.
+
+The read side is idle (a head is next), active (the head has been granted and
+holds an output VC) or discarding. The request register is set as follows:
+
+* An idle VC with a head in the buffer sets ``req`` and ``head``, gives the
+  queue front's candidates as ``n_valid``/``n_port`` and
+  ``e_valid``/``e_port``, and sets ``last`` when the length is 0.
+* An active VC with a body flit in the buffer sets ``req`` with ``head`` 0,
+  gives the held output as ``n_valid``/``n_port`` (held normal VC) or
+  ``e_valid``/``e_port`` (held escape VC), and sets ``last`` on the final
+  body flit.
+* A VC that is discarding, or has nothing to send, does not request.
+
+The grant of a head records the held output port and whether the escape VC was
+granted (``sa_grant_esc``). The grant of the last flit pops the queue and
+returns the read side to idle.
+
+When the held output of the current packet goes down (see Credits, resync and
+link reset), the VC enters the discarding state. It drops one flit per cycle
+from the front of the buffer, flits of the same packet arriving later included,
+until the packet's last flit. Each dropped flit is counted as discarded and its
+credit is returned. The VC stays in this state until the last flit even if the
+link comes up again meanwhile, and then the next packet proceeds. A port frees
+at most one entry per cycle on the read side, either a grant or else one
+discard, taken from the lowest-numbered discarding VC.
+
+Switch allocator and crossbar
+-----------------------------
+
+The allocator sits at the spine's centre and is combinational between
+registers. Each output port registers, per output VC, ``out_free`` (not owned)
+and ``out_credit`` (count above zero), computed from the values after the
+edge.
+
+* A head request is eligible on its normal candidate when ``n_valid`` and
+  ``out_free`` and ``out_credit`` of (``n_port``, ``{class, 0}``) hold,
+  otherwise on its escape candidate when ``e_valid`` and ``out_free`` and
+  ``out_credit`` of (``e_port``, ``{class, 1}``) hold. The normal candidate
+  wins when both are eligible.
+* A body request is eligible when ``out_credit`` of its held output VC holds.
+* The input stage picks one eligible VC per input port, round robin.
+* The output stage picks one input per output port, round robin, among the
+  inputs whose chosen VC targets it.
+* A round-robin pointer moves past the winner only on a grant.
+
+The source receives a one-hot ``sa_grant`` and ``sa_grant_esc``. The
+destination receives ``sa_dst_grant``, ``sa_dst_vc``, ``sa_dst_claim`` (a head
+that is not last, the VC becomes owned) and ``sa_dst_release`` (a last flit,
+the VC becomes free). A single-flit packet needs a free VC but neither claims
+nor keeps it. The allocator is separable, so under contention it does not
+always find the largest matching.
+
+The crossbar is five 5:1 multiplexers of 140 bits (flit and input VC), each
+placed beside the output it feeds. Its selects and the source's 4:1 VC
+multiplexer select are registered at the SA/ST edge.
+
+Output port
+-----------
+
+The output port registers ``tx_valid``, ``tx_vc`` and ``tx_flit`` at the pins.
+``tx_flit`` comes from the crossbar with the check fix-up, and ``tx_valid`` and
+``tx_vc`` come from the port's own registered copy of the grant. Without a
+grant, and during reset, the port drives the idle pattern.
+
+Per output VC the port keeps an ownership flag and a credit counter (0 to 32).
+``tx_credit`` is registered at the pins, so a pulse on the pins in cycle *c*
+is added at the end of cycle *c* + 1. The counter follows
+``next = count + pulse - grant``, and the credit rules below keep it at or
+below 32.
+
+Credits, resync and link reset
+------------------------------
+
+Credit return
+~~~~~~~~~~~~~
+
+Every input VC keeps an owed count (0 to 32). It rises by one for each freed
+entry (a read-side grant or discard, or a write-side discard that returns a
+credit) and falls by one for each pulse sent on ``rx_credit``. Every VC with an
+owed credit pulses its wire in each cycle, except that the four wires are never
+high together outside the link-reset code. When all four are owed, the VC
+picked by a rotating pointer waits for a cycle and the pointer moves on. An
+input frees at most two entries per cycle, so three wires always suffice.
+
+The link-reset code is all four credit wires high. One cycle of the code is a
+resync request, and two or more cycles are a link reset. A core reset is at
+least two cycles long on the pins (see Resets), so it is never taken for a
+resync.
+
+Receiver side
+~~~~~~~~~~~~~
+
+* During reset ``rx_credit`` shows the code for as long as the core logic is
+  in reset, and no flit is accepted.
+* For a resync, an uncorrectable flit (see framing) puts the code on
+  ``rx_credit`` for exactly one cycle *c*, which is cycle *t* + 3 for a flit
+  on the pins in cycle *t*. The link is then quiet for QUIET = 8 cycles
+  (*c* + 1 to *c* + 8). While quiet, the owed counts are held at 0 and frees
+  are not counted. The recount takes owed[*v*] = 32 - occupancy[*v*] from the
+  occupancy at the end of cycle *c* + 7, including that cycle's write and
+  free, and returned credits may appear from cycle *c* + 9. A further
+  uncorrectable flit while quiet restarts the quiet period without a new
+  code.
+* After this router's own reset the code is followed by the same quiet period
+  and recount. Arriving flits meanwhile follow the framing rules.
+* While the output of the same port sees a link reset (the neighbour is
+  down), no credits are returned and the owed counts are held at 0.
+* When that link reset ends, every VC that is mid-packet is closed with
+  poisoned fillers until its count reaches zero. One filler per cycle enters
+  the port at the link input register, for the lowest-numbered VC that is
+  mid-packet and has room, and goes through DC and RC like an arriving flit.
+  Then the quiet period and the recount follow as above. Fillers are written
+  as body flits, are not counted by this router and start no resync.
+
+Sender side
+~~~~~~~~~~~
+
+* Output credit counters reset to 0, never to 32, because a neighbour's
+  buffers may still hold flits from before the reset.
+* The code seen for one cycle sets all four counters of the port to 0. That
+  cycle adds no credit and the code wins over a grant's decrement.
+* The code seen for a second consecutive cycle takes the link down. All four
+  output VCs become free, the counters stay 0 and the port's down flag is set.
+  Input VCs whose current packet holds this output discard its rest. Heads
+  waiting for this output wait.
+* The first cycle without the code brings the link up. Credits then arrive as
+  pulses from the neighbour's recount.
+
+With ``tx_credit`` registered, a code that starts on the pins in cycle *c*
+zeroes the counters at the end of *c* + 1 and, when it lasts, takes the link
+down at the end of *c* + 2. The last grant can happen in *c* + 1, so the last
+flit leaves on the pins in cycle *c* + 3.
+
+A neighbour must put no flit on the link later than cycle *c* + 5 until it has
+new credits. A flit on the pins in cycle *c* + 5 is written at the end of
+*c* + 7 and is therefore in the recount. Hutchel-RTR itself stops at *c* + 3.
+
+A neighbour that sees this router's reset code stops returning credits on the
+reverse direction once it has taken the link down, which Hutchel-RTR does from
+cycle *c* + 4. Pulses it sent before that can still arrive after a short
+reset has ended, so after its own reset the sender ignores credit pulses
+(but not the code) for its first seven cycles, that is pulses on the pins up
+to cycle *c* + 6. A neighbour must therefore return no credit on that
+direction after cycle *c* + 6.
+
+After a core reset the recount returns 32 credits on each of four VCs at
+three per cycle, which takes 43 cycles.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - case
+     - outcome
+   * - two inputs request one output VC in one cycle
+     - the output stage grants one input. The other sees the VC owned in the
+       next cycle (unless the winner was a single-flit packet) and may then
+       take its escape candidate
+   * - a grant and a credit pulse on one counter in one cycle
+     - both apply, the count is unchanged
+   * - the link-reset code during a grant
+     - the granted flit is sent, the counter becomes 0, a claimed VC is owned
+       until the link goes down in the next cycle, which frees it
+   * - a grant and a read-side discard at one input port
+     - the grant frees its entry, the discard waits for a cycle without a grant
+       at that port
+   * - a read-side free and a write-side discard at one port
+     - both are owed, two credits in one cycle
+   * - an arriving flit and a filler on one VC
+     - the filler takes the link input register and the arriving flit is
+       lost. A neighbour holds no credits while fillers are written, so this
+       does not happen in a correct system
+   * - a repair-table write while a head is translated
+     - a head in RC in the cycle that ends with the shadow write uses the old
+       entry, later heads use the new one
+   * - a ``COORD`` or ``ROUTE`` write while heads are routed
+     - heads in RC from the cycle after the write use the new values, queued
+       candidates are kept
+   * - a counter increment and ``CTRL`` clear in one cycle
+     - the clear wins, the event is lost
+   * - an AXI write and read of one register
+     - done one at a time in the order accepted, so a read accepted after a
+       write returns the new value
+   * - AW and AR accepted on the same edge
+     - the write is done first, and the read returns the written value if both
+       name one register
+   * - a core reset during an AXI transaction
+     - the transaction ends with SLVERR and read data 0 (see the interface
+       document, section Resets)
+
+Configuration and AXI
+---------------------
+
+The configuration registers, the master copies of the repair tables and the
+counter readback run on ``core_clk`` in the spine's north end. The AXI4-Lite
+engine runs on ``axi_clk`` beside them and does one transaction at a time. The
+two exchange a four-phase request and acknowledge. The engine raises the
+request with write enable, address, data and strobes. The configuration block
+performs the access in its next core cycle and raises the acknowledge with
+read data and error one cycle later. The request drops, then the acknowledge.
+The clocks are synchronous, so the handshake needs no synchronizer. After a
+core reset the configuration block takes a request only once it has seen the
+request low, so a request withdrawn by the engine never lands in the cleared
+registers.
+
+``COORD`` and ``ROUTE`` are written at the edge that ends the access cycle,
+and ``cfg_my_x``, ``cfg_my_y``, ``cfg_connect`` and ``cfg_turn`` come straight
+from them. A repair-table write loads the broadcast registers (``cfg_tbl_*``)
+at that edge, and the master copy and all five shadow copies are written
+together at the next one. The clear bit of ``CTRL`` gives a one-cycle
+``cfg_stat_clear`` pulse in the cycle after the write. Registers, fields and
+responses are listed in the interface document.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain. The synchronizer's output
+is asserted asynchronously, so used directly as a synchronous reset it could
+clear some flops and not others at one edge. Each synchronizer is therefore
+followed by plain flops, and their output is the synchronous reset of the
+domain, timed like any other path in both directions. In the core domain two
+plain flops at the top feed the spine and the four partitions, and each of
+them registers the reset once more before use, so every part leaves reset in
+the same cycle. In the AXI domain three plain flops feed the engine, the same
+depth. The engine also gates its ready and valid outputs with the
+synchronizer's output, so that they fall as soon as ``axi_rst_n`` is
+asserted. However short a reset pulse is, provided it meets the synchronizer
+flops' minimum pulse width, the logic behind it stays in reset for at least
+two cycles.
+
+Every register has a synchronous reset, except the synchronizer flops and the
+weight-bus stages, which have none. Every functional flop can then be a scan
+flop.
+
+* A core reset alone empties every buffer, frees every VC, sets the output
+  credit counters to 0, clears the counters and the configuration, and drives
+  the link-reset code on all five ``rx_credit`` outputs. Flits that arrive are
+  not accepted. The weight bus keeps running. After the reset the receivers go
+  quiet and recount, and the configuration must be written again, since with
+  all connectivity bits 0 every head for another tile is discarded.
+* The AXI engine follows the core domain's reset, which it samples on
+  ``axi_clk`` as an ordinary synchronous signal. While the core is in reset it
+  accepts nothing, and a transaction that it has accepted in part or in whole
+  but not yet had acknowledged ends with SLVERR. A write that the core
+  performed just before the reset is cleared with the rest of the
+  configuration.
+* An AXI reset alone clears the AXI engine. A transaction in flight is
+  abandoned with no response. A request that has already been raised is always
+  performed by the core, and configuration and traffic are not affected.
+
+The cycle-by-cycle view at the ports is given in the interface document,
+section Resets.
+
+Memories
+--------
+
+Every VC buffer is three ``fakeregfile_32x46`` macros side by side
+(3 x 46 = 138 bits, 32 entries). Each partition holds 12 macros and the local
+port 12, so the design has 60. The macro is instantiated only in the wrapper
+``rtr_sram_32x46``, and ``rtr_vc_buffer`` holds the three. Both clock pins take
+``core_clk``, the write mask is tied to all ones, the write enable comes from
+RC and the read enable from the grant. Read data holds while the read enable is
+low.
+
+The kit's behavioural model does not match the LEF, so we use our own model in
+``sim/``, written from the LEF pins and the Liberty timing (read data 218 ps
+after the clock, input setup and hold 50 ps). The Liberty exists only in a
+typical view, so every timing figure through the macros is an estimate. The
+macro is 6.08 x 16.8 um and all 152 signal pins are on its left edge on M4.
+It blocks M1 to M4, and M5 and M6 pass over it.
+
+Clocks
+------
+
+============  ======================================  =======  =====
+clock         source                                  period   mode
+============  ======================================  =======  =====
+``core_clk``  port, north edge                        1.25 ns  func
+``axi_clk``   port, north edge, core clock divided    2.5 ns   func
+              by two in the tile's clock unit
+both          tester                                  10 ns    shift
+============  ======================================  =======  =====
+
+The constraints declare ``axi_clk`` as generated from ``core_clk``, so the
+paths between the AXI engine and the configuration are timed as synchronous,
+and the AXI ports are timed against ``axi_clk`` at the boundary. The design
+works with either phase of the division.
+
+Each clock has its own tree from the spine's centre line. The core tree feeds
+the spine's sinks and one pin per partition on its inner edge. Mirroring puts
+the four partition roots at the same distance from the spine's centre. The
+``axi_clk`` tree is small (the engine only) and is built to the core tree's
+insertion delay at the configuration registers, because the tree builder does
+not balance the two.
+Clock gates (``rtr_clock_gate``) gate only the repair-table shadow copies and
+the configuration registers. Their test enable is ``test_mode``.
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as wide as tall, with the spine
+vertical at its centre. Its width is two partitions, the spine and a strip of
+top-level port buffers on the west and east edges. Its height is two
+partitions and the channel between them.
+
+::
+
+    north edge: AXI4-Lite, clocks, resets, scan (over the spine)
+   +---+----------------+------------+----------------+---+
+   | s | NW u_port_north| AXI, cfg   | NE u_port_east | s |
+   | t | north link     | xbar N, E  | east link      | t |
+   | r | bus [255:0] => | stage 1  2 | => bus [255:0] | r |
+   | i |  (MX)   sa pins| allocator  |sa pins  (R180) | i |  mid-height band
+   | p |  (R0)   sa pins|            |sa pins  (MY)   | p |
+   |   | bus [511:256]=>| stage 1  2 |=> bus [511:256]|   |
+   |   | west link      | xbar S, W  | south link     |   |
+   |   | SW u_port_west | local port | SE u_port_south|   |
+   +---+----------------+------------+----------------+---+
+    south edge: local port (under the spine)
+
+Outline
+~~~~~~~
+
+We derive the outline from the estimates in the size table, with every placed
+region at 52% utilization (cells and macros over area). Strips and the channel
+hold only port buffers and wires and are left out of the count. The outline is
+fixed at RTL freeze from the measured areas by the same steps.
+
+=========================================  ==========================
+item                                       value
+=========================================  ==========================
+partition, cells and macros                2,700 + 1,225 = 3,925 um2
+partition area at 52%                      7,550 um2
+spine, cells and macros                    3,300 + 1,225 = 4,525 um2
+spine area at 52%                          8,700 um2
+strip width (at least 3 um)                3 um
+channel between north and south copies     4 um (at most 10 um)
+outline height (width twice the height)    142 um
+partition height (142 - 4) / 2             69 um
+partition width 7,550 / 69                 110 um
+spine width 8,700 / 142                    62 um
+outline width 3 + 110 + 62 + 110 + 3       288 um
+outline                                    288 x 142 um
+=========================================  ==========================
+
+The height is the one at which the width that follows from the areas comes to
+twice the height, rounded down to a whole micrometre. The floorplan script
+snaps every figure to the row and track grid. The strips hold the buffers of
+1,092 ports per edge (two links of 290 pins and 512 bus pins).
+
+Placements
+~~~~~~~~~~
+
+The partition's R0 view is the south-west copy. Its west edge is the link
+edge, its east edge faces the spine and its north edge faces the channel at
+mid-height. The partitions abut the spine, and the channel separates the north
+copies from the south copies.
+
+=================  ======  ==========  =================
+instance           orient  corner      mid-height edge
+=================  ======  ==========  =================
+``u_port_west``    R0      south-west  north
+``u_port_north``   MX      north-west  south
+``u_port_east``    R180    north-east  south
+``u_port_south``   MY      south-east  north
+=================  ======  ==========  =================
+
+Macros
+~~~~~~
+
+All signal pins of the macro are on one edge, so a row of abutted macros
+would leave pin edges facing the next macro's body. Macros are therefore
+placed in mirrored pairs (MY on the left, R0 on the right, pin edges facing)
+that share a pin channel of 6.48 um. The channel carries the write data of the
+pair's slice and both read words, and placement keeps logic out of it. In a
+partition the 12 macros stand in two abutted rows of three abutted pairs,
+about 56 x 33.6 um, with a halo of 1 um. A pair holds one slice of two VCs,
+VC 2 and 3 in the row at the edge away from mid-height and VC 0 and 1 above
+it. The block keeps 10 um of logic on the spine side and leaves the rest, on
+the outer side, to the link receiver. The local port's 12 macros stand in the
+same arrangement at the spine's south end. The orientation of each macro
+follows from its copy's orientation, so the floorplan script finds the macros
+by query and the CI floorplan check reads their orientation.
+
+Pins
+~~~~
+
+Pins on the partition's vertical edges use every second track of M4 and M6,
+leaving out M6 slots that would meet a supply strap. Each group is spread
+evenly over its slots, in index order from mid-height outward. In the R0 view,
+from the north (mid-height) corner down:
+
+* The inner edge starts with the 68 ``sa_*`` request, status and grant pins,
+  which take about 4 um and lie inside the band.
+* Below them both edges carry the feedthroughs over the same span of about
+  28 um. Bit *i* enters on one edge and leaves on the other at the same
+  height, so every net runs straight. ``ft_outer_in`` and ``ft_outer_out``
+  alternate on the outer edge, and ``ft_inner_out`` and ``ft_inner_in`` on
+  the inner edge.
+* Below the feedthroughs the outer edge carries ``rx_*`` and then ``tx_*``,
+  and the inner edge carries ``xb_src_*``, ``xb_dst_*``, ``cfg_*``,
+  ``stat_*``, and then ``core_clk``, ``core_rst_n``, ``port_id``,
+  ``test_mode`` and scan.
+
+The top's pins on the west and east edges lie straight across the strips from
+the partition pins they serve, on the same layers and in the same order. On the
+north edge the AXI4-Lite, clock, reset and scan pins sit over the spine on M5
+and M7, with both clocks at the spine's centre line. The local port's pins are
+centred on the spine's south edge, ``local_rx_*`` on M5 and ``local_tx_*`` on
+M7. The integration notes list the top pin order.
+
+Mid-height band and allocation loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A band of 8 um either side of mid-height is kept for the
+allocator and for the request and grant pins of the four partitions. The pins
+sit at the inner edges next to mid-height, so all four are the same distance
+from the allocator at the spine's centre.
+
+Weight bus
+~~~~~~~~~~
+
+The 512-bit bus cannot pass a 10 um channel, so it runs through the
+partitions as unregistered, buffered feedthroughs. A feedthrough's direction
+is fixed by its ports, and mirroring turns the west copies' outer-to-inner
+direction into the east copies' inner-to-outer one. Each partition therefore
+carries two 256-bit feedthroughs, ``ft_outer_in`` to ``ft_inner_out`` (used by
+the west copies) and ``ft_inner_in`` to ``ft_outer_out`` (used by the east
+copies). The top ties the unused inputs low and leaves the unused outputs open.
+
+``wbus_in[255:0]`` passes ``u_port_north`` and ``wbus_in[511:256]`` passes
+``u_port_west``, so one half runs above the band and the other below it. Stage
+1 stands at the spine's west side and stage 2 at its east side, each half
+beside its own copies. Stage 2 drives ``wbus_out[255:0]`` through
+``u_port_east`` and ``wbus_out[511:256]`` through ``u_port_south``. Each
+256-bit half routes on M4 and M6, which needs about 14 um of height at half
+track use, and its pins span about 28 um.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only. A partition's grid has M1 and M2 rails and M5 and M6 straps, with
+its pins on M6 and the macros' M4 rails tied through M5. The top grid runs M8
+and M9 over the whole outline and drops through M7 to the partitions' M6
+straps and to the spine's own grid. The straps above the macro rows are
+denser, because the 60 macros draw 72 mW of the design's estimated 140 mW.
+
+Budgets
+-------
+
+Timing is judged at SS, 0.63 V, 100 C with 5% OCV, 40 ps setup and 10 ps hold
+uncertainty, and hold also at FF. A core cycle leaves 1,250 - 40 = 1,210 ps.
+
+Allocation loop
+~~~~~~~~~~~~~~~
+
+The loop runs from a request register in one partition through the spine's
+allocator to the read enable and address pins of a macro, or a credit counter
+or ownership flag, in a partition, in one cycle.
+
+=======================================  ========
+part                                     budget
+=======================================  ========
+source partition, register to pin        140 ps
+spine, pin to pin                        700 ps
+destination partition, pin to register   295 ps
+kept                                     75 ps
+total                                    1,210 ps
+=======================================  ========
+
+The 75 ps are kept for the skew between the loop's registers in different
+partitions and for the derate on the unshared parts of their trees. Sign-off
+allows 30 ps either side of the mean at port registers, which would use 60 ps,
+and 5% of about 300 ps of unshared insertion delay is 15 ps. The loop's
+registers get a tighter target of 15 ps either side, so the margin is not
+spent in practice. Without the 75 ps, both levels would pass alone while flat
+timing fails.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+One partition constraint file holds every port to a budget that holds in all
+four placements. The delay set at a pin is 1,210 ps less the time left inside
+the partition.
+
+=================================  =========================================  ======  ========
+ports                              path inside the partition                  inside  at pin
+=================================  =========================================  ======  ========
+``rx_*`` in, ``tx_credit``         pin to link or credit input register       450 ps  760 ps
+``tx_*`` out, ``rx_credit``        register to pin                            450 ps  760 ps
+``sa_*`` outputs                   request or status register to pin          140 ps  1,070 ps
+``sa_grant*``, ``sa_dst_*``        pin to macro read pins, counters, owners   295 ps  915 ps
+``sa_down``                        pin to read-side state                     500 ps  710 ps
+``xb_src_*``                       macro read data through the multiplexer    420 ps  790 ps
+``xb_dst_*``                       pin through the fix-up to the output       315 ps  895 ps
+``cfg_*``, ``core_rst_n``,         pin to tables, route compute, reset stage  610 ps  600 ps
+``port_id``
+``stat_*``                         counter register to pin                    610 ps  600 ps
+``ft_outer_in``, ``ft_outer_out``  feedthrough, outer end                             640 ps
+``ft_inner_in``, ``ft_inner_out``  feedthrough, inner end                             320 ps
+``scan_*``, ``test_mode``          scan ports in ``func``                     335 ps  875 ps
+=================================  =========================================  ======  ========
+
+Each feedthrough has 1,210 - 640 - 320 = 250 ps inside. The link budgets and
+the feedthroughs' outer ends leave 80 ps at the top for the strip, beyond the
+680 ps (links) and 560 ps (bus) that the requirements give outside the pins.
+The crossbar path is split 420 ps in the source partition, 400 ps in the spine
+and 315 ps in the destination, with the same 75 ps kept as the loop. In shift
+mode every port has 50% of the 10 ns period, and ``scan_en`` and
+``test_mode`` are held at 0 in ``func``.
+
+Weight bus
+~~~~~~~~~~
+
+From ``wbus_in`` a path has 1,210 - 560 = 650 ps to stage 1. The strip takes
+80 ps, the west copy's feedthrough 250 ps, and the spine 320 ps to stage 1
+with setup. From stage 2 the register and the spine take 320 ps, the east
+copy's feedthrough 250 ps and the strip 80 ps, which leaves the 560 ps
+outside. Flat timing across both
+levels with extracted parasitics must agree with these budgets on every
+boundary path, for every pair of ports.
+
+IR drop
+~~~~~~~
+
+Static IR drop is within 3% per rail (18.9 mV at 0.63 V) in total. The drops of
+the two levels add, so the top has 2% (12.6 mV, from M9 to the partition pins
+and the spine's cells) and each partition 1% (6.3 mV, from its M6 pins to its
+cells). Each macro counts 1.2 mW.
+
+Size
+----
+
+====================  ===========================  ======  ====================
+level                 cells (estimate)             macros  cells, macros (um2)
+====================  ===========================  ======  ====================
+``rtr_port``          20,000, up to 21,700 with    12      2,700 + 1,225
+                      route queues
+``hutchel_rtr`` own   about 25,000                 12      3,300 + 1,225
+total                 105,000 to 114,000           60      about 20,200
+====================  ===========================  ======  ====================
+
+The top's own cells are the local input port, the bus stages, the crossbar,
+the allocator, AXI, the configuration and the port buffers. The local input
+port alone is about 18,000 cells by the partition's estimate, which the
+requirements' 16,000 leave out. The repair tables move the size most, at
+about 450 cells per entry (both dimensions, five shadow copies and the
+master). At 16 entries they take about 7,200 cells, at 8 about 3,600 and at 32
+about 14,400. The first synthesis counts cells per level.
+``REPAIR_ENTRIES`` is then set within 8 to 32 to come nearest 96,000, and this
+table is corrected to what the function needs.
+
+Test
+----
+
+Functional flops are scan flops. ASAP7 has no scan flop with an asynchronous
+reset, which is why the resets are synchronous. The two synchronizer flops per
+domain are left out of the chains, and the tester holds both raw resets high
+in shift mode.
+
+Chains hold at most 400 flops each, and the core and AXI domains never share a
+chain. Each partition has eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``, which reach the top's ``scan_in[8p+7:8p]`` and
+``scan_out[8p+7:8p]`` for port *p*. The top has 24 chains of its own on bits
+55 to 32, of which bit 55 is the ``axi_clk`` chain. A partition has about
+2,700 flops at 16 entries and about 3,050 at 32, within the 3,200 that eight
+chains hold. The RTL has the scan ports only, and synthesis stitches the
+chains.
+
+Protocol models
+---------------
+
+The credit, resync and link-reset rules and the write-side framing are
+model-checked before their RTL is written, with two small Murphi models run by
+``make model`` outside CI. One covers the messages between two routers on one
+link, the other the input VC pipeline cycle by cycle. They have not been run
+yet, so the rules above rest on review alone.
+
+Known limitations
+-----------------
+
+* ``valid`` and the credit wires are outside the code. A false ``valid``
+  starts a resync, but a lost ``valid`` loses a flit, and a flipped credit
+  wire gains or loses a credit until the next resync.
+* A false ``valid`` on VC 0 while VC 0 is mid-packet is taken as a body flit,
+  so that packet carries a poisoned flit and its real last flit is discarded.
+  The resync restores the credits.
+* An uncorrectable flit in a mid-packet VC is forwarded with its check bits.
+  The consumer at the local port must decode every flit.
+* Three or more bit errors in one flit can be miscorrected.
+* A core reset loses the packets in the router. Packets cut on a neighbour's
+  link are closed with fillers, and every router that the fillers pass counts
+  them as uncorrectable and resyncs once.
+* After a core reset the configuration is 0 and must be written again.
+* LBDR does not cover every fault pattern. Software must choose routing bits
+  that give connected, deadlock-free escape routes, and heads without a legal
+  output are discarded and counted.
+* The separable allocator does not always find the largest matching under
+  contention.
+* A read-side discard waits for cycles in which its input port has no grant.
+* Translation wraps at 1024 per dimension.
+* Timing through the macros rests on a typical-only Liberty view.
