@@ -37,3 +37,19 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "raw asynchronous resets, each released through its own two-flop synchronizer"
+
+# Ports that the locked functional budgets leave out
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]   # half of the period of the chain's clock, as in shift
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["core_clk", "axi_clk", "core_rst_n", "axi_rst_n"]   # clocks, and resets bounded by set_max_delay
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
