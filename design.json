@@ -1,6 +1,7 @@
 {
   "top": "hutchel_rtr",
   "files": [
+    "rtl/rtr_sizes_pkg.sv",
     "rtl/rtr_secded_pkg.sv",
     "rtl/rtr_clock_gate.sv",
     "rtl/rtr_sram_32x46.sv",

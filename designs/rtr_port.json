@@ -1,6 +1,7 @@
 {
   "top": "rtr_port",
   "files": [
+    "rtl/rtr_sizes_pkg.sv",
     "rtl/rtr_secded_pkg.sv",
     "rtl/rtr_clock_gate.sv",
     "rtl/rtr_sram_32x46.sv",
@@ -12,6 +13,7 @@
     "rtl/rtr_route.sv",
     "rtl/rtr_credit_return.sv",
     "rtl/rtr_output_port.sv",
+    "rtl/rtr_reset_pipe.sv",
     "rtl/rtr_port_logic.sv",
     "rtl/rtr_port.sv"
   ],
@@ -32,7 +34,6 @@
     "top": "hutchel_rtr_tb",
     "files": [
       "rtl/rtr_reset_sync.sv",
-      "rtl/rtr_reset_pipe.sv",
       "rtl/rtr_rr_arbiter.sv",
       "rtl/rtr_switch_alloc.sv",
       "rtl/rtr_crossbar.sv",

@@ -1,0 +1,13 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Cells and macros over the rows, without the supply grid and the routing tracks
+save_image -resolution 0.05 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Tracks/Pref false} \
+  -display_option {{Tracks/Non Pref} false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(PICTURE)
