@@ -54,6 +54,7 @@
     "top": "hutchel_rtr_tb",
     "files": [
       "model/rtr_model_pkg.sv",
+      "tb/rtr_bench_pkg.sv",
       "tb/hutchel_rtr_tb.sv"
     ],
     "inc": [],
@@ -76,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/rtr_model_pkg.sv",
   "macros": [
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "rtr_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -42,6 +42,7 @@
       "rtl/rtr_wbus_pipe.sv",
       "rtl/hutchel_rtr.sv",
       "model/rtr_model_pkg.sv",
+      "tb/rtr_bench_pkg.sv",
       "tb/hutchel_rtr_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,1 @@
+/^NETS/,/^END NETS/s/ ( PIN scan_out\[3\] )//
