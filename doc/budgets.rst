@@ -107,9 +107,9 @@ total                                               1,210
 
 The down flags take the same route without the allocator. A flag leaves an
 output port register (``sa_out_down``, 140 ps inside), crosses the spine as a
-wire, and reaches the request logic of every port through ``sa_down``. We
-give the request logic 500 ps, which leaves 495 ps for the spine after the
-75 ps are kept.
+wire, and reaches every port through ``sa_down``, where it is registered on
+entry. We give the partition 500 ps to that register, which leaves 495 ps for
+the spine after the 75 ps are kept.
 
 ================================  =====  ======  ============  ===========
 ports                             dir.   inside  delay, func   delay, shift
@@ -194,12 +194,13 @@ The configuration registers change only on an AXI write, but we time them as
 ordinary synchronous paths rather than cut them. They sit at the spine's
 north end and reach the farthest copy through about 150 um, which with the
 register's clock to output and the tree offset comes to about 300 ps. We give
-the spine 400 ps. Inside the partition the coordinates, connectivity and turn
-bits feed route compute and the discard decision after it, which is nearly as
-deep as the RC stage itself (about 635 ps in the synthesized netlist), so the
-partition keeps 810 ps. The ``port_id`` strap feeds the same logic, and the
-synchronous core reset from the top's reset pipe goes to one register inside,
-so both take the same budget.
+the spine 400 ps. Inside the partition none of them is registered again. The
+coordinates feed the distances of repair translation in DC, and the
+connectivity and turn bits feed route compute in RC and the discard decision
+after it, which is nearly as deep as the RC stage itself, so the partition
+keeps 810 ps. The ``port_id`` strap feeds the same logic, and the synchronous
+core reset from the top's reset pipe goes to one register inside
+(``rtr_reset_pipe`` with one stage), so both take the same budget.
 
 The counters leave registers and need little inside the partition. The
 configuration block reads them back through a multiplexer and registers them,
@@ -244,10 +245,13 @@ line applies with no warning and ``check_setup`` is clean in both modes. The
 early sign-off run (``signoff run CONFIG --early``) holds the SDC to the
 budgets above.
 
-The partition's synthesized netlist, before placement, meets every budget but
-one. ``sa_grant`` reaches about 200 registers outside the read enable and the
-credit counter (owed-credit counters, route-queue pointers, occupancy,
-read pointer and the next request), the worst in about 420 ps with setup
-against the loop's 295 ps. The split of the loop is fixed, so the grant must
-come last in that logic (both outcomes computed ahead and selected by it) or
-those updates must move to the next cycle.
+An early synthesized netlist of the partition met every budget but one.
+``sa_grant`` reached about 200 registers outside the read enable and the
+credit counter (owed-credit counters, route-queue pointers, occupancy, read
+pointer and the next request), the worst in about 420 ps with setup against
+the loop's 295 ps. The split of the loop is fixed, so the grant now comes last
+in that logic. Each of those registers takes one of two values computed ahead
+of the grant, which drives only the final 2:1 multiplexer. A write-side
+discard reaches the owed-credit counter one cycle late, which keeps route
+compute off the same registers, and a read-side discard has a cycle of its
+own in which no VC of the port requests, so it never waits for the grant.

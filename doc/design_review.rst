@@ -3,9 +3,9 @@ Hutchel-RTR design review
 
 The plan was reviewed before design work by working concrete cases through
 it, and its faults are listed below as R1 to R14. A second review of the
-reset and error handling found S1 to S4. Every finding is fixed in the plan as
-the specification now states it. Bench runs are runs of the top-level
-testbench, selected by ``+test=``.
+reset and error handling found S1 to S4, and S5 covers the link partners after
+a short reset. Every finding is fixed as the specification now states it.
+Bench runs are runs of the top-level testbench, selected by ``+test=``.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,12 @@ testbench, selected by ``+test=``.
      - serious
      - Every head gets a normal and an escape candidate, and the allocator
        takes the escape VC when the normal one is owned or has no credit.
-     - ``make mesh`` (2x2 mesh of the RTL at full load, every packet
-       delivered within a bound)
+     - Not exercised. The normal candidate takes X first whenever the X
+       output is connected, so in a fault-free 2x2 no packet turns from Y to
+       X and the clockwise case cannot be built. ``make mesh`` runs diagonal
+       and any-tile traffic at full load on four routers instead. It shows no
+       deadlock, every packet delivered within a bound, and escape VCs in use
+       (147 packets ended on one), but not this case.
    * - R3
      - Credits came back only for granted flits. Eight discarded 4-flit
        packets on one VC leave the sender's count at 0 for good.
@@ -76,7 +80,9 @@ testbench, selected by ``+test=``.
        reset and lands afterwards on a register that the reset cleared.
      - serious
      - The AXI engine follows the core reset, accepts nothing during it and
-       ends a pending transaction with SLVERR.
+       ends a pending transaction with SLVERR. After its reset the
+       configuration block takes a request only once it has seen the request
+       low, so one withdrawn after a short core reset never lands.
      - bench run test=core_reset (accesses 0 to 4 cycles before the reset
        and in the first cycle after)
    * - R9
@@ -99,16 +105,17 @@ testbench, selected by ``+test=``.
        unit, about 18,000 cells.
      - serious
      - Size table corrected to about 25,000 cells at the top, and the spine
-       sized from it.
-     - first synthesis per level against the size table, CI floorplan script
-       (utilization)
+       sized from the top's synthesized area.
+     - first synthesis per level (18,812 cells at the top, local port
+       included), spine width derived from the top netlist, CI floorplan
+       script (utilization)
    * - R12
      - An outline of 18,000 um2 at 52% and 2:1 leaves about 1 um at each
        side edge once the partitions and the spine are in, room for about
        980 buffers against 1,092 ports per edge.
      - serious
-     - Outline derived from partition, spine and strip widths (strips of at
-       least 3 um) with the corrected area.
+     - Outline derived from partition, spine and strip widths (strips of
+       3.24 um) with the synthesized areas.
      - CI floorplan script, global placement of the top
    * - R13
      - The 512 bus wires need 14 to 19 um of height on M4 and M6, and the
@@ -123,7 +130,8 @@ testbench, selected by ``+test=``.
      - All signal pins of the macro are on one edge, so in a row of six
        abutted macros five pin edges face the next macro.
      - minor
-     - Rows of three mirrored pairs (R0 and MY) sharing a pin channel.
+     - Mirrored pairs (R0 and MY) sharing a pin channel, in two rows of
+       three pairs in a partition and three rows of two at the local port.
      - CI floorplan script (macro orientation), pin access in the first
        global route
    * - S1
@@ -157,3 +165,18 @@ testbench, selected by ``+test=``.
        output is the synchronous reset.
      - four-state simulation after each reset, bench run test=axi_reset. A
        timing check cannot show it, so the structure is the fix.
+   * - S5
+     - A router sends its last flit and credit pulse three cycles after a
+       neighbour's link-reset code starts. A neighbour that takes inputs from
+       the last cycle of its own code then sees that flit and credit after a
+       code shorter than five cycles, in buffers and counters it has just
+       cleared.
+     - serious
+     - After its reset or a link down, a router ignores arriving flits until
+       its recount, and after its reset it ignores credit pulses for eight
+       cycles but still sees the code. Every link partner keeps the same
+       rule, ignoring flits up to cycle *r* + 5 and credit pulses up to
+       *r* + 6, where *r* is the last cycle of its code.
+     - bench run test=core_reset (the router's own resets of 1, 30 and 100
+       cycles). The bench's neighbours hold their code for ten cycles or
+       more, so a partner's short code is not exercised.

@@ -1,22 +1,23 @@
 Hutchel-RTR integration notes
 =============================
 
-Hutchel-RTR is the tile's five-port mesh router, a hard block of about
-288 x 142 um (estimate, fixed at RTL freeze) in ASAP7. It takes ``core_clk``
-at 800 MHz and ``axi_clk`` at 400 MHz, connects to the four neighbouring
-routers and to the tile's local port, and carries the memory block's 512-bit weight bus from
-its west edge to its east edge in exactly two cycles. These notes give what
-the tile needs to place and connect it. Port meanings, registers and the
+Hutchel-RTR is the tile's five-port mesh router, a hard block in ASAP7, now
+240 x 148 um and planned at about 271 x 131 um (before RTL freeze, see the
+specification, section Floorplan). It takes ``core_clk`` at 800 MHz and
+``axi_clk`` at 400 MHz, connects to the four neighbouring routers and to the
+tile's local port, and carries the memory block's 512-bit weight bus from its
+west edge to its east edge in exactly two cycles. These notes give what the
+tile needs to place and connect it. Port meanings, registers and the
 cycle-by-cycle behaviour are in the Hutchel-RTR interface document.
 
 Pins
 ----
 
-Pins are planned as below. The west and east edge pins lie straight across
-from the partition pins they serve, on every second track of M4 and M6, and
-each group runs in index order from mid-height outward, so the upper and lower
-groups of an edge mirror each other. Exact heights follow from the pin script
-once the outline is fixed at RTL freeze (planned).
+Pins are placed as below. The west and east edge pins lie straight across
+from the partition pins they serve, on M4 and M6, and each group runs in index
+order from mid-height outward, so the upper and lower groups of an edge mirror
+each other. Exact heights follow from the partition pins and change with the
+outline until RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +34,17 @@ once the outline is fixed at RTL freeze (planned).
        band (no pins), ``wbus_out[511:256]``, ``south_rx_*`` and
        ``south_tx_*``
    * - south
-     - ``local_rx_*`` on M5 and ``local_tx_*`` on M7, centred under the spine
+     - the local port's inputs on the west half and its outputs on the east
+       half, over the spine on M5 and M7
    * - north
-     - AXI4-Lite, ``core_clk`` and ``axi_clk`` at the spine's centre line,
-       resets and scan, over the spine on M5 and M7
+     - from west to east, scan inputs and test controls, AXI4-Lite inputs,
+       ``core_clk``, ``axi_clk``, ``core_rst_n`` and ``axi_rst_n`` at the
+       middle, AXI4-Lite outputs and scan outputs, over the spine on M5 and
+       M7
 
 Within a link group the ``rx`` pins come first from mid-height, then the
 ``tx`` pins. Within the bus groups bit 0 and bit 256 are nearest mid-height.
-The strips between the edge pins and the partitions are 3 um wide and hold
+The strips between the edge pins and the partitions are 3.24 um wide and hold
 only port buffers.
 
 Clocks
@@ -90,19 +94,27 @@ them too.
 * A receiver returns each freed entry as a one-cycle pulse on the VC's credit
   wire, and never raises all four wires together except as the link-reset
   code.
-* While in reset, a unit drives the code (all four credit wires high) on every
-  credit output. A receiver that wants a resync drives it for one cycle, keeps
-  its credit wires at 0 for the next eight cycles and then returns one credit
-  per free entry.
+* A receiver that wants a resync drives the code (all four credit wires
+  high) for one cycle, keeps its credit wires at 0 for the next eight cycles
+  and then returns one credit per free entry.
 * A sender that sees the code starting in cycle *c* sets its credit counts to
   0 and puts no flit on that link after cycle *c* + 5 until new credits
   arrive.
 * If the code lasts two cycles or more, the sender also frees its output VCs
-  on the link, drops the rest of any packet it was sending there and returns
-  no credits on the reverse direction after cycle *c* + 6. When the code ends, it closes any packet
-  cut on its input from that link with poisoned filler flits, keeps its
-  credit wires at 0 for eight cycles and then returns one credit per free
-  entry.
+  on the link, drops the rest of any packet it was sending there, returns no
+  credits on the reverse direction after cycle *c* + 6, and ignores every flit
+  that arrives on that link from cycle *c* + 2 until its recount. When the
+  code ends, it closes any packet cut on its input from that link with
+  poisoned filler flits, keeps its credit wires at 0 for eight cycles and then
+  returns one credit per free entry.
+* While in reset, a unit drives the code on every credit output, for at least
+  two cycles. With *r* the last cycle of its code, it keeps its credit wires
+  at 0 from *r* + 1 to *r* + 8 and returns credits from *r* + 9 at the
+  earliest. It ignores every flit that arrives up to cycle *r* + 5 and every
+  credit pulse up to cycle *r* + 6, but acts on the code from cycle *r*. The
+  router sends its last flit and credit three cycles after the code starts,
+  so a unit that took inputs from cycle *r* on would see them after a code
+  shorter than five cycles.
 
 The local ejection unit receives every flit as it arrived, check bits
 included, so it must decode each flit itself. Uncorrectable flits, fillers

@@ -6,9 +6,9 @@ port), a 512-bit weight-bus feedthrough, an AXI4-Lite slave for configuration
 and status, two clocks, two resets and scan. Everything except AXI4-Lite runs
 on ``core_clk`` (800 MHz). AXI4-Lite runs on ``axi_clk`` (400 MHz), which is
 ``core_clk`` divided by two. The hardened partition ``rtr_port`` is placed
-four times, and its ports are listed after the top's. The parameter
-``REPAIR_ENTRIES`` (default 16, legal 8 to 32) sets the number of repair-table
-entries per dimension.
+four times, and its ports are listed after the top's. ``REPAIR_ENTRIES``, the
+number of repair-table entries per dimension, is a constant of the package
+``rtr_sizes_pkg`` (32, legal 8 to 32).
 
 Top-level ports
 ---------------
@@ -187,10 +187,10 @@ RTL, and synthesis inserts the chains.
 Partition ports
 ---------------
 
-``rtr_port`` has the same ``REPAIR_ENTRIES`` parameter, which the top does not
-override. Every port is on ``core_clk`` except the combinational
-feedthroughs. Port numbers in ``sa_*`` fields are 3 bits (north 0, east 1,
-south 2, west 3, local 4).
+``rtr_port`` takes ``REPAIR_ENTRIES`` from ``rtr_sizes_pkg`` as its parameter
+default, and the top never overrides it. Every port is on ``core_clk`` except
+the combinational feedthroughs. Port numbers in ``sa_*`` fields are 3 bits
+(north 0, east 1, south 2, west 3, local 4).
 
 .. list-table::
    :header-rows: 1
@@ -244,12 +244,13 @@ south 2, west 3, local 4).
      - 4, 12
      - out
      - per input VC, normal candidate valid and port (``[3v+2:3v]`` for VC
-       *v*), or the held output when it is a normal VC
+       *v*), or the held output when it is a normal VC. A head without this
+       candidate shows port 7
    * - ``sa_e_valid``, ``sa_e_port``
      - 4, 12
      - out
      - per input VC, escape candidate valid and port, or the held output when
-       it is an escape VC
+       it is an escape VC. A head without this candidate shows port 7
    * - ``sa_out_free``, ``sa_out_credit``
      - 4, 4
      - out
@@ -262,7 +263,8 @@ south 2, west 3, local 4).
      - 4, 1
      - in
      - one-hot grant to an input VC, and 1 when a head was granted its
-       escape candidate
+       escape candidate. On a body flit ``sa_grant_esc`` repeats the held
+       escape bit and is ignored
    * - ``sa_dst_grant``, ``sa_dst_vc``
      - 1, 2
      - in
@@ -270,12 +272,13 @@ south 2, west 3, local 4).
    * - ``sa_dst_claim``, ``sa_dst_release``
      - 1, 1
      - in
-     - the output VC becomes owned (head that is not last), or free (last
-       flit)
+     - the output VC becomes owned (head that is not last), or free (any
+       last flit, a single-flit head included)
    * - ``sa_down``
      - 5
      - in
-     - down flags of all five outputs, bit *n* for port *n*
+     - down flags of all five outputs, bit *n* for port *n*, registered on
+       entry
    * - ``xb_src_flit``, ``xb_src_vc``
      - 138, 2
      - out
@@ -323,14 +326,17 @@ south 2, west 3, local 4).
      - feedthrough from the inner edge to the outer edge (east copies)
 
 A repair-table write reaches the shadow copy at the clock edge that ends the
-cycle in which ``cfg_tbl_we`` is 1. A head in route compute in that cycle uses
-the old entry.
+cycle in which ``cfg_tbl_we`` is 1 (a one-cycle pulse). A head in DC or RC in
+that cycle uses the old entry. ``cfg_my_x`` and ``cfg_my_y`` are used in DC,
+``cfg_connect`` and ``cfg_turn`` in RC, and none of them is registered again
+in the partition.
 
 Link protocol
 -------------
 
 Every flit port, the local port included, follows the same protocol in both
-directions, and the router keeps it at its own outputs.
+directions. The router keeps it at each of its ports, and every link partner
+(a neighbouring router or the tile's local units) must keep it too.
 
 Forward direction
 ~~~~~~~~~~~~~~~~~
@@ -368,18 +374,26 @@ Credits and the link-reset code
   cycles *c* + 1 to *c* + 8 extends the quiet period to eight cycles after
   that flit's own cycle *t* + 3, without a new code.
 * When the code lasts two cycles or more, the sender also frees its output VCs
-  on that link, drops the rest of any packet it was sending there, and returns
-  no credits on the reverse direction after cycle *c* + 6 (the router stops
-  at *c* + 3). After its own reset the router ignores credit pulses on its
-  ``tx_credit`` inputs for seven cycles, and still sees the code. When the
-  code ends, the sender closes any packet
+  on that link, drops the rest of any packet it was sending there, returns no
+  credits on the reverse direction after cycle *c* + 6 (the router stops at
+  *c* + 3), and ignores every flit that arrives on that link from cycle
+  *c* + 2 until its recount. When the code ends, the sender closes any packet
   cut on its input from that link with poisoned filler flits (head 0, data 0,
   check bits of the all-zero flit on that VC XOR ``9'h003``), then keeps its
   credit wires at 0 for eight cycles and returns one credit per free entry.
+* A unit in reset drives the code for at least two cycles. With *r* the last
+  cycle of its code, it keeps its credit wires at 0 in cycles *r* + 1 to
+  *r* + 8 and returns one credit per free entry from cycle *r* + 9 at the
+  earliest. It ignores every flit that arrives up to cycle *r* + 5 and every
+  credit pulse up to cycle *r* + 6, and acts on the code from cycle *r*. A
+  unit that took inputs from cycle *r* on would see the last flit and credit
+  that the router sends in *c* + 3 whenever its code is shorter than five
+  cycles.
 
-The router counts every corrected and uncorrectable flit and every discarded
-flit per port (see the registers). The rules for which flits are discarded
-are given in the specification, section Link receiver and framing.
+The router counts every corrected and uncorrectable flit that it takes and
+every discarded flit per port (see the registers). The rules for which flits
+are discarded are given in the specification, section Link receiver and
+framing.
 
 Weight bus
 ----------
@@ -460,13 +474,13 @@ Every field except those of ``INFO`` is 0 after a core reset. *i* runs from 0 to
      -
      -
      - ``[23:16]``
-     - flits per VC, 32 (``0x00200510`` with 16 entries)
+     - flits per VC, 32 (``INFO`` reads ``0x00200520``)
    * - ``0x004``
      - ``CTRL``
      - WO
      - ``[0]``
-     - writing 1 clears every counter of every port. Reads return 0 with
-       OKAY.
+     - writing 1 clears every counter of every port. A write with
+       ``wstrb[0]`` low gives OKAY and no clear. Reads return 0 with OKAY.
    * - ``0x008``
      - ``COORD``
      - RW
@@ -525,12 +539,14 @@ Every field except those of ``INFO`` is 0 after a core reset. *i* runs from 0 to
      - discarded flits, saturating
 
 Every other address is unmapped, including ``REPAIR_X`` and ``REPAIR_Y``
-entries at or above ``REPAIR_ENTRIES`` and ``0x30C`` + 16\ *p*. A read of a
-table entry returns the master copy. Writes to ``COORD`` and ``ROUTE`` take
-effect for heads routed in the cycle after the write. A table write reaches the
-master copy and the five shadow copies together, one core cycle after the
-write. A ``CTRL`` clear takes effect one core cycle after the write, and wins
-over an increment in the same cycle.
+entries at or above ``REPAIR_ENTRIES``, ``0x30C`` + 16\ *p*, and the counters
+of ports 5 to 7 (``0x350`` to ``0x37C``). A read of a table entry returns the
+master copy. A write to ``COORD`` takes effect for heads that reach the DC
+stage in the cycle after the write, and a write to ``ROUTE`` for heads in the
+RC stage in that cycle. A table write reaches the master copy and the five
+shadow copies together, one core cycle after the write. A ``CTRL`` clear takes
+effect one core cycle after the write, and wins over every count in the same
+cycle.
 
 Resets
 ------
@@ -558,11 +574,14 @@ Core reset alone
   the reset is cleared with the rest of the configuration.
 * ``wbus_out`` keeps following ``wbus_in``.
 * After ``core_rst_n`` rises, registers keep their reset values up to and
-  including edge 5, and edge 6 is the first normal update. Inputs in cycle 5
-  and later are taken, and cycle 5 is the first cycle after the reset.
+  including edge 5, and edge 6 is the first normal update. Cycle 5 is the
+  first cycle after the reset.
 * ``rx_credit`` shows the code for the last time in cycle 5, is 0 in cycles 6
   to 13, and from cycle 14 at the earliest returns 32 credits per VC (43
   cycles at three per cycle).
+* Flits on the *p*\ ``_rx_*`` pins are ignored up to cycle 10 and taken from
+  cycle 11. Credit pulses on *p*\ ``_tx_credit`` are ignored up to cycle 11
+  and counted from cycle 12, and the code is seen from cycle 5.
 * Every output credit count starts at 0, so *p*\ ``_tx_valid`` stays 0 until
   the neighbour returns credits.
 * ``AWREADY``, ``WREADY`` and ``ARREADY`` return at the first ``axi_clk`` edge

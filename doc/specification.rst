@@ -44,8 +44,10 @@ local        4      south edge
 ===========  =====  ===========================
 
 The modes are ``func`` and ``shift``, and the clocks are ``core_clk`` and
-``axi_clk``. The one sizing parameter is ``REPAIR_ENTRIES``, the number of
-repair-table entries per dimension (default 16, legal 8 to 32).
+``axi_clk``. The one size that can change is ``REPAIR_ENTRIES``, the number of
+repair-table entries per dimension (legal 8 to 32). It is a constant of the
+package ``rtr_sizes_pkg``, now 32, which both levels read. ``rtr_port`` takes
+it as its parameter default, and the top never overrides it.
 
 Flit and link
 -------------
@@ -141,13 +143,15 @@ A head that meets no contention takes five cycles from pin to pin.
        input register at the end of the cycle
    * - *t* + 1
      - DC
-     - syndrome, correction, detection and error counters, result in the DC
-       register
+     - syndrome, correction and detection, the threshold compares on the
+       corrected destination and its distances to the own coordinate,
+       results in the DC register
    * - *t* + 2
      - RC
-     - repair translation, route compute and framing from the DC register.
-       At the end of the cycle the flit is written to its VC buffer, a head's
-       route is pushed on the route queue and the request register is set
+     - the end of repair translation, route compute, framing and the error
+       counters, from the DC register. At the end of the cycle the flit is
+       written to its VC buffer, a head's route is pushed on the route queue
+       and the request register is set
    * - *t* + 3
      - SA
      - the request crosses into the spine, the allocator grants, and the grant
@@ -173,10 +177,13 @@ Link receiver and framing
 -------------------------
 
 The link receiver holds the RX and DC registers and three 16-bit saturating
-counters per port. DC counts every corrected and every uncorrectable flit that
-arrives with ``valid`` (fillers excluded), and the discarded counter counts
-every flit dropped on the write side or the read side. The counters are cleared by a core reset and
-by the clear bit of ``CTRL``.
+counters per port. The corrected and uncorrectable counters count every flit
+taken with ``valid`` that decodes as such (fillers and ignored flits
+excluded). The discarded counter counts every flit dropped on the write side
+or the read side. A write-side discard is counted one cycle late, so this
+counter can rise by two in one cycle. The counters are cleared by a core reset
+and by the clear bit of ``CTRL``, and a clear wins over every event of the
+same cycle.
 
 SEC-DED cannot tell which bits a double error hit, so framing never trusts an
 uncorrectable flit's fields. It follows the write-side state of the VC, which
@@ -210,13 +217,17 @@ is either idle or mid-packet with a count of the body flits still expected.
      - written as a body flit, count decremented, resync started
    * - either, buffer full
      - any flit (the sender broke the credit rule)
-     - ignored, not counted, no credit returned
+     - discarded and counted, no credit returned, VC state unchanged
 
 An uncorrectable flit in an idle VC may be a false ``valid``, so it returns no
 credit. The resync that follows restores the count. A flit written as a body
 flit is stored and forwarded unchanged, head bit included, so a router
-downstream frames it by the same count. Flits that arrive while the core logic
-is in reset are ignored.
+downstream frames it by the same count.
+
+From a core reset, or from a link down at the same port's output, until the
+recount that follows (see Credits, resync and link reset), arriving flits are
+ignored as in reset. They are not written, return no credit, start no resync
+and are not counted. Fillers are the only flits taken in that time.
 
 Repair translation
 ------------------
@@ -233,6 +244,16 @@ so logical 2 stays 2 and logical 3 becomes 4. Two adjacent dead columns 3 and 4
 give two entries of threshold 3, and logical 3 becomes 5. Only the
 destination is translated. The router's own coordinate is written by software
 as a physical one.
+
+The translation is split over DC and RC, so that RC needs no 10-bit adder. With
+L the corrected logical destination, M the own coordinate and C the count of
+valid entries at or below L, DC compares every threshold with L and takes the
+distances M - L and M - L + 1024 and the room ~L left before L + C wraps. C is
+at most 32, so each distance is clamped to 6 bits. RC sums C and compares it
+with the distances. Without wrap (C <= ~L) the destination lies beyond M when
+C > M - L or L > M, and short of M when C < M - L. With wrap the same compares
+use M - L + 1024. The wrap at 1024 is therefore exact. Translation hands the
+four desired directions to route compute.
 
 Route compute
 -------------
@@ -285,10 +306,12 @@ read pointers, an occupancy count (0 to 32), the write-side framing state, the
 read-side state and a route queue.
 
 A VC buffer can hold the tail of one packet and the heads of several more, so
-routes are queued per packet. Each queue entry holds the normal candidate
-(valid and port), the escape candidate (valid and port) and the length, 13 bits
-in all. The queue is 32 entries deep, one per possible head in the buffer, so
-it never overflows. An entry is pushed in RC and popped when the packet's last
+routes are queued per packet. Each queue entry holds the port of the normal
+candidate, the port of the escape candidate and the length, 11 bits in all,
+with port 7 standing for a missing candidate. The queue is 32 entries deep, one
+per possible head in the buffer, so it never overflows. The front entry has a
+register of its own, which drives the request fields directly, and the other
+31 form a ring. An entry is pushed in RC and popped when the packet's last
 flit is granted or discarded. Push and pop can happen in the same cycle.
 
 The read side is idle (a head is next), active (the head has been granted and
@@ -311,10 +334,16 @@ When the held output of the current packet goes down (see Credits, resync and
 link reset), the VC enters the discarding state. It drops one flit per cycle
 from the front of the buffer, flits of the same packet arriving later included,
 until the packet's last flit. Each dropped flit is counted as discarded and its
-credit is returned. The VC stays in this state until the last flit even if the
-link comes up again meanwhile, and then the next packet proceeds. A port frees
-at most one entry per cycle on the read side, either a grant or else one
-discard, taken from the lowest-numbered discarding VC.
+credit is returned. The state is latched, so the VC stays in it until the last
+flit even if the link comes up again meanwhile, and then the next packet
+proceeds. The down flags are registered as ``sa_down`` enters the port, and the
+first flit is dropped three cycles after ``sa_down`` rises at the earliest.
+
+A port frees at most one entry per cycle on the read side. A cycle in which a
+VC of the port can discard belongs to the discard. All four request registers
+of the port are held low for it, and the lowest-numbered discarding VC drops
+its flit. A discard therefore never depends on the grant, which arrives late
+in the cycle.
 
 Switch allocator and crossbar
 -----------------------------
@@ -333,18 +362,22 @@ edge.
 * The input stage picks one eligible VC per input port, round robin.
 * The output stage picks one input per output port, round robin, among the
   inputs whose chosen VC targets it.
-* A round-robin pointer moves past the winner only on a grant.
+* An input's pointer moves past its winner only when the output stage grants
+  that input. An output's pointer moves on every grant it makes.
 
-The source receives a one-hot ``sa_grant`` and ``sa_grant_esc``. The
-destination receives ``sa_dst_grant``, ``sa_dst_vc``, ``sa_dst_claim`` (a head
-that is not last, the VC becomes owned) and ``sa_dst_release`` (a last flit,
-the VC becomes free). A single-flit packet needs a free VC but neither claims
-nor keeps it. The allocator is separable, so under contention it does not
-always find the largest matching.
+The source receives a one-hot ``sa_grant`` and ``sa_grant_esc``. On a body
+flit ``sa_grant_esc`` repeats the escape bit of the held output, and the
+partition ignores it. The destination receives ``sa_dst_grant``,
+``sa_dst_vc``, ``sa_dst_claim`` (a head that is not last, the VC becomes
+owned) and ``sa_dst_release`` (any last flit, a single-flit head included, the
+VC becomes free). A single-flit packet needs a free VC but neither claims nor
+keeps it. The allocator is separable, so under contention it does not always
+find the largest matching.
 
 The crossbar is five 5:1 multiplexers of 140 bits (flit and input VC), each
-placed beside the output it feeds. Its selects and the source's 4:1 VC
-multiplexer select are registered at the SA/ST edge.
+placed beside the output it feeds. Its selects, held in registers inside the
+crossbar, and the source's 4:1 VC multiplexer select are registered at the
+SA/ST edge.
 
 Output port
 -----------
@@ -368,41 +401,55 @@ Credit return
 
 Every input VC keeps an owed count (0 to 32). It rises by one for each freed
 entry (a read-side grant or discard, or a write-side discard that returns a
-credit) and falls by one for each pulse sent on ``rx_credit``. Every VC with an
-owed credit pulses its wire in each cycle, except that the four wires are never
-high together outside the link-reset code. When all four are owed, the VC
-picked by a rotating pointer waits for a cycle and the pointer moves on. An
-input frees at most two entries per cycle, so three wires always suffice.
+credit) and falls by one for each pulse sent on ``rx_credit``. A write-side
+discard reaches the owed count one cycle late, which keeps route compute off
+the counter's path. Every VC with an owed credit pulses its wire in each
+cycle, except that the four wires are never high together outside the
+link-reset code. When all four are owed, the VC picked by a rotating pointer
+waits for a cycle, and the pointer moves on only in such cycles. An input
+frees at most two entries per cycle, so three wires always suffice.
 
 The link-reset code is all four credit wires high. One cycle of the code is a
 resync request, and two or more cycles are a link reset. A core reset is at
 least two cycles long on the pins (see Resets), so it is never taken for a
 resync.
 
+Below, cycle *c* is the first cycle of a code on the pins, and cycle *r* is
+the first cycle after this router's own core reset. The code is still on
+``rx_credit`` in cycle *r*, its last cycle.
+
 Receiver side
 ~~~~~~~~~~~~~
 
-* During reset ``rx_credit`` shows the code for as long as the core logic is
-  in reset, and no flit is accepted.
+* During a core reset ``rx_credit`` shows the code, up to and including cycle
+  *r*.
 * For a resync, an uncorrectable flit (see framing) puts the code on
   ``rx_credit`` for exactly one cycle *c*, which is cycle *t* + 3 for a flit
   on the pins in cycle *t*. The link is then quiet for QUIET = 8 cycles
   (*c* + 1 to *c* + 8). While quiet, the owed counts are held at 0 and frees
   are not counted. The recount takes owed[*v*] = 32 - occupancy[*v*] from the
   occupancy at the end of cycle *c* + 7, including that cycle's write and
-  free, and returned credits may appear from cycle *c* + 9. A further
-  uncorrectable flit while quiet restarts the quiet period without a new
-  code.
+  free, and returned credits may appear from cycle *c* + 9. Arriving flits
+  follow the framing rules throughout. A further uncorrectable flit while
+  quiet restarts the quiet period without a new code.
 * After this router's own reset the code is followed by the same quiet period
-  and recount. Arriving flits meanwhile follow the framing rules.
-* While the output of the same port sees a link reset (the neighbour is
-  down), no credits are returned and the owed counts are held at 0.
+  (*r* + 1 to *r* + 8) and recount, and credits may appear from cycle
+  *r* + 9. Until the recount, arriving flits are ignored as in reset, which
+  covers flits on the pins up to cycle *r* + 5.
+* From the cycle after the output of the same port takes the link down (the
+  neighbour is in reset), no credits are returned and the owed counts are
+  held at 0. For a code that starts on ``tx_credit`` in cycle *c*, the last
+  pulse leaves on the pins in cycle *c* + 3. Arriving flits are ignored from
+  then until the recount, which covers flits on the pins from cycle *c* + 2.
 * When that link reset ends, every VC that is mid-packet is closed with
   poisoned fillers until its count reaches zero. One filler per cycle enters
   the port at the link input register, for the lowest-numbered VC that is
   mid-packet and has room, and goes through DC and RC like an arriving flit.
   Then the quiet period and the recount follow as above. Fillers are written
-  as body flits, are not counted by this router and start no resync.
+  as body flits, are not counted by this router and start no resync. With no
+  packet to close, the recount falls in cycle *e* + 11, where *e* is the
+  first cycle without the code on ``tx_credit``, and credits may appear from
+  *e* + 13.
 
 Sender side
 ~~~~~~~~~~~
@@ -417,23 +464,42 @@ Sender side
   waiting for this output wait.
 * The first cycle without the code brings the link up. Credits then arrive as
   pulses from the neighbour's recount.
+* For the first eight cycles after its own reset the output ignores credit
+  pulses, which covers pulses on the pins up to cycle *r* + 6. The code is
+  always seen.
 
 With ``tx_credit`` registered, a code that starts on the pins in cycle *c*
 zeroes the counters at the end of *c* + 1 and, when it lasts, takes the link
 down at the end of *c* + 2. The last grant can happen in *c* + 1, so the last
-flit leaves on the pins in cycle *c* + 3.
+flit leaves on the pins in cycle *c* + 3, the same cycle as the last credit
+pulse on the reverse direction.
 
-A neighbour must put no flit on the link later than cycle *c* + 5 until it has
-new credits. A flit on the pins in cycle *c* + 5 is written at the end of
-*c* + 7 and is therefore in the recount. Hutchel-RTR itself stops at *c* + 3.
+Link partners
+~~~~~~~~~~~~~
 
-A neighbour that sees this router's reset code stops returning credits on the
-reverse direction once it has taken the link down, which Hutchel-RTR does from
-cycle *c* + 4. Pulses it sent before that can still arrive after a short
-reset has ended, so after its own reset the sender ignores credit pulses
-(but not the code) for its first seven cycles, that is pulses on the pins up
-to cycle *c* + 6. A neighbour must therefore return no credit on that
-direction after cycle *c* + 6.
+Every link partner, a neighbouring router or the tile's local units, keeps the
+rules below, and Hutchel-RTR keeps them at each of its ports. For a code that
+starts on the partner's credit input in cycle *c*:
+
+* It puts no flit on the link later than cycle *c* + 5 until it has new
+  credits. A flit on the pins in cycle *c* + 5 is written at the end of
+  *c* + 7 and is therefore in the recount. Hutchel-RTR stops at *c* + 3.
+* When the code lasts a second cycle, it returns no credit on the reverse
+  direction after cycle *c* + 6, and ignores every flit that arrives on that
+  link from cycle *c* + 2 until its recount. Hutchel-RTR sends its last pulse
+  in *c* + 3.
+
+For its own reset, with *r* the last cycle of its code:
+
+* The code lasts at least two cycles.
+* It ignores every flit that arrives up to cycle *r* + 5 and every credit pulse
+  up to cycle *r* + 6, and acts on the code from cycle *r*.
+* It keeps its credit wires at 0 from *r* + 1 to *r* + 8 and returns credits
+  from *r* + 9 at the earliest.
+
+A partner that took inputs from cycle *r* on would see the last flit and
+credit that the other end sent in *c* + 3 whenever its code is shorter than
+five cycles.
 
 After a core reset the recount returns 32 credits on each of four VCs at
 three per cycle, which takes 43 cycles.
@@ -456,23 +522,27 @@ Ordering where requests meet
    * - the link-reset code during a grant
      - the granted flit is sent, the counter becomes 0, a claimed VC is owned
        until the link goes down in the next cycle, which frees it
-   * - a grant and a read-side discard at one input port
-     - the grant frees its entry, the discard waits for a cycle without a grant
-       at that port
+   * - a read-side discard and requests at one input port
+     - the discard takes the cycle. All four request registers of the port
+       are held low for it, so no VC of that port is granted
    * - a read-side free and a write-side discard at one port
      - both are owed, two credits in one cycle
-   * - an arriving flit and a filler on one VC
-     - the filler takes the link input register and the arriving flit is
-       lost. A neighbour holds no credits while fillers are written, so this
-       does not happen in a correct system
+   * - an arriving flit while fillers are written
+     - the filler takes the link input register. Arriving flits are ignored
+       from the link down to the recount in any case, and a neighbour holds
+       no credits then
    * - a repair-table write while a head is translated
-     - a head in RC in the cycle that ends with the shadow write uses the old
-       entry, later heads use the new one
+     - a head in DC or RC in the cycle that ends with the shadow write uses
+       the old entry, and a head that reaches DC later uses the new one
    * - a ``COORD`` or ``ROUTE`` write while heads are routed
-     - heads in RC from the cycle after the write use the new values, queued
-       candidates are kept
-   * - a counter increment and ``CTRL`` clear in one cycle
-     - the clear wins, the event is lost
+     - the coordinate is used in DC and the ``ROUTE`` bits in RC, neither
+       registered again. A head in DC from the cycle after a ``COORD`` write
+       uses the new coordinate, and a head in RC from the cycle after a
+       ``ROUTE`` write the new bits. Queued candidates are kept
+   * - a counter event and a ``CTRL`` clear in one cycle
+     - the clear wins and the event is lost. A write-side discard is counted
+       a cycle after it happens, so one in the cycle before the clear is lost
+       too
    * - an AXI write and read of one register
      - done one at a time in the order accepted, so a read accepted after a
        write returns the new value
@@ -501,10 +571,10 @@ registers.
 ``COORD`` and ``ROUTE`` are written at the edge that ends the access cycle,
 and ``cfg_my_x``, ``cfg_my_y``, ``cfg_connect`` and ``cfg_turn`` come straight
 from them. A repair-table write loads the broadcast registers (``cfg_tbl_*``)
-at that edge, and the master copy and all five shadow copies are written
-together at the next one. The clear bit of ``CTRL`` gives a one-cycle
-``cfg_stat_clear`` pulse in the cycle after the write. Registers, fields and
-responses are listed in the interface document.
+at that edge, with ``cfg_tbl_we`` high for one cycle, and the master copy and
+all five shadow copies are written together at the next one. The clear bit of
+``CTRL`` gives a one-cycle ``cfg_stat_clear`` pulse in the cycle after the
+write. Registers, fields and responses are listed in the interface document.
 
 Resets
 ------
@@ -515,14 +585,15 @@ is asserted asynchronously, so used directly as a synchronous reset it could
 clear some flops and not others at one edge. Each synchronizer is therefore
 followed by plain flops, and their output is the synchronous reset of the
 domain, timed like any other path in both directions. In the core domain two
-plain flops at the top feed the spine and the four partitions, and each of
-them registers the reset once more before use, so every part leaves reset in
-the same cycle. In the AXI domain three plain flops feed the engine, the same
-depth. The engine also gates its ready and valid outputs with the
-synchronizer's output, so that they fall as soon as ``axi_rst_n`` is
-asserted. However short a reset pulse is, provided it meets the synchronizer
-flops' minimum pulse width, the logic behind it stays in reset for at least
-two cycles.
+plain flops at the top feed the four partitions and the local port, whose port
+logic registers the reset once more (``rtr_reset_pipe`` with one stage). A
+third flop at the top feeds the allocator, the crossbar and the configuration,
+so every part leaves reset in the same cycle. In the AXI domain one pipe of
+three plain flops feeds the engine, the same depth. The engine also gates its
+ready and valid outputs with the synchronizer's output, so that they fall as
+soon as ``axi_rst_n`` is asserted. However short a reset pulse is, provided it
+meets the synchronizer flops' minimum pulse width, the logic behind it stays
+in reset for at least two cycles.
 
 Every register has a synchronous reset, except the synchronizer flops and the
 weight-bus stages, which have none. Every functional flop can then be a scan
@@ -534,12 +605,14 @@ flop.
   not accepted. The weight bus keeps running. After the reset the receivers go
   quiet and recount, and the configuration must be written again, since with
   all connectivity bits 0 every head for another tile is discarded.
-* The AXI engine follows the core domain's reset, which it samples on
-  ``axi_clk`` as an ordinary synchronous signal. While the core is in reset it
-  accepts nothing, and a transaction that it has accepted in part or in whole
-  but not yet had acknowledged ends with SLVERR. A write that the core
-  performed just before the reset is cleared with the rest of the
-  configuration.
+* The AXI engine follows the core domain's reset, which it samples from the
+  spine's reset register through one ``axi_clk`` flop, as an ordinary
+  synchronous signal. While the core is in reset every ready is 0. A transfer
+  that is held, or whose request to the core is raised, is answered with
+  SLVERR and read data 0 and does not reach the core. A write with one half
+  accepted before the reset has its other half accepted afterwards and ends
+  with SLVERR. A write that the core performed just before the reset is
+  cleared with the rest of the configuration.
 * An AXI reset alone clears the AXI engine. A transaction in flight is
   abandoned with no response. A request that has already been raised is always
   performed by the core, and configuration and traffic are not affected.
@@ -556,7 +629,9 @@ port 12, so the design has 60. The macro is instantiated only in the wrapper
 ``rtr_sram_32x46``, and ``rtr_vc_buffer`` holds the three. Both clock pins take
 ``core_clk``, the write mask is tied to all ones, the write enable comes from
 RC and the read enable from the grant. Read data holds while the read enable is
-low.
+low. The write enable does not wait for route compute, so a clean or corrected
+flit that framing discards in an idle VC is written too. The write pointer
+does not move for it, and the entry stays free.
 
 The kit's behavioural model does not match the LEF, so we use our own model in
 ``sim/``, written from the LEF pins and the Liberty timing (read data 218 ps
@@ -588,15 +663,18 @@ the four partition roots at the same distance from the spine's centre. The
 ``axi_clk`` tree is small (the engine only) and is built to the core tree's
 insertion delay at the configuration registers, because the tree builder does
 not balance the two.
-Clock gates (``rtr_clock_gate``) gate only the repair-table shadow copies and
-the configuration registers. Their test enable is ``test_mode``.
+Clock gates (``rtr_clock_gate``) gate only registers that change on a
+configuration write. There is one per entry of each shadow table and of the
+master tables, and one each for ``COORD`` and ``ROUTE``. Every enable is also
+open during reset, so the synchronous reset reaches the gated registers and
+the tables clear on a core reset. The test enable is ``test_mode``.
 
 Floorplan
 ---------
 
-The outline is a rectangle about twice as wide as tall, with the spine
-vertical at its centre. Its width is two partitions, the spine and a strip of
-top-level port buffers on the west and east edges. Its height is two
+The outline is a rectangle with the spine vertical at its centre, meant to be
+about twice as wide as tall. Its width is two partitions, the spine and a strip
+of top-level port buffers on the west and east edges. Its height is two
 partitions and the channel between them.
 
 ::
@@ -617,32 +695,55 @@ partitions and the channel between them.
 Outline
 ~~~~~~~
 
-We derive the outline from the estimates in the size table, with every placed
-region at 52% utilization (cells and macros over area). Strips and the channel
-hold only port buffers and wires and are left out of the count. The outline is
-fixed at RTL freeze from the measured areas by the same steps.
+Both outlines are derived from the synthesized areas, with every placed region
+at 52% utilization (cells and macros over area). Strips and the channel hold
+only port buffers and wires and are left out of the count. The figures below
+are the current ones, before RTL freeze. The partition's outline is set in its
+flow configuration, and the top's is worked out from the partition's abstract
+and the top's own netlist when its floorplan starts.
 
-=========================================  ==========================
-item                                       value
-=========================================  ==========================
-partition, cells and macros                2,700 + 1,225 = 3,925 um2
-partition area at 52%                      7,550 um2
-spine, cells and macros                    3,300 + 1,225 = 4,525 um2
-spine area at 52%                          8,700 um2
-strip width (at least 3 um)                3 um
-channel between north and south copies     4 um (at most 10 um)
-outline height (width twice the height)    142 um
-partition height (142 - 4) / 2             69 um
-partition width 7,550 / 69                 110 um
-spine width 8,700 / 142                    62 um
-outline width 3 + 110 + 62 + 110 + 3       288 um
-outline                                    288 x 142 um
-=========================================  ==========================
+The partition's core height holds the two macro rows (33.6 um), the
+feedthrough pins of one vertical edge (30.1 um for 512 pins) and the allocator
+band (6 um) one above the other, so that no feedthrough crosses a macro. Its
+width then follows from the area, and 1.08 um around the core holds the pins.
 
-The height is the one at which the width that follows from the areas comes to
-twice the height, rounded down to a whole micrometre. The floorplan script
-snaps every figure to the row and track grid. The strips hold the buffers of
-1,092 ports per edge (two links of 290 pins and 512 bus pins).
+=================  ================================  ====================
+partition          derivation                        current
+=================  ================================  ====================
+cells and macros   synthesized cells + 12 macros     1,805 + 1,226 um2
+core area          (cells + macros) / 0.52           5,829 um2
+core height        33.6 + 30.1 + 6 um, in rows of    258 rows, 69.66 um
+                   0.27 um
+core width         area / height, in sites of        1,550 sites,
+                   0.054 um                          83.70 um
+outline            core + 1.08 um on every side      85.86 x 71.82 um
+=================  ================================  ====================
+
+The top has no margin at the north and south edges, so the copies stand on
+rows that start at the die's edge. The spine holds the top's own cells and the
+local port's macros outside the allocator band (16 um).
+
+=================  ================================  ====================
+top                derivation                        current
+=================  ================================  ====================
+channel            whole rows from 4 to 10 um, the   4.32 um
+                   fewest north-copy pins off their
+                   tracks
+height             2 x partition height + channel    147.96 um
+spine cells and    top's own cells + the local       2,860 + 1,226 um2
+macros             port's 12 macros
+spine width        area / 0.52 / (height - 16 um),   59.62 um
+                   in pairs of sites
+strip              fixed                             3.24 um
+width              2 x 1.08 + 2 x strip +            239.98 um
+                   2 x partition width + spine
+outline            width x height                    239.98 x 147.96 um
+=================  ================================  ====================
+
+The top is now 1.62 times as wide as tall, because the partition is tall for
+its area. We plan to reshape the partition to about 97 x 63.5 um, the same
+area, which gives a top of about 271 x 131 um, close to 2:1. The strips hold
+the buffers of 1,092 ports per edge (two links of 290 pins and 512 bus pins).
 
 Placements
 ~~~~~~~~~~
@@ -673,8 +774,9 @@ partition the 12 macros stand in two abutted rows of three abutted pairs,
 about 56 x 33.6 um, with a halo of 1 um. A pair holds one slice of two VCs,
 VC 2 and 3 in the row at the edge away from mid-height and VC 0 and 1 above
 it. The block keeps 10 um of logic on the spine side and leaves the rest, on
-the outer side, to the link receiver. The local port's 12 macros stand in the
-same arrangement at the spine's south end. The orientation of each macro
+the outer side, to the link receiver. The local port's 12 macros stand at the
+spine's south end in three rows of two mirrored pairs, each column holding the
+three slices of two VCs (VC 0 and 1 to the west). The orientation of each macro
 follows from its copy's orientation, so the floorplan script finds the macros
 by query and the CI floorplan check reads their orientation.
 
@@ -689,7 +791,7 @@ from the north (mid-height) corner down:
 * The inner edge starts with the 68 ``sa_*`` request, status and grant pins,
   which take about 4 um and lie inside the band.
 * Below them both edges carry the feedthroughs over the same span of about
-  28 um. Bit *i* enters on one edge and leaves on the other at the same
+  30 um. Bit *i* enters on one edge and leaves on the other at the same
   height, so every net runs straight. ``ft_outer_in`` and ``ft_outer_out``
   alternate on the outer edge, and ``ft_inner_out`` and ``ft_inner_in`` on
   the inner edge.
@@ -698,20 +800,32 @@ from the north (mid-height) corner down:
   ``stat_*``, and then ``core_clk``, ``core_rst_n``, ``port_id``,
   ``test_mode`` and scan.
 
+The north copies are mirrored top to bottom. The channel is chosen to put
+most of their pins on the top's tracks, but not every M6 pin lands on one. We
+plan to fix this at both levels with an M6 track offset that puts the
+partition's pins on the top's tracks in all four orientations.
+
 The top's pins on the west and east edges lie straight across the strips from
 the partition pins they serve, on the same layers and in the same order. On the
 north edge the AXI4-Lite, clock, reset and scan pins sit over the spine on M5
-and M7, with both clocks at the spine's centre line. The local port's pins are
-centred on the spine's south edge, ``local_rx_*`` on M5 and ``local_tx_*`` on
-M7. The integration notes list the top pin order.
+and M7, with the clocks and resets at the middle between the AXI4-Lite inputs
+and outputs, and scan at both ends. The local port's pins lie on the spine's
+south edge on M5 and M7, inputs on the west half and outputs on the east half.
+The integration notes list the top pin order.
 
 Mid-height band and allocation loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A band of 8 um either side of mid-height is kept for the
-allocator and for the request and grant pins of the four partitions. The pins
-sit at the inner edges next to mid-height, so all four are the same distance
-from the allocator at the spine's centre.
+A band of 8 um either side of mid-height is kept for the allocator and for
+the request and grant pins of the four partitions. The pins sit at the inner
+edges next to mid-height, so all four are the same distance from the allocator
+at the spine's centre. The allocator's cells are found in the netlist as those
+between the copies' request pins and their grant pins, together with the
+registers whose next state follows the requests (its round-robin pointers and
+the local port's request and credit registers). They are fenced into the band,
+which no other cell may enter. The strips are fenced in the same way for the
+port buffers of the west and east edges and the ties of the copies' unused
+outer inputs.
 
 Weight bus
 ~~~~~~~~~~
@@ -730,7 +844,7 @@ copies). The top ties the unused inputs low and leaves the unused outputs open.
 beside its own copies. Stage 2 drives ``wbus_out[255:0]`` through
 ``u_port_east`` and ``wbus_out[511:256]`` through ``u_port_south``. Each
 256-bit half routes on M4 and M6, which needs about 14 um of height at half
-track use, and its pins span about 28 um.
+track use, and its pins span about 30 um.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -787,12 +901,12 @@ ports                              path inside the partition                  in
 ``tx_*`` out, ``rx_credit``        register to pin                            450 ps  760 ps
 ``sa_*`` outputs                   request or status register to pin          140 ps  1,070 ps
 ``sa_grant*``, ``sa_dst_*``        pin to macro read pins, counters, owners   295 ps  915 ps
-``sa_down``                        pin to read-side state                     500 ps  710 ps
-``xb_src_*``                       macro read data through the multiplexer    420 ps  790 ps
-``xb_dst_*``                       pin through the fix-up to the output       315 ps  895 ps
-``cfg_*``, ``core_rst_n``,         pin to tables, route compute, reset stage  610 ps  600 ps
-``port_id``
-``stat_*``                         counter register to pin                    610 ps  600 ps
+``sa_down``                        pin to its input register                  500 ps  710 ps
+``xb_src_*``                       macro read data through the multiplexer    460 ps  750 ps
+``xb_dst_*``                       pin through the fix-up to the output       275 ps  935 ps
+``cfg_*``, ``core_rst_n``,         pin to tables, DC distances, route         810 ps  400 ps
+``port_id``                        compute, reset stage
+``stat_*``                         counter register to pin                    410 ps  800 ps
 ``ft_outer_in``, ``ft_outer_out``  feedthrough, outer end                             640 ps
 ``ft_inner_in``, ``ft_inner_out``  feedthrough, inner end                             320 ps
 ``scan_*``, ``test_mode``          scan ports in ``func``                     335 ps  875 ps
@@ -801,8 +915,8 @@ ports                              path inside the partition                  in
 Each feedthrough has 1,210 - 640 - 320 = 250 ps inside. The link budgets and
 the feedthroughs' outer ends leave 80 ps at the top for the strip, beyond the
 680 ps (links) and 560 ps (bus) that the requirements give outside the pins.
-The crossbar path is split 420 ps in the source partition, 400 ps in the spine
-and 315 ps in the destination, with the same 75 ps kept as the loop. In shift
+The crossbar path is split 460 ps in the source partition, 400 ps in the spine
+and 275 ps in the destination, with the same 75 ps kept as the loop. In shift
 mode every port has 50% of the 10 ns period, and ``scan_en`` and
 ``test_mode`` are held at 0 in ``func``.
 
@@ -828,24 +942,25 @@ cells). Each macro counts 1.2 mW.
 Size
 ----
 
-====================  ===========================  ======  ====================
-level                 cells (estimate)             macros  cells, macros (um2)
-====================  ===========================  ======  ====================
-``rtr_port``          20,000, up to 21,700 with    12      2,700 + 1,225
-                      route queues
-``hutchel_rtr`` own   about 25,000                 12      3,300 + 1,225
-total                 105,000 to 114,000           60      about 20,200
-====================  ===========================  ======  ====================
+The counts below are those of the first synthesis with 32 repair-table
+entries. Cell areas are the standard cells alone, and the macros count at
+their LEF size (6.08 x 16.8 um).
+
+====================  ========  ======  ====================
+level                 cells     macros  cells, macros (um2)
+====================  ========  ======  ====================
+``rtr_port``          12,603    12      1,805 + 1,226
+``hutchel_rtr`` own   18,812    12      2,860 + 1,226
+total                 69,224    60      10,080 + 6,129
+====================  ========  ======  ====================
 
 The top's own cells are the local input port, the bus stages, the crossbar,
-the allocator, AXI, the configuration and the port buffers. The local input
-port alone is about 18,000 cells by the partition's estimate, which the
-requirements' 16,000 leave out. The repair tables move the size most, at
-about 450 cells per entry (both dimensions, five shadow copies and the
-master). At 16 entries they take about 7,200 cells, at 8 about 3,600 and at 32
-about 14,400. The first synthesis counts cells per level.
-``REPAIR_ENTRIES`` is then set within 8 to 32 to come nearest 96,000, and this
-table is corrected to what the function needs.
+the allocator, AXI and the configuration. At 16 entries a partition had 11,742
+cells, 861 fewer. ``REPAIR_ENTRIES`` is 32, the largest legal value, because
+that comes nearest the planned count. Even so the design stays well below the
+requirements' 96,000 cells and the plan's 105,000. The plan's estimate of
+20,000 cells per partition in 2,700 um2 assumed more and smaller cells than
+synthesis gives. The function is not padded to reach the count.
 
 Test
 ----
@@ -859,10 +974,9 @@ Chains hold at most 400 flops each, and the core and AXI domains never share a
 chain. Each partition has eight chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, which reach the top's ``scan_in[8p+7:8p]`` and
 ``scan_out[8p+7:8p]`` for port *p*. The top has 24 chains of its own on bits
-55 to 32, of which bit 55 is the ``axi_clk`` chain. A partition has about
-2,700 flops at 16 entries and about 3,050 at 32, within the 3,200 that eight
-chains hold. The RTL has the scan ports only, and synthesis stitches the
-chains.
+55 to 32, of which bit 55 is the ``axi_clk`` chain. A partition has 2,983
+flops after synthesis, within the 3,200 that eight chains hold. The RTL has
+the scan ports only, and synthesis stitches the chains.
 
 Protocol models
 ---------------
@@ -894,6 +1008,7 @@ Known limitations
   output are discarded and counted.
 * The separable allocator does not always find the largest matching under
   contention.
-* A read-side discard waits for cycles in which its input port has no grant.
+* While a VC discards the rest of a cut packet, no VC of its input port is
+  granted, one cycle for each dropped flit.
 * Translation wraps at 1024 per dimension.
 * Timing through the macros rests on a typical-only Liberty view.
