@@ -124,3 +124,58 @@ eqcheck_clocks_rtr_port := core_clk
 eqcheck_resets_rtr_port := core_rst_n
 eqcheck_clocks_hutchel_rtr := core_clk axi_clk
 eqcheck_resets_hutchel_rtr := core_rst_n axi_rst_n
+
+# PARTITION VIEWS AT THE TOP
+# An abstract and a timing view a corner of a placed partition, each corner in a session of its own.
+# $(1) partition database, $(2) partition SDC, $(3) folder, $(4) corner, $(5) library tag of the corner
+abstract_view = PARTITION_DB=$(1) PARTITION_SDC=$(abspath $(2)) VIEW_FOLDER=$(3) VIEW_CORNER=$(4) \
+  VIEW_LIBS="$(subst _SS_,_$(5)_,$(synth_cell_libs)) $(LIB_NLDM)/fakeregfile_32x46.lib" \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYOUT_EXE) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/top_abstract.tcl \
+  > $(3)/$(4).log 2>&1 || { tail -20 $(3)/$(4).log; false; }
+abstract_command = mkdir -p $(3) && $(call abstract_view,$(1),$(2),$(3),slow,SS) && \
+  $(call abstract_view,$(1),$(2),$(3),fast,FF)
+
+# LAYOUT AFTER PLACEMENT
+# Clock tree with its repair, global route, detailed route with fill cells, and the final report
+# with the merged GDS.
+layout_steps_cts := do-4_1_cts do-4_cts
+layout_steps_grt := do-5_1_grt
+layout_steps_route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+layout_steps_final := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+layout_result_cts := 4_cts.odb
+layout_result_grt := 5_1_grt.odb
+layout_result_route := 5_route.odb
+layout_result_final := 6_final.gds
+
+# ROUTED PARTITION VIEWS
+# A timing view of the routed partition for each corner, each written by the layout tool in a session
+# of its own, and the abstract with the typical one.
+# $(1) design, $(2) corner, $(3) library tag of the corner, $(4) 1 to write the abstract too
+routed_view = RESULTS_DIR=$(CURDIR)/build/$(1)/results/base DESIGN_NAME=$(1) \
+  FLOW_SDC_FILE=$(abspath $(call constraints,$(1))) VIEW_CORNER=$(2) VIEW_ABSTRACT=$(4) \
+  VIEW_LIBS="$(subst _SS_,_$(3)_,$(synth_cell_libs)) $(LIB_NLDM)/fakeregfile_32x46.lib" \
+  $(LAYOUT_EXE) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/views.tcl \
+  > build/$(1)/logs/views_$(2).log 2>&1 || { tail -20 build/$(1)/logs/views_$(2).log; false; }
+
+# $(1) design
+views_command = $(call routed_view,$(1),slow,SS,0) && $(call routed_view,$(1),fast,FF,0) && \
+  $(call routed_view,$(1),typ,TT,1)
+
+# FLAT TIMING
+# Each level's placed netlist and parasitics, written by the layout tool from its database, then both
+# levels timed as one design.
+# $(1) database, $(2) folder, $(3) level
+flat_views_command = LEVEL_DB=$(1) VIEW_FOLDER=$(2) VIEW_LIBS="$(synth_cell_libs) $(LIB_NLDM)/fakeregfile_32x46.lib" \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYOUT_EXE) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/top_flat_views.tcl \
+  > $(2)/$(3)_views.log 2>&1 || { tail -20 $(2)/$(3)_views.log; false; }
+
+# $(1) netlists, $(2) top level's parasitics, $(3) partition's parasitics, $(4) partition SDC, $(5) report
+flat_timing_command = FLAT_LIBS="$(synth_cell_libs) $(LIB_NLDM)/fakeregfile_32x46.lib" \
+  FLAT_NETLISTS="$(1)" FLAT_TOP=hutchel_rtr FLAT_PARTITION=rtr_port \
+  FLAT_TOP_SPEF=$(2) FLAT_PARTITION_SPEF=$(3) \
+  FLAT_SDC=$(abspath $(call constraints,hutchel_rtr)) FLAT_PARTITION_SDC=$(abspath $(4)) FLAT_REPORT=$(5) \
+  $(LAYOUT_EXE) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/flat_timing.tcl \
+  > $(5:.rpt=.log) 2>&1; status=$$?; cat $(5); [ $$status -eq 0 ] || { tail -5 $(5:.rpt=.log); false; }
