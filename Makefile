@@ -17,6 +17,7 @@ blackboxes_rtr_port :=
 blackboxes_hutchel_rtr := rtr_port
 
 include tools/flow.mk
+include tools/sim.mk
 
 # STAGES
 # A stage runs when its result is older than the stage before it or than its hash file. The hash
@@ -45,9 +46,27 @@ scripts_floorplan := tools/flow.mk flow/scripts/floorplan.tcl flow/scripts/scan_
 scripts_macros := flow/scripts/macros.tcl
 scripts_taps := flow/scripts/taps.tcl
 scripts_pdn := flow/scripts/pdn.tcl flow/scripts/pins.tcl
-scripts_gpl := flow/scripts/scan_stitch.tcl
+scripts_gpl := flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl
 scripts_resize := flow/scripts/repair.tcl
 scripts_dp := flow/scripts/detail_place.tcl
+
+# Clock tree, global and detailed routing, and the final report with the GDS
+LAYOUT_STAGES += cts grt route final
+previous_cts := dp
+previous_grt := cts
+previous_route := grt
+previous_final := route
+settings_part_cts := cts
+settings_part_grt := grt
+settings_part_route := route
+settings_part_final := final
+scripts_cts := flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl
+scripts_grt := flow/scripts/global_route.tcl flow/scripts/global_route_report.tcl \
+  flow/scripts/stage_report.tcl
+scripts_route := flow/scripts/detail_route.tcl
+scripts_final := flow/scripts/final_report.tcl flow/scripts/stage_report.tcl
+settings_part_views := generate_abstract
+scripts_views := flow/scripts/views.tcl
 
 result_synth = build/$(1)/synth/netlist.v
 result_layout = build/$(1)/results/base/$(layout_result_$(2))
@@ -60,7 +79,7 @@ settings = sed -e ':join' -e '/\\$$/{N;s/\\\n//;b join}' flow/$(1)/config.mk \
 
 digest_synth = { sha256sum $(call sources,$(1)) $(call constraints,$(1)) tools/synth.tcl tools/flow.mk; \
   echo SYNTH_EFFORT=$(SYNTH_EFFORT); } | sha256sum
-digest_layout = { sha256sum $(scripts_$(2)); $(call settings,$(1),$(settings_part_$(2))); } | sha256sum
+digest_layout = { sha256sum $(scripts_$(2)) $(scripts_$(2)_$(1)); $(call settings,$(1),$(settings_part_$(2))); } | sha256sum
 
 # $(1) hash file, $(2) digest command
 define update_hash
@@ -112,8 +131,81 @@ endef
 
 $(foreach d,$(DESIGNS),$(eval $(call design_targets,$(d))))
 
+# Routed layout, its picture, and the partition's views for the level above
+define routed_targets
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) picture-routed-$(1)
+cts-$(1): $(call result,$(1),cts)
+grt-$(1): $(call result,$(1),grt)
+route-$(1): $(call result,$(1),route)
+final-$(1): $(call result,$(1),final)
+views-$(1): build/$(1)/results/base/$(1).lef
+
+build/$(1)/stamps/views.sha256: FORCE
+	$$(call update_hash,$$@,$$(call digest_layout,$(1),views))
+
+build/$(1)/results/base/$(1).lef: build/$(1)/stamps/views.sha256 $(call result,$(1),final)
+	$$(call run_stage,$(1),views,$$(call views_command,$(1)))
+
+picture-routed-$(1): $(call result,$(1),final)
+	@$$(call picture_command,$(1),build/$(1)/results/base/6_final.def,build/$(1)/$(1)_routed.png)
+endef
+
+$(eval $(call routed_targets,rtr_port))
+
+# TOP LEVEL
+# The top's own scripts by stage, hashed with the shared ones
+scripts_floorplan_hutchel_rtr := flow/scripts/top_outline.tcl
+scripts_macros_hutchel_rtr := flow/scripts/top_macros.tcl
+scripts_pdn_hutchel_rtr := flow/scripts/top_pins.tcl
+scripts_gpl_hutchel_rtr := flow/scripts/top_global_place.tcl flow/scripts/top_global_place_done.tcl
+scripts_resize_hutchel_rtr := flow/scripts/top_repair.tcl
+scripts_dp_hutchel_rtr := flow/scripts/top_detail_place.tcl
+
+# The top reads the partition's routed views once they are written, and until then an abstract and
+# timing views of its placed database.
+partition_results := build/rtr_port/results/base
+partition_abstract := build/hutchel_rtr/abstract
+partition_views := $(if $(wildcard $(partition_results)/rtr_port.lef),$(partition_results),$(partition_abstract))
+export PARTITION_VIEWS := $(CURDIR)/$(partition_views)
+picture_lefs += $(if $(filter hutchel_rtr,$(1)),$(PARTITION_VIEWS)/rtr_port.lef)
+
+# The top takes the partition's placed database as it stands and builds it only when it is missing,
+# so that a run of the top never redoes the partition's stages. The full path keeps it apart from
+# the stage rules.
+partition_database := $(CURDIR)/$(partition_results)/3_place.odb
+$(partition_database):
+	$(MAKE) --no-print-directory place-rtr_port
+
+$(partition_abstract)/rtr_port.lef: $(partition_database) $(call constraints,rtr_port) \
+    flow/scripts/top_abstract.tcl
+	$(call run_stage,hutchel_rtr,abstract,$(call abstract_command,$<,$(call constraints,rtr_port),$(partition_abstract)))
+
+# The routed views are named by their full path too, so that the top never runs the partition's stages.
+partition_lef := $(if $(filter $(partition_results),$(partition_views)),$(CURDIR)/)$(partition_views)/rtr_port.lef
+build/hutchel_rtr/results/base/2_1_floorplan.odb: $(partition_lef)
+
+.PHONY: abstract-rtr_port flat-timing
+abstract-rtr_port: $(partition_abstract)/rtr_port.lef
+
+# FLAT TIMING
+# Both levels' placed netlists with their own parasitics, timed as one design. FLAT_PARTITION_SDC
+# names the partition budgets that the loop's paths are held to.
+flat_folder := build/hutchel_rtr/flat
+FLAT_PARTITION_SDC ?= $(call constraints,rtr_port)
+
+$(flat_folder)/rtr_port.v: $(partition_database) flow/scripts/top_flat_views.tcl
+	@mkdir -p $(flat_folder)
+	$(call run_stage,hutchel_rtr,partition views,$(call flat_views_command,$<,$(flat_folder),rtr_port))
+
+$(flat_folder)/hutchel_rtr.v: $(call result,hutchel_rtr,dp) flow/scripts/top_flat_views.tcl
+	@mkdir -p $(flat_folder)
+	$(call run_stage,hutchel_rtr,top views,$(call flat_views_command,$<,$(flat_folder),hutchel_rtr))
+
+flat-timing: $(flat_folder)/rtr_port.v $(flat_folder)/hutchel_rtr.v
+	@$(call flat_timing_command,$^,$(flat_folder)/hutchel_rtr.spef,$(flat_folder)/rtr_port.spef,$(FLAT_PARTITION_SDC),$(CURDIR)/$(flat_folder)/loop.rpt)
+
 # OTHER CHECKS
-.PHONY: model bench mesh
+.PHONY: model bench mesh xcheck
 model:
 	$(MAKE) -C formal
 
@@ -122,3 +214,135 @@ bench:
 
 mesh:
 	tb/run.sh mesh
+
+xcheck:
+	tb/run.sh xcheck
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one failed, so that one failure hides no other. A step whose
+# input an earlier step did not make fails with it. Outputs and logs of the run go to build/ci.
+# Mutants run at the top, whose draw covers the partition's modules too.
+CI_SIGNOFF_CHECKS_hutchel_rtr := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS_rtr_port := lock,design,bench
+CI_THREADS := 8
+CI_OUT := build/ci
+CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
+  early-hutchel_rtr floorplan check-cases mesh xcheck
+
+.PHONY: ci check-cases ci-mesh ci-xcheck
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/summary.txt; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-$$step; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_OUT)/summary.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed" >> $(CI_OUT)/summary.txt; \
+	echo "== summary"; cat $(CI_OUT)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# Sign-off verdict: the last line must be SIGNOFF PASS or PARTIAL, and the exit code 0.
+# $(1) arguments, $(2) output file
+signoff_verdict = signoff run $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+  tail -n 1 $(2) | grep -Eq '^SIGNOFF (PASS|PARTIAL)' && [ $$status -eq 0 ]
+
+ci-signoff-%:
+	@mkdir -p $(CI_OUT)/signoff
+	@$(call signoff_verdict,signoff/$*.toml --only $(CI_SIGNOFF_CHECKS_$*) -j $(THREADS) \
+	  --out $(CI_OUT)/signoff/$*,$(CI_OUT)/signoff/$*.txt)
+
+# Flow gate on the database of global placement, once for each mode's constraints.
+# $(1) design, $(2) constraint files, $(3) DEF to write or nothing, $(4) bad input or nothing
+gate_run = GATE_DATABASE=$(layout_result_gpl) GATE_SDC="$(abspath $(2))" GATE_DEF="$(3)" GATE_EDIT="$(4)" \
+  $(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/checks/flow_gate.tcl \
+  LOG_DIR=$(CURDIR)/$(CI_OUT)/$(1) RUN_LOG_NAME_STEM=flow_gate
+
+ci-flow-%: gpl-%
+	@mkdir -p $(CI_OUT)/$*
+	@rm -f $(CI_OUT)/$*/placed.def; status=0; \
+	for sdc in $(wildcard constraints/$*/*.sdc); do \
+	  log=$(CI_OUT)/$*/gate_$$(basename $$sdc .sdc).log; \
+	  echo "$* flow gate with $$sdc"; \
+	  $(call gate_run,$*,$$sdc,$(CURDIR)/$(CI_OUT)/$*/placed.def,) > $$log 2>&1 || status=1; \
+	  grep -E '^(FAIL|FLOW GATE)' $$log; \
+	  grep -q '^FLOW GATE PASS' $$log || status=1; \
+	done; \
+	exit $$status
+
+ci-mesh:
+	tb/run.sh mesh
+
+ci-xcheck:
+	tb/run.sh xcheck
+
+ci-equivalence-%: equivalence-%
+	@echo "$* netlist after global placement proved equal to the RTL"
+
+# Early sign-off on the placed partition and on the synthesized top
+early_rtr_port := $(CI_OUT)/rtr_port/placed.def
+early_hutchel_rtr := $(call result_synth,hutchel_rtr)
+ci-early-hutchel_rtr: synth-hutchel_rtr
+
+ci-early-%:
+	@mkdir -p $(CI_OUT)/early
+	@$(call signoff_verdict,signoff/$*.toml --early $(early_$*) -j $(THREADS) \
+	  --out $(CI_OUT)/early/$*,$(CI_OUT)/early/$*.txt)
+
+# Floorplan and scan targets on the placed partition, and the routing layers of both levels
+# $(1) level, $(2) flow settings, $(3) placed design and its netlist, if any
+floorplan_check = python3 flow/checks/floorplan_check.py --level $(1) --config $(2) \
+  --limits signoff/$(1).limits.toml --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(synth_lefs) $(3)
+placed_rtr_port = --def $(1) --netlist $(call result_synth,rtr_port)
+
+ci-floorplan:
+	@status=0; \
+	$(call floorplan_check,rtr_port,flow/rtr_port/config.mk,$(call placed_rtr_port,$(early_rtr_port))) || status=1; \
+	$(call floorplan_check,hutchel_rtr,flow/hutchel_rtr/config.mk,) || status=1; \
+	exit $$status
+
+# BAD INPUTS
+# Each file of tests/cases is named CHECK.RULE.NAME and must make its check fail on RULE.
+CASES := $(notdir $(wildcard tests/cases/*))
+
+ci-check-cases: check-cases
+
+check-cases:
+	@test -f $(early_rtr_port) || { echo "$(early_rtr_port) is missing: run make ci-flow-rtr_port first"; false; }
+	@mkdir -p $(CI_OUT)/cases; missed=0; \
+	for case in $(CASES); do \
+	  $(MAKE) --no-print-directory case-$$case || missed=$$((missed + 1)); \
+	done; \
+	echo "$(words $(CASES)) bad inputs, $$missed not caught"; \
+	[ $$missed -eq 0 ]
+
+# $(1) case, $(2) command
+expect_failure = log=$(CI_OUT)/cases/$(1).log; rule=$$(echo $(1) | cut -d. -f2); \
+  if $(2) > $$log 2>&1; then status=0; else status=1; fi; \
+  if [ $$status -eq 1 ] && grep -q "^FAIL $$rule:" $$log; then \
+    echo "caught $(1): $$(grep -m 1 "^FAIL $$rule:" $$log)"; \
+  else \
+    echo "NOT CAUGHT $(1), see $$log"; false; \
+  fi
+
+# $(1) case, $(2) file that the case edits, $(3) edited copy
+edit_case = sed -f tests/cases/$(1) $(2) > $(3) && if cmp -s $(2) $(3); then echo "NOT CAUGHT $(1), it changes nothing"; false; fi
+
+case-flow_gate.%.tcl:
+	@$(call expect_failure,flow_gate.$*.tcl,$(call gate_run,rtr_port,$(call constraints,rtr_port),,$(CURDIR)/tests/cases/flow_gate.$*.tcl))
+
+case-flow_gate.%.sdc:
+	@$(call expect_failure,flow_gate.$*.sdc,$(call gate_run,rtr_port,$(call constraints,rtr_port) tests/cases/flow_gate.$*.sdc,,))
+
+case-floorplan.%.def.sed:
+	@$(call edit_case,floorplan.$*.def.sed,$(early_rtr_port),$(CI_OUT)/cases/floorplan.$*.def)
+	@$(call expect_failure,floorplan.$*.def.sed,$(call floorplan_check,rtr_port,flow/rtr_port/config.mk,$(call placed_rtr_port,$(CI_OUT)/cases/floorplan.$*.def)))
+
+case-floorplan.%.config.sed:
+	@$(call edit_case,floorplan.$*.config.sed,flow/rtr_port/config.mk,$(CI_OUT)/cases/floorplan.$*.mk)
+	@$(call expect_failure,floorplan.$*.config.sed,$(call floorplan_check,rtr_port,$(CI_OUT)/cases/floorplan.$*.mk,$(call placed_rtr_port,$(early_rtr_port))))

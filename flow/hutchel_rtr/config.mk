@@ -4,34 +4,56 @@ export PLATFORM = asap7
 
 FLOW_SCRIPTS = $(abspath $(dir $(DESIGN_CONFIG))../scripts)
 PROJECT_DIR = $(abspath $(dir $(DESIGN_CONFIG))../..)
-PARTITION_RESULTS = $(PROJECT_DIR)/build/rtr_port/results/base
 
 # LIBRARIES
-# The partition comes in as its abstract and its timing views, one per corner.
+# The partition comes in as its abstract and one timing view a corner. PARTITION_VIEWS names the
+# folder: the partition's routed views once they exist, an abstract of its placed database before.
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/rtr_port/results/base
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PARTITION_RESULTS)/rtr_port.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PARTITION_VIEWS)/rtr_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_RESULTS)/rtr_port_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_RESULTS)/rtr_port_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/rtr_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/rtr_port_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 export SDC_FILE = $(PROJECT_DIR)/constraints/hutchel_rtr/func.sdc
 
 export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 
 # FLOORPLAN
-# Two partitions of 93.042 um and a spine of 56 um across, with a strip of 3.5 um for port buffers
-# on the west and east edges; two partitions of 62.1 um and the 4 um channel high. The spine holds
-# the top's own cells (2,523 um2) and the local port's macros (1,226 um2) at 52%.
-export DIE_AREA = 0 0 249.102 132.300
-export CORE_AREA = 2.160 2.160 246.942 130.140
+# The outline is worked out from the partition's abstract and the top's own netlist when the
+# floorplan starts. Across: a strip for port buffers, a partition, the spine, a partition and a strip,
+# with 1.08 um at each side for the pins. Up: a partition, the channel and a partition, with no margin,
+# so that the copies stand on rows that start at the die's edge. The spine holds the top's own cells
+# and the local port's macros at TOP_UTILIZATION outside the band that the allocator keeps.
+#
+# At the first placement: partition 85.86 x 71.82 um; top cells 2,860 um2 (18,812 cells, 3,849 um2
+# with the macros' Liberty area) and twelve macros of 102.1 um2, so 4,086 um2 and 7,857 um2 at 52%.
+# Height 2 x 71.82 + 4.32 = 147.96 um (548 rows), spine 7,857 / (147.96 - 16) = 59.54, so 59.616 um
+# (1,104 sites). Width 2 x 1.08 + 2 x 3.24 + 2 x 85.86 + 59.616 = 239.976 um, 1.62 times the height;
+# a partition of 96 x 64 um, as first planned, gives 2.0.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export TOP_UTILIZATION = 0.52
+export TOP_PIN_MARGIN = 1.08
+export TOP_STRIP_WIDTH = 3.24
+export TOP_CHANNEL_MIN = 4.0
+export TOP_CHANNEL_MAX = 10.0
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Partitions own chains 0 to 31; the top's core domain has 32 to 54 and its AXI domain 55.
 export SCAN_CHAINS = core_clk 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 axi_clk 55
 export SCAN_CHAIN_LIMIT = 400
+
+# MACROS
+# Partitions mirrored around the spine, the local port's buffers at the spine's south end in three
+# rows of two mirrored pairs, and the allocator fenced into the band at mid-height.
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PIN_CHANNEL = 6.48
+export LOCAL_PORT_STRIP = 4.0
+export MACRO_PLACE_HALO = 1.0 1.0
+export ALLOCATOR_BAND = 8.0
 
 # TAPS AND POWER
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
@@ -40,15 +62,21 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PDN_TOP_LAYER = M9
 export PDN_PARTITIONS = rtr_port
+export PDN_PARTITION_HALO = 0.54
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# The ports are buffered before global placement by the top's own step, which fences the buffers of
+# the west and east ports into the strips.
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_done.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl

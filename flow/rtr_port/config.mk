@@ -21,10 +21,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rtr_port/func.sdc
 export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 
 # FLOORPLAN
-# Core at 52% of the synthesized cells (1,606 um2 at the first synthesis of the RTL) and the twelve
-# macros (1,226 um2), so 5,448 um2: 222 rows by 1,683 sites, with 1.08 um around it for the pins.
-export DIE_AREA = 0 0 93.042 62.100
-export CORE_AREA = 1.080 1.080 91.962 61.020
+# Core at 52% of the synthesized cells (1,805 um2 with 32 repair entries) and the twelve macros
+# (1,226 um2), so 5,828 um2, with 1.08 um around it for the pins. Its height stacks the two macro
+# rows (33.6 um), the feedthrough pins (30.1 um for 512 on each vertical edge) and the allocator
+# band (6 um), so that no feedthrough crosses a macro: 258 rows by 1,550 sites.
+export DIE_AREA = 0 0 85.860 71.820
+export CORE_AREA = 1.080 1.080 84.780 70.740
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -64,3 +66,34 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
+
+# CLOCK TREE
+# LVT buffers up to BUFx12f, the trunk estimated and routed on M5 and M6, and a skew bound so that
+# the builder spends no skew on timing: registers at the ports are held within 30 ps of the mean.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+
+# TIMING REPAIR
+# Port budgets count from the tree's mean arrival, so timing is repaired only once the constraints
+# are read again on the tree, at both corners. The register files need 50 ps of hold at their inputs,
+# and the grants reach their read enables within 240 ps at the slow corner: with 15 ps of hold margin
+# and 10 of setup, the repair could meet neither there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# The platform's quarter of each layer kept back left 320 tracks of overflow, most of it on M6 over
+# the macro rows, and all with free tracks.
+export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2-M4 0.20 M6 0.10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
+export ROUTED_HOLD_SLACK_MARGIN = 5
+
+# FINISHING
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

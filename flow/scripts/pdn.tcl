@@ -27,9 +27,11 @@ if {$top_layer == "M9"} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 }
 
-# Hardened partitions bring their grid up to M6, where the straps of M7 cross and join it.
+# Hardened partitions bring their grid up to M6, where the straps of M7 cross and join it. The core
+# straps of M5 and M6 stop a halo short of a partition, so that wires can turn in front of its pins.
 if {[info exists ::env(PDN_PARTITIONS)]} {
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PDN_PARTITIONS)
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PDN_PARTITIONS) \
+    -halo $::env(PDN_PARTITION_HALO)
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -123,5 +123,7 @@ dict for {domain indexes} $chains {
   }
 }
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Netlist of the flow through global placement, for the equivalence check
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(RESULTS_DIR)/3_3_place_gp.v
