@@ -204,6 +204,12 @@ $(flat_folder)/hutchel_rtr.v: $(call result,hutchel_rtr,dp) flow/scripts/top_fla
 flat-timing: $(flat_folder)/rtr_port.v $(flat_folder)/hutchel_rtr.v
 	@$(call flat_timing_command,$^,$(flat_folder)/hutchel_rtr.spef,$(flat_folder)/rtr_port.spef,$(FLAT_PARTITION_SDC),$(CURDIR)/$(flat_folder)/loop.rpt)
 
+# Small pictures for the README and the documents, made from the placed top and the routed partition
+.PHONY: doc-pictures
+doc-pictures: $(call result,hutchel_rtr,dp) $(call result,rtr_port,final)
+	@PICTURE_RESOLUTION=0.25 $(call picture_command,hutchel_rtr,build/hutchel_rtr/results/base/3_place.def,doc/images/hutchel_rtr_placed.png)
+	@PICTURE_RESOLUTION=0.15 $(call picture_command,rtr_port,build/rtr_port/results/base/6_final.def,doc/images/rtr_port_routed.png)
+
 # OTHER CHECKS
 .PHONY: model bench mesh xcheck
 model:

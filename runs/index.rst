@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at the
+slow corner (SS, 0.63 V, 100 C) with 5% derate and 40 ps uncertainty; before
+the clock tree it uses ideal clocks and placement estimates. Hold is judged
+only after the clock tree. Area is cells, taps and macros as placed. The record of
+each run is the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - p1
+     - rtr_port
+     - before 9c79130
+     - detailed placement
+     - -56
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - partition_first_placement.rst
+   * - p2
+     - rtr_port
+     - 9c79130
+     - detailed placement
+     - +23.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,420 (62.8% of the core)
+     - partition_first_placement.rst
+   * - p3
+     - rtr_port
+     - 207655c
+     - clock tree and repair
+     - +6.3
+     - 0
+     - +8.3
+     - not run
+     - not run
+     - 2,298 + 1,226
+     - partition_first_route.rst
+   * - p4
+     - rtr_port
+     - 207655c
+     - global route and repair
+     - +8.8
+     - 0
+     - +3.7
+     - 2 tracks
+     - not run
+     - 2,326 + 1,226
+     - partition_first_route.rst
+   * - p5
+     - rtr_port
+     - 207655c
+     - GDS, sign-off
+     - +9.3
+     - 0
+     - +5.3
+     - 2 tracks
+     - 0
+     - 2,327 + 1,226
+     - partition_first_route.rst
+   * - t1
+     - hutchel_rtr
+     - 207655c
+     - detailed placement
+     - +39.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,947 + 1,226 and four partitions
+     - top_first_placement.rst
