@@ -108,7 +108,7 @@ equivalence_command = \
  $(foreach box,$(blackboxes_$(1)),--blackbox $(box)) \
     --remove-port scan_out -o $(call eqcheck_folder,$(1))/in/ref.v $(call sources,$(1)) \
     > build/$(1)/logs/eqcheck_reference.log 2>&1 && \
-  sed -e '/^ *scan_out,$$/d' -e '/^ *output .* scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
+  sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(.*\) scan_out;$$/\1wire \2 scan_out;/' -e '/^ *assign scan_out\[/d' \
     $(2) > $(call eqcheck_folder,$(1))/in/net.v && \
   cp -r build/$(1)/synth/stages $(call eqcheck_folder,$(1))/in/stages && \
   sed -e 's|@TOP@|$(1)|' \
