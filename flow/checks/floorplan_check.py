@@ -26,6 +26,7 @@ PIN_EDGES = {
 # Registers and latches of the kit, of which the SDF cells are scan flops
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
+BUFFER = re.compile(r"BUFx\d+[a-z]*_ASAP7")   # port buffers between the last flop and scan_out
 
 # Point transforms of the DEF orientations, about the origin
 ORIENTATIONS = {
@@ -415,6 +416,11 @@ def check_chains(check, settings, design):
                 problems.append(f"chain {index} forks on net {net}")
                 break
             if not inputs:
+                buffers = [inst for inst, pin in members
+                           if pin == "A" and inst != "PIN" and BUFFER.match(design["components"][inst]["master"])]
+                if end not in members and len(buffers) == 1:
+                    net = terminal.get((buffers[0], "Y"))
+                    continue
                 if end not in members:
                     problems.append(f"chain {index} stops on net {net} after {count} flops, short of scan_out[{index}]")
                 break
