@@ -42,7 +42,7 @@ settings_part_gpl := place
 settings_part_resize := place
 settings_part_dp := place
 
-scripts_floorplan := tools/flow.mk flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+scripts_floorplan := tools/flow.mk flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl
 scripts_macros := flow/scripts/macros.tcl
 scripts_taps := flow/scripts/taps.tcl
 scripts_pdn := flow/scripts/pdn.tcl flow/scripts/pins.tcl
@@ -213,6 +213,7 @@ doc-pictures: $(call result,hutchel_rtr,dp) $(call result,rtr_port,final)
 # OTHER CHECKS
 .PHONY: model bench mesh xcheck
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C formal
 
 bench:

@@ -50,7 +50,17 @@
     "seconds": 40,
     "instance": "dut.u_port_north",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=contention +seed=1",
+      "+test=discard",
+      "+test=selfaddr",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=errors",
+      "+test=link_reset",
+      "+test=axi",
+      "+test=repair",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

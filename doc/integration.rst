@@ -1,9 +1,8 @@
 Hutchel-RTR integration notes
 =============================
 
-Hutchel-RTR is the tile's five-port mesh router, a hard block in ASAP7, now
-240 x 148 um and planned at about 271 x 131 um (before RTL freeze, see the
-specification, section Floorplan). It takes ``core_clk`` at 800 MHz and
+Hutchel-RTR is the tile's five-port mesh router, a hard block in ASAP7, about
+268 x 133 um before RTL freeze (see the specification, section Floorplan). It takes ``core_clk`` at 800 MHz and
 ``axi_clk`` at 400 MHz, connects to the four neighbouring routers and to the
 tile's local port, and carries the memory block's 512-bit weight bus from its
 west edge to its east edge in exactly two cycles. These notes give what the

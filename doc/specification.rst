@@ -703,20 +703,21 @@ flow configuration, and the top's is worked out from the partition's abstract
 and the top's own netlist when its floorplan starts.
 
 The partition's core height holds the two macro rows (33.6 um), the
-feedthrough pins of one vertical edge (30.1 um for 512 pins) and the allocator
-band (6 um) one above the other, so that no feedthrough crosses a macro. Its
-width then follows from the area, and 1.08 um around the core holds the pins.
+feedthrough pins of one vertical edge (about 18.6 um for 512 pins) and the
+allocator band (6 um) one above the other, so that no feedthrough crosses a
+macro. The height is chosen so that the top is twice as wide as tall, the width
+then follows from the area, and 1.08 um around the core holds the pins.
 
 =================  ================================  ====================
 partition          derivation                        current
 =================  ================================  ====================
 cells and macros   synthesized cells + 12 macros     1,805 + 1,226 um2
 core area          (cells + macros) / 0.52           5,829 um2
-core height        33.6 + 30.1 + 6 um, in rows of    258 rows, 69.66 um
-                   0.27 um
-core width         area / height, in sites of        1,550 sites,
-                   0.054 um                          83.70 um
-outline            core + 1.08 um on every side      85.86 x 71.82 um
+core height        top width / height = 2, in rows   230 rows, 62.10 um
+                   of 0.27 um
+core width         area / height, in sites of        1,738 sites,
+                   0.054 um                          93.85 um
+outline            core + 1.08 um on every side      96.01 x 64.26 um
 =================  ================================  ====================
 
 The top has no margin at the north and south edges, so the copies stand on
@@ -729,20 +730,20 @@ top                derivation                        current
 channel            whole rows from 4 to 10 um, the   4.32 um
                    fewest north-copy pins off their
                    tracks
-height             2 x partition height + channel    147.96 um
+height             2 x partition height + channel    132.84 um
 spine cells and    top's own cells + the local       2,860 + 1,226 um2
 macros             port's 12 macros
-spine width        area / 0.52 / (height - 16 um),   59.62 um
+spine width        area / 0.52 / (height - 16 um),   67.28 um
                    in pairs of sites
 strip              fixed                             3.24 um
-width              2 x 1.08 + 2 x strip +            239.98 um
+width              2 x 1.08 + 2 x strip +            267.95 um
                    2 x partition width + spine
-outline            width x height                    239.98 x 147.96 um
+outline            width x height                    267.95 x 132.84 um
 =================  ================================  ====================
 
-The top is now 1.62 times as wide as tall, because the partition is tall for
-its area. We plan to reshape the partition to about 97 x 63.5 um, the same
-area, which gives a top of about 271 x 131 um, close to 2:1. The strips hold
+The top is 2.02 times as wide as tall. A first partition of 85.86 x 71.82 um,
+with its feedthrough pins on every second track, made the top 1.62:1. The
+strips hold
 the buffers of 1,092 ports per edge (two links of 290 pins and 512 bus pins).
 
 Placements
@@ -783,15 +784,18 @@ by query and the CI floorplan check reads their orientation.
 Pins
 ~~~~
 
-Pins on the partition's vertical edges use every second track of M4 and M6,
-leaving out M6 slots that would meet a supply strap. Each group is spread
+Pins on the partition's vertical edges use every M4 track and every second
+M6 track, leaving out M6 slots that would meet a supply strap. M6 tracks start
+0.020 um up at both levels, so that the pins of the mirrored north copies land
+on the top's tracks (twice the offset equals twice the partition height plus
+the channel, modulo the 0.064 um pitch). Each group is spread
 evenly over its slots, in index order from mid-height outward. In the R0 view,
 from the north (mid-height) corner down:
 
 * The inner edge starts with the 68 ``sa_*`` request, status and grant pins,
   which take about 4 um and lie inside the band.
 * Below them both edges carry the feedthroughs over the same span of about
-  30 um. Bit *i* enters on one edge and leaves on the other at the same
+  18.6 um, which ends above the macro rows. Bit *i* enters on one edge and leaves on the other at the same
   height, so every net runs straight. ``ft_outer_in`` and ``ft_outer_out``
   alternate on the outer edge, and ``ft_inner_out`` and ``ft_inner_in`` on
   the inner edge.
@@ -982,10 +986,18 @@ Protocol models
 ---------------
 
 The credit, resync and link-reset rules and the write-side framing are
-model-checked before their RTL is written, with two small Murphi models run by
-``make model`` outside CI. One covers the messages between two routers on one
-link, the other the input VC pipeline cycle by cycle. They have not been run
-yet, so the rules above rest on review alone.
+model-checked with two small Murphi models run by ``make model`` outside CI.
+One covers the messages between two routers on one link, the other the input
+VC pipeline cycle by cycle. Both pass (5.2 million and 2.3 million states).
+The link model found five faults in the first statement of the rules, each now
+part of the rules above: a flit that finds its buffer full is not written, a
+packet cut by a link down is latched and dropped to its last flit, the input
+is quiet from link down through the closing, every flit arriving before the
+recount is dropped, and an output counts no credit pulse for the quiet period
+after its own reset. The quiet period passes at 6 cycles and fails at 5, so 8
+leaves two cycles of margin, and the logic must stay in reset for at least two
+cycles. The note Protocol models gives the sizes, what each model
+leaves out, the counterexamples and the bench runs that cover them.
 
 Known limitations
 -----------------

@@ -28,11 +28,9 @@ export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* D
 # so that the copies stand on rows that start at the die's edge. The spine holds the top's own cells
 # and the local port's macros at TOP_UTILIZATION outside the band that the allocator keeps.
 #
-# At the first placement: partition 85.86 x 71.82 um; top cells 2,860 um2 (18,812 cells, 3,849 um2
-# with the macros' Liberty area) and twelve macros of 102.1 um2, so 4,086 um2 and 7,857 um2 at 52%.
-# Height 2 x 71.82 + 4.32 = 147.96 um (548 rows), spine 7,857 / (147.96 - 16) = 59.54, so 59.616 um
-# (1,104 sites). Width 2 x 1.08 + 2 x 3.24 + 2 x 85.86 + 59.616 = 239.976 um, 1.62 times the height;
-# a partition of 96 x 64 um, as first planned, gives 2.0.
+# With a partition of 96.012 x 64.26 um and the top's 4,086 um2 of cells and macros (7,857 um2 at
+# 52%): height 2 x 64.26 + 4.32 = 132.84 um, spine 7,857 / (132.84 - 16) = 67.25, so 67.284 um, and
+# width 2 x 1.08 + 2 x 3.24 + 2 x 96.012 + 67.284 = 267.948 um, 2.02 times the height.
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export TOP_UTILIZATION = 0.52
 export TOP_PIN_MARGIN = 1.08
@@ -40,6 +38,11 @@ export TOP_STRIP_WIDTH = 3.24
 export TOP_CHANNEL_MIN = 4.0
 export TOP_CHANNEL_MAX = 10.0
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+# M6 tracks start 0.020 um up at both levels: with a 64.26 um partition and the 4.32 um channel, the
+# pins of the mirrored north copies then land on the top's tracks (2 x offset = 2 x height + channel,
+# modulo the 0.064 um pitch). The platform sets MAKE_TRACKS after this file.
+override export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export M6_TRACK_OFFSET = 0.020
 export SKIP_REPORT_METRICS = 1
 
 # Partitions own chains 0 to 31; the top's core domain has 32 to 54 and its AXI domain 55.

@@ -23,10 +23,13 @@ export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* D
 # FLOORPLAN
 # Core at 52% of the synthesized cells (1,805 um2 with 32 repair entries) and the twelve macros
 # (1,226 um2), so 5,828 um2, with 1.08 um around it for the pins. Its height stacks the two macro
-# rows (33.6 um), the feedthrough pins (30.1 um for 512 on each vertical edge) and the allocator
-# band (6 um), so that no feedthrough crosses a macro: 258 rows by 1,550 sites.
-export DIE_AREA = 0 0 85.860 71.820
-export CORE_AREA = 1.080 1.080 84.780 70.740
+# rows (33.6 um), the feedthrough pins and the allocator band (6 um), so that no feedthrough crosses
+# a macro, and makes the top twice as wide as tall: 230 rows by 1,738 sites.
+export DIE_AREA = 0 0 96.012 64.260
+export CORE_AREA = 1.080 1.080 94.932 63.180
+# The platform sets MAKE_TRACKS after this file, so the setting must override it.
+override export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export M6_TRACK_OFFSET = 0.020
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -50,6 +53,9 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PDN_TOP_LAYER = M6
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pins.tcl
+# Pins take every M4 track and every second M6 track, so that 512 on each vertical edge fit above
+# the macro rows and leave room in the band for the partition's own wires.
+export PIN_TRACK_STEPS = M4 1 M6 2
 
 # The band kept for the allocator reaches 8 um either side of mid-height, which lies 2 um above the
 # north edge in the middle of the channel between north and south copies.

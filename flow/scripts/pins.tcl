@@ -1,6 +1,6 @@
 # PIN SLOTS
-# Pins of the vertical edges lie on every second track of M4 and M6. An M6 slot is left out where it
-# would meet a supply strap of M6, which runs to the core's edge at the same height.
+# Pins of the vertical edges lie on every PIN_TRACK_STEPS track of each layer. An M6 slot is left out
+# where it would meet a supply strap of M6, which runs to the core's edge at the same height.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,12 +34,12 @@ foreach net [$block getNets] {
 }
 
 set slots {}
-foreach layer_name {M4 M6} {
+foreach {layer_name step} $::env(PIN_TRACK_STEPS) {
   set layer [$tech findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   set keep_out [expr {[$layer getSpacing] + [$layer getWidth]}]
   set tracks [$grid getGridY]
-  for {set i 0} {$i < [llength $tracks]} {incr i 2} {
+  for {set i 0} {$i < [llength $tracks]} {incr i $step} {
     set y [lindex $tracks $i]
     if {$y < [$die yMin] + $keep_out || $y > [$die yMax] - $keep_out} {
       continue
@@ -123,8 +123,19 @@ if {$allocator_bottom < $through_top} {
   utl::error FLW 913 "Allocator pins reach below the band kept for them, to $allocator_bottom um"
 }
 set through_bottom [band_bottom $through_top [llength $east_through]]
+set macro_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_top [expr {max($macro_top, double([[$inst getBBox] yMax]) / $dbu)}]
+  }
+}
+if {$through_bottom < $macro_top} {
+  utl::error FLW 914 [format "Feedthrough pins reach down to %.3f um, below the macro rows at %.3f um" \
+    $through_bottom $macro_top]
+}
 place_on_edge west $west_through [slots_between $through_top $through_bottom]
 place_on_edge east $east_through [slots_between $through_top $through_bottom]
+utl::report [format "Feedthrough pins from %.3f to %.3f um" $through_bottom $through_top]
 
 # LINK
 set below [expr {$through_bottom - 0.5}]
