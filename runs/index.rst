@@ -87,3 +87,25 @@ each run is the file named in the last column.
      - not run
      - 3,947 + 1,226 and four partitions
      - top_first_placement.rst
+   * - p6
+     - rtr_port
+     - 88ffd5c
+     - GDS, sign-off
+     - +15.7
+     - 0
+     - +6.0
+     - 2 tracks
+     - 0
+     - 2,356 + 1,226
+     - partition_reshape.rst
+   * - t2
+     - hutchel_rtr
+     - 88ffd5c
+     - detailed placement
+     - +29.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - partition_reshape.rst
