@@ -161,6 +161,15 @@ scripts_gpl_hutchel_rtr := flow/scripts/top_global_place.tcl flow/scripts/top_gl
 scripts_resize_hutchel_rtr := flow/scripts/top_repair.tcl
 scripts_dp_hutchel_rtr := flow/scripts/top_detail_place.tcl
 
+# Clock tree to GDS. The partition's routed views and GDS must exist by then.
+scripts_final_hutchel_rtr := flow/scripts/upper_metal_rc.tcl
+
+.PHONY: cts-hutchel_rtr grt-hutchel_rtr route-hutchel_rtr final-hutchel_rtr
+cts-hutchel_rtr: $(call result,hutchel_rtr,cts)
+grt-hutchel_rtr: $(call result,hutchel_rtr,grt)
+route-hutchel_rtr: $(call result,hutchel_rtr,route)
+final-hutchel_rtr: $(call result,hutchel_rtr,final)
+
 # The top reads the partition's routed views once they are written, and until then an abstract and
 # timing views of its placed database.
 partition_results := build/rtr_port/results/base

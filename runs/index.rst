@@ -109,3 +109,14 @@ each run is the file named in the last column.
      - not run
      - not kept
      - partition_reshape.rst
+   * - t3
+     - hutchel_rtr
+     - after 9b47798
+     - clock tree; global route failed
+     - +19.5 after the tree
+     - 0
+     - +10.0
+     - 6,825 (failed)
+     - not run
+     - 4,168 + 1,226 and four partitions
+     - top_first_route_attempt.rst

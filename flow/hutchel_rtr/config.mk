@@ -83,3 +83,36 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_done.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
+
+# CLOCK TREE
+# The copies' views give their clock pins a max_clock_tree_path of about 177 ps at the slow corner
+# and 90 to 105 at the fast one. The tree builder counts these as the sinks' insertion delay and
+# balances the copies' registers, not their pins, against the spine's, so the pins are reached that
+# much earlier. The cells, layers and skew limit are the partition's.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+
+# TIMING REPAIR
+# Port budgets count from the tree's mean arrival, so timing is repaired only once the constraints
+# are read again on the tree, at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# Signals stay on M7 and below, and M8 and M9 carry only the power grid.
+export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2-M4 0.20 M6 0.10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
+export ROUTED_HOLD_SLACK_MARGIN = 5
+
+# FINISHING
+# The GDS takes in the routed partition's own.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rtr_port/results/base/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_metal_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -1,0 +1,5 @@
+# UPPER METAL RESISTANCE
+# The platform leaves M8 and M9 without resistance, which stops the drop analysis of a grid that
+# reaches them. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
