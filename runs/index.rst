@@ -120,3 +120,14 @@ each run is the file named in the last column.
      - not run
      - 4,168 + 1,226 and four partitions
      - top_first_route_attempt.rst
+   * - p7
+     - rtr_port
+     - bca6091
+     - whole sign-off, SIGNOFF PASS
+     - +20.5
+     - 0
+     - +2.6
+     - 2 tracks
+     - 0
+     - 2,356 + 1,226
+     - signoff_rtr_port.rst
