@@ -63,7 +63,11 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(call sources,$(1))" \
   SDC_FILE=$(abspath $(call constraints,$(1))) \
   DONT_USE_CELLS='$$(LAYOUT_DONT_USE_CELLS)' \
-  NUM_CORES=$(THREADS)
+  NUM_CORES=$(THREADS) \
+  LAYOUT_SETTINGS_TCL=$(layout_settings_$(1))
+
+# Settings of the router's own, for the top only (layout_settings_top.tcl says why).
+layout_settings_hutchel_rtr := $(CURDIR)/tools/layout_settings_top.tcl
 
 # The netlist from synthesis goes in as it is (SYNTH_NETLIST_FILES).
 layout_steps_floorplan := do-yosys do-1_synth do-2_1_floorplan
