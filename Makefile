@@ -60,7 +60,8 @@ settings_part_cts := cts
 settings_part_grt := grt
 settings_part_route := route
 settings_part_final := final
-scripts_cts := flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl
+scripts_cts := flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl \
+  flow/scripts/top_fences.tcl
 scripts_grt := flow/scripts/global_route.tcl flow/scripts/global_route_report.tcl \
   flow/scripts/stage_report.tcl
 scripts_route := flow/scripts/detail_route.tcl
@@ -155,10 +156,10 @@ $(eval $(call routed_targets,rtr_port))
 # TOP LEVEL
 # The top's own scripts by stage, hashed with the shared ones
 scripts_floorplan_hutchel_rtr := flow/scripts/top_outline.tcl
-scripts_macros_hutchel_rtr := flow/scripts/top_macros.tcl
+scripts_macros_hutchel_rtr := flow/scripts/top_macros.tcl tools/layout_settings_top.tcl
 scripts_pdn_hutchel_rtr := flow/scripts/top_pins.tcl
 scripts_gpl_hutchel_rtr := flow/scripts/top_global_place.tcl flow/scripts/top_global_place_done.tcl
-scripts_resize_hutchel_rtr := flow/scripts/top_repair.tcl
+scripts_resize_hutchel_rtr := flow/scripts/top_repair.tcl flow/scripts/top_fences.tcl
 scripts_dp_hutchel_rtr := flow/scripts/top_detail_place.tcl
 
 # Clock tree to GDS. The partition's routed views and GDS must exist by then.

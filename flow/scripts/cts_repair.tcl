@@ -39,6 +39,11 @@ close $report
 
 # TIMING REPAIR
 repair_timing_helper
+# At the top, the cells that repair added join the fences that they serve.
+if {[llength [[ord::get_db_block] getRegions]] > 0} {
+  source [file join [file dirname [info script]] top_fences.tcl]
+  join_fences
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -1,3 +1,8 @@
+# Settings of the router's own that the build names for this level, kept in the database from here
+if {[info exists ::env(LAYOUT_SETTINGS_TCL)] && $::env(LAYOUT_SETTINGS_TCL) != ""} {
+  source $::env(LAYOUT_SETTINGS_TCL)
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
