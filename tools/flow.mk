@@ -166,20 +166,3 @@ routed_view = RESULTS_DIR=$(CURDIR)/build/$(1)/results/base DESIGN_NAME=$(1) \
 # $(1) design
 views_command = $(call routed_view,$(1),slow,SS,0) && $(call routed_view,$(1),fast,FF,0) && \
   $(call routed_view,$(1),typ,TT,1)
-
-# FLAT TIMING
-# Each level's placed netlist and parasitics, written by the layout tool from its database, then both
-# levels timed as one design.
-# $(1) database, $(2) folder, $(3) level
-flat_views_command = LEVEL_DB=$(1) VIEW_FOLDER=$(2) VIEW_LIBS="$(synth_cell_libs) $(LIB_NLDM)/fakeregfile_32x46.lib" \
-  PLATFORM_DIR=$(PLATFORM_DIR) \
-  $(LAYOUT_EXE) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/top_flat_views.tcl \
-  > $(2)/$(3)_views.log 2>&1 || { tail -20 $(2)/$(3)_views.log; false; }
-
-# $(1) netlists, $(2) top level's parasitics, $(3) partition's parasitics, $(4) partition SDC, $(5) report
-flat_timing_command = FLAT_LIBS="$(synth_cell_libs) $(LIB_NLDM)/fakeregfile_32x46.lib" \
-  FLAT_NETLISTS="$(1)" FLAT_TOP=hutchel_rtr FLAT_PARTITION=rtr_port \
-  FLAT_TOP_SPEF=$(2) FLAT_PARTITION_SPEF=$(3) \
-  FLAT_SDC=$(abspath $(call constraints,hutchel_rtr)) FLAT_PARTITION_SDC=$(abspath $(4)) FLAT_REPORT=$(5) \
-  $(LAYOUT_EXE) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/flat_timing.tcl \
-  > $(5:.rpt=.log) 2>&1; status=$$?; cat $(5); [ $$status -eq 0 ] || { tail -5 $(5:.rpt=.log); false; }
