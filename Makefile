@@ -197,28 +197,45 @@ build/hutchel_rtr/results/base/2_1_floorplan.odb: $(partition_lef)
 .PHONY: abstract-rtr_port flat-timing
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef
 
-# FLAT TIMING
-# Both levels' placed netlists with their own parasitics, timed as one design. FLAT_PARTITION_SDC
-# names the partition budgets that the loop's paths are held to.
-flat_folder := build/hutchel_rtr/flat
-FLAT_PARTITION_SDC ?= $(call constraints,rtr_port)
+# PROJECT CHECKS
+include flow/checks/flat.mk flow/checks/scan.mk flow/checks/targets.mk
 
-$(flat_folder)/rtr_port.v: $(partition_database) flow/scripts/top_flat_views.tcl
-	@mkdir -p $(flat_folder)
-	$(call run_stage,hutchel_rtr,partition views,$(call flat_views_command,$<,$(flat_folder),rtr_port))
-
-$(flat_folder)/hutchel_rtr.v: $(call result,hutchel_rtr,dp) flow/scripts/top_flat_views.tcl
-	@mkdir -p $(flat_folder)
-	$(call run_stage,hutchel_rtr,top views,$(call flat_views_command,$<,$(flat_folder),hutchel_rtr))
-
-flat-timing: $(flat_folder)/rtr_port.v $(flat_folder)/hutchel_rtr.v
-	@$(call flat_timing_command,$^,$(flat_folder)/hutchel_rtr.spef,$(flat_folder)/rtr_port.spef,$(FLAT_PARTITION_SDC),$(CURDIR)/$(flat_folder)/loop.rpt)
-
-# Small pictures for the README and the documents, made from the placed top and the routed partition
+# Small pictures for the README and the documents, made from both routed levels
 .PHONY: doc-pictures
-doc-pictures: $(call result,hutchel_rtr,dp) $(call result,rtr_port,final)
-	@PICTURE_RESOLUTION=0.25 $(call picture_command,hutchel_rtr,build/hutchel_rtr/results/base/3_place.def,doc/images/hutchel_rtr_placed.png)
+doc-pictures: $(call result,hutchel_rtr,final) $(call result,rtr_port,final)
+	@PICTURE_RESOLUTION=0.25 $(call picture_command,hutchel_rtr,build/hutchel_rtr/results/base/6_final.def,doc/images/hutchel_rtr_routed.png)
 	@PICTURE_RESOLUTION=0.15 $(call picture_command,rtr_port,build/rtr_port/results/base/6_final.def,doc/images/rtr_port_routed.png)
+
+# SIGN-OFF
+# Every level from its netlist to GDS and through the sign-off command, the partition first since
+# the top reads its routed views and its report, then the project's own scripts. Each level is built
+# by a make of its own, so that the top finds the partition's routed views when its floorplan starts.
+# All steps run even when one fails, and the run fails if any did.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS := 4
+SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr targets xcheck
+
+.PHONY: signoff signoff-layout-rtr_port signoff-layout-hutchel_rtr signoff-run-%
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
+	for step in signoff-layout-rtr_port signoff-run-rtr_port signoff-layout-hutchel_rtr \
+	    signoff-run-hutchel_rtr $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-28s %s\n' $$step $$result >> $(SIGNOFF_OUT)/summary.txt; \
+	done; \
+	echo "== sign-off summary"; cat $(SIGNOFF_OUT)/summary.txt; [ $$failed -eq 0 ]
+
+signoff-layout-rtr_port:
+	$(MAKE) --no-print-directory final-rtr_port views-rtr_port
+
+signoff-layout-hutchel_rtr:
+	$(MAKE) --no-print-directory final-hutchel_rtr
+
+signoff-run-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.txt 2>&1; \
+	status=$$?; tail -n 40 $(SIGNOFF_OUT)/$*.txt; \
+	tail -n 1 $(SIGNOFF_OUT)/$*.txt | grep -q '^SIGNOFF PASS' && [ $$status -eq 0 ]
 
 # OTHER CHECKS
 .PHONY: model bench mesh xcheck
@@ -325,7 +342,7 @@ ci-floorplan:
 
 # BAD INPUTS
 # Each file of tests/cases is named CHECK.RULE.NAME and must make its check fail on RULE.
-CASES := $(notdir $(wildcard tests/cases/*))
+CASES := $(notdir $(wildcard tests/cases/floorplan.* tests/cases/flow_gate.*))
 
 ci-check-cases: check-cases
 

@@ -1,0 +1,1 @@
+/-max 800 \[get_ports stat_\*\]/d

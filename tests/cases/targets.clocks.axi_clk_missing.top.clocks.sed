@@ -1,0 +1,1 @@
+/^clock axi_clk /d

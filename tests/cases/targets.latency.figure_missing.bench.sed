@@ -1,0 +1,1 @@
+/^FIGURE head_latency_cycles /d

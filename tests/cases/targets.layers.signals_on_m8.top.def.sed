@@ -1,0 +1,1 @@
+/^NETS/,/^END NETS/s/ NEW M7 / NEW M8 /

@@ -1,0 +1,1 @@
+/^NETS/,/^END NETS/s/ VIA56$/ VIA67/

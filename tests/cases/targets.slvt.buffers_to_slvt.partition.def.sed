@@ -1,0 +1,1 @@
+/^COMPONENTS/,/^END COMPONENTS/s/ \(BUFx[0-9a-z]*\|INVx[0-9a-z]*\)_ASAP7_75t_[LR] / \1_ASAP7_75t_SL /

@@ -1,0 +1,1 @@
+s/^FIGURE throughput_pct .*/FIGURE throughput_pct 80.00/
