@@ -40,25 +40,25 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["sa_*"]   # allocation loop, requests out and grants in
+name = ["sa_*"]   # allocation loop, requests out and grants in; requests drive the spine's wires
 modes = ["func"]
 input_ns = [0.0, 0.915]
 output_ns = [0.0, 1.070]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 20.0
 
 [[timing.port]]
-name = ["xb_src_*", "xb_dst_*"]   # crossbar, buffer read data out and switched flit in
+name = ["xb_src_*", "xb_dst_*"]   # crossbar, buffer read data out and switched flit in; read data drive the spine's wires
 modes = ["func"]
 input_ns = [0.0, 0.935]
 output_ns = [0.0, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 20.0
 
 [[timing.port]]
-name = ["rx_*", "tx_*"]   # mesh link, the top's 680 ps and 80 ps of port buffer, wire and tree offset
+name = ["rx_*", "tx_*"]   # mesh link, the top's 680 ps and 80 ps of port buffer, wire and tree offset; inputs 30 ps early for hold
 modes = ["func"]
-input_ns = [0.0, 0.760]
+input_ns = [-0.030, 0.760]
 output_ns = [0.0, 0.760]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -114,7 +114,7 @@ modes = ["shift"]
 input_ns = [0.0, 7.320]
 output_ns = [0.0, 8.560]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 20.0
 
 [[timing.port]]
 name = ["xb_src_*", "xb_dst_*"]
@@ -122,12 +122,12 @@ modes = ["shift"]
 input_ns = [0.0, 7.480]
 output_ns = [0.0, 6.000]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 20.0
 
 [[timing.port]]
 name = ["rx_*", "tx_*"]
 modes = ["shift"]
-input_ns = [0.0, 6.080]
+input_ns = [-0.030, 6.080]
 output_ns = [0.0, 6.080]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

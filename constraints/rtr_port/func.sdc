@@ -19,8 +19,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
+# Requests and buffer read data drive the spine's wires from the pin, 19 fF at the farthest copy in
+# the first routed top, so those outputs are sized for 20 fF.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+set_load 20 [get_ports -filter "direction == output" {sa_* xb_src_*}]
 
 # PORT BUDGETS
 # Each delay is the time outside the partition in the worst of its four placements.
@@ -46,10 +49,12 @@ set_input_delay {*}$core -max 935 [get_ports xb_dst_*]
 set_input_delay {*}$core -min 0 [get_ports xb_dst_*]
 
 # Mesh link
+# A link input may come 30 ps before the mean edge, so that the partition keeps its own hold margin
+# and the top's strips need no hold buffers between the port buffer and the pin.
 set link_inputs [get_ports -filter "direction == input" {rx_* tx_*}]
 set link_outputs [get_ports -filter "direction == output" {rx_* tx_*}]
 set_input_delay {*}$core -max 760 $link_inputs
-set_input_delay {*}$core -min 0 $link_inputs
+set_input_delay {*}$core -min -30 $link_inputs
 set_output_delay {*}$core -max 760 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 

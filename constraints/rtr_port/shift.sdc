@@ -21,6 +21,7 @@ set_case_analysis 1 [get_ports test_mode]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+set_load 20 [get_ports -filter "direction == output" {sa_* xb_src_*}]
 
 # PORT BUDGETS
 # Each delay is eight times its functional figure, so it keeps the same share of the cycle.
@@ -49,7 +50,7 @@ set_input_delay {*}$core -min 0 [get_ports xb_dst_*]
 set link_inputs [get_ports -filter "direction == input" {rx_* tx_*}]
 set link_outputs [get_ports -filter "direction == output" {rx_* tx_*}]
 set_input_delay {*}$core -max 6080 $link_inputs
-set_input_delay {*}$core -min 0 $link_inputs
+set_input_delay {*}$core -min -30 $link_inputs
 set_output_delay {*}$core -max 6080 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
