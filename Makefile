@@ -61,7 +61,7 @@ settings_part_grt := grt
 settings_part_route := route
 settings_part_final := final
 scripts_cts := flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl \
-  flow/scripts/top_fences.tcl
+  flow/scripts/top_fences.tcl flow/scripts/clock_balance.tcl
 scripts_grt := flow/scripts/global_route.tcl flow/scripts/global_route_report.tcl \
   flow/scripts/stage_report.tcl
 scripts_route := flow/scripts/detail_route.tcl

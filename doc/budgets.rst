@@ -23,9 +23,19 @@ hold uncertainty                 10 ps
 derate, cells and nets           5% early and late
 derate, ``fakeregfile_32x46``    10% early and late (typical view only)
 port driver                      ``BUFx2_ASAP7_75t_R``
-port load                        5 fF
-minimum input and output delay   0 on every port
+port load                        5 fF, and 20 fF on the partition's
+                                 ``sa_*`` and ``xb_src_*`` outputs
+minimum input and output delay   0 on every port, and -30 ps on the
+                                 partition's link inputs
 ===============================  ==========================================
+
+The partition's requests and buffer read data drive the spine's wires
+straight from the pin, 19 fF at the farthest copy of the first routed top, so
+those outputs are sized for 20 fF. A link input of the partition may arrive
+30 ps before the mean edge. The partition then keeps its own hold margin on
+the link inputs, and the top's 3.24 um strips need no hold buffers between a
+port buffer and a copy's pin (the first routed top had an 87 ps buffer there,
+which took the strip's whole share of the input budget).
 
 A path inside one cycle has 1,210 ps once the setup uncertainty is taken off.
 Port delays count from the mean clock arrival at the registers of the level

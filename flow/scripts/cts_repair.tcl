@@ -37,6 +37,16 @@ foreach master $macro_masters {
 }
 close $report
 
+# CLOCK BALANCE
+# With more than one clock, the earlier trees are delayed to the latest, and the port delays then
+# take their reference registers again.
+if {[llength [all_clocks]] > 1} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  source $::env(FLOW_SDC_FILE)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+}
+
 # TIMING REPAIR
 repair_timing_helper
 # At the top, the cells that repair added join the fences that they serve.
