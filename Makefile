@@ -261,7 +261,7 @@ CI_SIGNOFF_CHECKS_rtr_port := lock,design,bench
 CI_THREADS := 8
 CI_OUT := build/ci
 CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
-  early-hutchel_rtr floorplan check-cases mesh xcheck
+  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck
 
 .PHONY: ci check-cases ci-mesh ci-xcheck
 ci:
@@ -311,6 +311,10 @@ ci-flow-%: gpl-%
 
 ci-mesh:
 	tb/run.sh mesh
+
+# The scan check's bad inputs, on the netlist of global placement, whose chains are stitched
+ci-scan-cases: gpl-rtr_port
+	@$(MAKE) --no-print-directory check-scan-cases SCAN_CASE_NETLIST=build/rtr_port/results/base/3_3_place_gp.v
 
 ci-xcheck:
 	tb/run.sh xcheck

@@ -17,7 +17,7 @@ proc clock_means {corner} {
 }
 
 set means [clock_means slow]
-set latest [tcl::mathop::max {*}[dict values $means]]
+set latest [expr "max([join [dict values $means] ,])"]
 foreach clock [dict keys $means] {
   set port [get_ports -quiet $clock]
   if {$port == ""} {
@@ -43,5 +43,5 @@ foreach clock [dict keys $means] {
   }
   set fast [clock_means fast]
   utl::report [format "Clock %s: %d buffers at its root; mean arrival %.1f ps slow (latest %.1f), %.1f ps fast (latest %.1f)" \
-    $clock $added [dict get $means $clock] $latest [dict get $fast $clock] [tcl::mathop::max {*}[dict values $fast]]]
+    $clock $added [dict get $means $clock] $latest [dict get $fast $clock] [expr "max([join [dict values $fast] ,])"]]
 }
