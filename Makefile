@@ -192,7 +192,16 @@ $(partition_abstract)/rtr_port.lef: $(partition_database) $(call constraints,rtr
 
 # The routed views are named by their full path too, so that the top never runs the partition's stages.
 partition_lef := $(if $(filter $(partition_results),$(partition_views)),$(CURDIR)/)$(partition_views)/rtr_port.lef
-build/hutchel_rtr/results/base/2_1_floorplan.odb: $(partition_lef)
+build/hutchel_rtr/results/base/2_1_floorplan.odb: $(partition_lef) $(CURDIR)/build/hutchel_rtr/budget/rtr_port_slow.lib
+
+# The partition's slow view with every arc held to its budget, for the top's flow. The view comes
+# with the abstract or the routed views.
+$(PARTITION_VIEWS)/rtr_port_slow.lib: $(partition_lef) ;
+
+# The partition's slow view with every arc held to its budget, for the top's flow
+$(CURDIR)/build/hutchel_rtr/budget/rtr_port_slow.lib: $(PARTITION_VIEWS)/rtr_port_slow.lib signoff/rtr_port.toml \
+    signoff/rtr_port.limits.toml flow/scripts/budget_view.py
+	python3 flow/scripts/budget_view.py --view $< --budgets signoff/rtr_port.toml --out $@
 
 .PHONY: abstract-rtr_port flat-timing
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef

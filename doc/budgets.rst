@@ -246,6 +246,21 @@ add up across both levels. The delays at the outer edge stay above the top's
 5,000 ps in shift (the least is 5,120 ps at ``ft_outer_*``), so the top's
 shift budgets are covered too.
 
+Budgets at the top
+~~~~~~~~~~~~~~~~~~
+
+The top is timed by the partition's view, which holds the partition's real
+delays, so the top's repair sees a boundary path as met while the top's own
+share overruns its budget. The first routed top took 690 ps of the 400 ps
+outside the partition on ``cfg_*`` and 422 of 320 on ``ft_inner_in``, with
+every path still met. At the slow corner the top's flow therefore reads a
+budget view of the partition (``flow/scripts/budget_view.py``). In it every
+setup arc at an input is at least the inside share less the partition's mean
+clock latency, every clock-to-output arc at least that latency plus the inside
+share, and every feedthrough arc at least what the cycle leaves between its
+two pins (250 ps). No arc is quicker than the partition's own. The fast view,
+sign-off and flat timing read the real view and netlist.
+
 Checks
 ------
 

@@ -131,3 +131,36 @@ each run is the file named in the last column.
      - 0
      - 2,356 + 1,226
      - signoff_rtr_port.rst
+   * - t4
+     - hutchel_rtr
+     - 5691e43
+     - final, GDS
+     - +29.1
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,933 + 1,226 and four partitions
+     - top_first_route.rst
+   * - p8
+     - rtr_port
+     - 60e5839
+     - final, GDS and views
+     - +10.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,403 + 1,226
+     - budgets_from_flat_timing.rst
+   * - t5
+     - hutchel_rtr
+     - 60e5839
+     - final, GDS
+     - +79.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,898 + 1,226 and four partitions
+     - budgets_from_flat_timing.rst

@@ -14,7 +14,11 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PARTITION_VIEWS)/rtr_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/rtr_port_slow.lib
+# At the slow corner the flow times the copies by a budget view, in which no arc of the partition is
+# quicker than its budget, so that the top's own share of each boundary path is repaired to its
+# budget. Sign-off and flat timing read the partition's real view and netlist.
+PARTITION_BUDGET_VIEW ?= $(PROJECT_DIR)/build/hutchel_rtr/budget/rtr_port_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_BUDGET_VIEW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/rtr_port_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 export SDC_FILE = $(PROJECT_DIR)/constraints/hutchel_rtr/func.sdc

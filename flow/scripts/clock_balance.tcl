@@ -45,3 +45,68 @@ foreach clock [dict keys $means] {
   utl::report [format "Clock %s: %d buffers at its root; mean arrival %.1f ps slow (latest %.1f), %.1f ps fast (latest %.1f)" \
     $clock $added [dict get $means $clock] $latest [dict get $fast $clock] [expr "max([join [dict values $fast] ,])"]]
 }
+
+# HARDENED BLOCKS
+# A block's registers sit its view's clock tree path behind its clock pin. The tree builder reached
+# the copies' pins so early that their registers came 27 ps before the top's mean at the slow corner,
+# which the budgets of every boundary path then paid for. Clock buffers go in front of each early
+# block's clock pin until its registers' mean arrival is within half a buffer of the top's.
+proc view_tree_latency {master} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {![string match [$master getName]* [file tail $file]]} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set paths {}
+    set pattern {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)}
+    foreach kind {min max} {
+      if {[regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+        lappend paths $value
+      }
+    }
+    if {[llength $paths] == 2} {
+      return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+    }
+  }
+  return ""
+}
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  utl::error FLW 972 "No arrival of core_clk at [get_full_name $pin]"
+}
+
+set top_mean [mean_clock_arrival core_clk slow]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set latency [view_tree_latency $master]
+  set clock_pin [get_pins -quiet [$inst getName]/core_clk]
+  if {$latency == "" || $clock_pin == ""} {
+    continue
+  }
+  set added 0
+  set step 0.0
+  while {$top_mean - ([pin_arrival $clock_pin slow] + $latency) > $step / 2} {
+    set before [pin_arrival $clock_pin slow]
+    set box [[sta::sta_to_db_pin $clock_pin] getBBox]
+    insert_buffer -buffer_cell $balance_buffer -load_pins $clock_pin \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name clock_balance_[$inst getName] -net_name clock_balance_[$inst getName]
+    estimate_parasitics -placement
+    set step [expr {[pin_arrival $clock_pin slow] - $before}]
+    incr added
+    if {$step <= 0 || $added > 10} {
+      utl::error FLW 973 "Clock buffers in front of [$inst getName] do not delay it ($added added)"
+    }
+  }
+  utl::report [format "Block %s: %d buffers at its clock pin; registers at %.1f ps against the top's %.1f ps (slow)" \
+    [$inst getName] $added [expr {[pin_arrival $clock_pin slow] + $latency}] $top_mean]
+}
