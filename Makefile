@@ -60,8 +60,7 @@ settings_part_cts := cts
 settings_part_grt := grt
 settings_part_route := route
 settings_part_final := final
-scripts_cts := flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl \
-  flow/scripts/top_fences.tcl flow/scripts/clock_balance.tcl
+scripts_cts := flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl
 scripts_grt := flow/scripts/global_route.tcl flow/scripts/global_route_report.tcl \
   flow/scripts/stage_report.tcl
 scripts_route := flow/scripts/detail_route.tcl
@@ -161,6 +160,7 @@ scripts_pdn_hutchel_rtr := flow/scripts/top_pins.tcl
 scripts_gpl_hutchel_rtr := flow/scripts/top_global_place.tcl flow/scripts/top_global_place_done.tcl
 scripts_resize_hutchel_rtr := flow/scripts/top_repair.tcl flow/scripts/top_fences.tcl
 scripts_dp_hutchel_rtr := flow/scripts/top_detail_place.tcl
+scripts_cts_hutchel_rtr := flow/scripts/top_fences.tcl flow/scripts/clock_balance.tcl
 
 # Clock tree to GDS. The partition's routed views and GDS must exist by then.
 scripts_final_hutchel_rtr := flow/scripts/upper_metal_rc.tcl

@@ -2,7 +2,7 @@ Hutchel-RTR integration notes
 =============================
 
 Hutchel-RTR is the tile's five-port mesh router, a hard block in ASAP7, about
-268 x 133 um before RTL freeze (see the specification, section Floorplan). It takes ``core_clk`` at 800 MHz and
+267.95 x 132.84 um, fixed at RTL freeze (see the specification, section Floorplan). It takes ``core_clk`` at 800 MHz and
 ``axi_clk`` at 400 MHz, connects to the four neighbouring routers and to the
 tile's local port, and carries the memory block's 512-bit weight bus from its
 west edge to its east edge in exactly two cycles. These notes give what the
@@ -15,8 +15,8 @@ Pins
 Pins are placed as below. The west and east edge pins lie straight across
 from the partition pins they serve, on M4 and M6, and each group runs in index
 order from mid-height outward, so the upper and lower groups of an edge mirror
-each other. Exact heights follow from the partition pins and change with the
-outline until RTL freeze.
+each other. Exact heights follow from the partition pins and are fixed with the outline
+at RTL freeze.
 
 .. list-table::
    :header-rows: 1

@@ -698,9 +698,17 @@ Outline
 Both outlines are derived from the synthesized areas, with every placed region
 at 52% utilization (cells and macros over area). Strips and the channel hold
 only port buffers and wires and are left out of the count. The figures below
-are the current ones, before RTL freeze. The partition's outline is set in its
-flow configuration, and the top's is worked out from the partition's abstract
-and the top's own netlist when its floorplan starts.
+are those of RTL freeze, and the outline is fixed with them. The partition's
+outline is set in its flow configuration, and the top's is worked out from the
+partition's abstract and the top's own netlist when its floorplan starts.
+
+Over all levels the synthesized cells and macros (2,860 + 1,226 um2 at the
+top and 4 x (1,808 + 1,226) um2 in the copies, 16,222 um2) fill 45.9% of the
+top's core of 35,307 um2, since the strips, the channel and the partitions'
+pin margins hold no cells of their own. The routed cells, taps and macros of
+both levels fill 56.1% of it (runs t4 and p8). At 52% over all levels the
+synthesized area would need a spine 34 um wide, which cannot hold the top's
+own cells, and the routed area an outline of 289.0 x 132.84 um.
 
 The partition's core height holds the two macro rows (33.6 um), the
 feedthrough pins of one vertical edge (about 18.6 um for 512 pins) and the
@@ -711,7 +719,7 @@ then follows from the area, and 1.08 um around the core holds the pins.
 =================  ================================  ====================
 partition          derivation                        current
 =================  ================================  ====================
-cells and macros   synthesized cells + 12 macros     1,805 + 1,226 um2
+cells and macros   synthesized cells + 12 macros     1,808 + 1,226 um2
 core area          (cells + macros) / 0.52           5,829 um2
 core height        top width / height = 2, in rows   230 rows, 62.10 um
                    of 0.27 um

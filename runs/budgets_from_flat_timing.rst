@@ -73,9 +73,50 @@ link              out    770.3     760       outside, port buffer and strip wire
 ``sa_`` requests  out    149.1     140       inside, with the top's wire
 ================  =====  ========  ========  =======================================
 
-The top's repair sees each of these paths as met, since the views hold the
-partition's real delays, and it has no reason to shorten the top's part. The
-``cfg_`` and weight-bus paths have the most to spare inside the partition.
-Either the top is given the budgets as its own constraints, or the budgets
-move toward what each side needs. Neither is done yet, so the misses stand in
-``signoff/pending``.
+The top's repair saw each of these paths as met, since the views hold the
+partition's real delays, and it had no reason to shorten the top's part.
+
+Budget view and block clocks (t6)
+---------------------------------
+
+* At the slow corner the top's flow now reads a budget view of the partition
+  (``flow/scripts/budget_view.py``): no setup, clock-to-output or feedthrough
+  arc is quicker than the partition's budget. With it alone (run not kept in
+  the table) ``cfg_`` came down to 322 ps of 400 and ``ft_inner_in`` to 361 of
+  320, and the flow's own timing against the budgets showed the link inputs
+  63 ps short, because the copies' registers sat 27 ps before the top's mean.
+* One clock buffer in front of each copy's clock pin now brings the copies'
+  registers to within 5 ps of the top's mean (326.4 to 329.2 ps against
+  329.8 ps for the spine at the slow corner).
+
+.. code-block:: text
+
+   run  setup slow (flat)  hold fast (flat)  loop pairs over  boundary pins over  worst margin
+   t5   +38.9              +10.3             3 of 30          427                 -290.0 (cfg_)
+   t6   +30.8              +10.2             12 of 30         252                 -27.4
+
+At the slow corner these classes still read over their budgets on t6:
+
+================  =====  ========  ========  ========================================
+class             dir.   used      budget    share
+================  =====  ========  ========  ========================================
+``ft_outer_in``   in     667.4     640       outside, the west strip
+``xb_src_``       out    475.4     460       inside
+``xb_dst_``       in     285.8     275       inside
+``sa_`` grants    in     299.2     295       inside
+``sa_`` requests  out    149.2     140       inside
+``scan_out``      out    338.1     335       inside
+================  =====  ========  ========  ========================================
+
+The loop's spine share is 579 to 634 ps against 700. The 12 loop pairs that
+miss do so by the requests' 1 to 9 ps over 140 inside the source copy.
+
+Every share that still misses but one is the partition's, by 3 to 15 ps. The
+partition meets the same budgets in its own sign-off, where the reference
+register of its port delays shares the partition's 175 ps clock tree with the
+register at the far end, and the 5% derate on that tree cancels. In flat
+timing the far end is the top's, and about half of the derate on the copy's
+own tree (9 ps) falls into the partition's share. The budgets keep 75 ps for
+this on the loop alone. A guard band of about 15 ps inside the partition on
+every port class, or a share of the cycle kept on every boundary path as on
+the loop, would close it. Neither is done yet.

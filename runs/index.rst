@@ -164,3 +164,14 @@ each run is the file named in the last column.
      - 0
      - 3,898 + 1,226 and four partitions
      - budgets_from_flat_timing.rst
+   * - t6
+     - hutchel_rtr
+     - 695a3fe
+     - final, GDS
+     - +30.8 (flat)
+     - 0
+     - +10.2 (flat)
+     - 0
+     - 0
+     - 3,966 + 1,226 and four partitions
+     - budgets_from_flat_timing.rst
