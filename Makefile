@@ -156,7 +156,7 @@ $(eval $(call routed_targets,rtr_port))
 # The top's own scripts by stage, hashed with the shared ones
 scripts_floorplan_hutchel_rtr := flow/scripts/top_outline.tcl
 scripts_macros_hutchel_rtr := flow/scripts/top_macros.tcl tools/layout_settings_top.tcl
-scripts_pdn_hutchel_rtr := flow/scripts/top_pins.tcl
+scripts_pdn_hutchel_rtr := flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 scripts_gpl_hutchel_rtr := flow/scripts/top_global_place.tcl flow/scripts/top_global_place_done.tcl
 scripts_resize_hutchel_rtr := flow/scripts/top_repair.tcl flow/scripts/top_fences.tcl
 scripts_dp_hutchel_rtr := flow/scripts/top_detail_place.tcl
@@ -201,13 +201,22 @@ $(PARTITION_VIEWS)/rtr_port_slow.lib: $(partition_lef) ;
 # The partition's slow view with every arc held to its budget, for the top's flow
 $(CURDIR)/build/hutchel_rtr/budget/rtr_port_slow.lib: $(PARTITION_VIEWS)/rtr_port_slow.lib signoff/rtr_port.toml \
     signoff/rtr_port.limits.toml flow/scripts/budget_view.py
-	python3 flow/scripts/budget_view.py --view $< --budgets signoff/rtr_port.toml --out $@
+	python3 flow/scripts/budget_view.py --view $< --budgets signoff/rtr_port.toml \
+	  --limits signoff/rtr_port.limits.toml --out $@
 
 .PHONY: abstract-rtr_port flat-timing
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef
 
 # PROJECT CHECKS
 include flow/checks/flat.mk flow/checks/scan.mk flow/checks/targets.mk
+
+# The partition's drop is judged with its grid fed where the top's M7 straps reach it. The feed
+# points come from the routed top and are committed, so that the partition's sign-off reads them
+# without the top: run this after a change to the top's grid.
+.PHONY: partition-feed
+partition-feed: $(call result,hutchel_rtr,final)
+	python3 flow/scripts/partition_feed.py --def build/hutchel_rtr/results/base/6_final.def \
+	  --lef $(PARTITION_VIEWS)/rtr_port.lef --out signoff/rtr_port_feed.toml
 
 # Small pictures for the README and the documents, made from both routed levels
 .PHONY: doc-pictures

@@ -120,3 +120,33 @@ own tree (9 ps) falls into the partition's share. The budgets keep 75 ps for
 this on the loop alone. A guard band of about 15 ps inside the partition on
 every port class, or a share of the cycle kept on every boundary path as on
 the loop, would close it. Neither is done yet.
+
+Final top (t7)
+--------------
+
+Run t7 adds a denser grid over the copies and a slew margin (see the sign-off
+record) and keeps a clock buffer in front of a copy only where it brings the
+copy's registers nearer the top's mean: on t7's tree one buffer overshot by
+14 to 20 ps, so none stands, and the copies' registers come 7 to 12 ps before
+the top's mean. The flow's own timing against the budget view closed at
++3.1 ps.
+
+.. code-block:: text
+
+   run  setup slow (flat)  hold fast (flat)  loop pairs over  boundary pins over  worst margin
+   t7   +8.4               +10.3             6 of 30          246                 -27.5
+
+================  =====  ========  ========  ========================================
+class             dir.   used      budget    share
+================  =====  ========  ========  ========================================
+``ft_outer_in``   in     667.5     640       outside, the west strip
+``xb_src_``       out    470.2     460       inside
+``xb_dst_``       in     282.9     275       inside
+``sa_`` grants    in     296.5     295       inside
+``sa_`` requests  out    147.1     140       inside
+================  =====  ========  ========  ========================================
+
+Every other class meets its budget at both corners, and the spine's share of
+the loop stays under 700 ps. The weight bus's input strip holds the hold
+delay of the path from ``wbus_in`` through the west copies to the stage 1
+registers, which the repair puts beside the port buffer.

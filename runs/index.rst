@@ -175,3 +175,36 @@ each run is the file named in the last column.
      - 0
      - 3,966 + 1,226 and four partitions
      - budgets_from_flat_timing.rst
+   * - p9
+     - rtr_port
+     - 60e5839
+     - whole sign-off, SIGNOFF PASS
+     - +13.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 2,403 + 1,226
+     - signoff_both_levels.rst
+   * - t6s
+     - hutchel_rtr
+     - 695a3fe
+     - whole sign-off, SIGNOFF FAIL (ir, electrical)
+     - +54.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,966 + 1,226 and four partitions
+     - signoff_both_levels.rst
+   * - t7
+     - hutchel_rtr
+     - see signoff_both_levels.rst
+     - final, GDS
+     - +8.4 (flat)
+     - 0
+     - +10.3 (flat)
+     - 0
+     - 0
+     - 3,907 + 1,226 and four partitions
+     - budgets_from_flat_timing.rst

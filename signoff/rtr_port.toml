@@ -1,4 +1,4 @@
-include = "signoff/rtr_port.limits.toml"
+include = ["signoff/rtr_port.limits.toml", "signoff/rtr_port_feed.toml"]
 design = "designs/rtr_port.json"
 
 [files]

@@ -66,7 +66,7 @@ export ALLOCATOR_BAND = 8.0
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
-export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PDN_TOP_LAYER = M9
 export PDN_PARTITIONS = rtr_port
 export PDN_PARTITION_HALO = 0.54
@@ -106,6 +106,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+# Sign-off's extraction read one 40 um net of the spine at 334 ps against the 320 ps slew limit
+# where the flow had it within, so every repair keeps 15% of the slew limit in hand.
+export SLEW_MARGIN = 15
 
 # ROUTING
 # Signals stay on M7 and below, and M8 and M9 carry only the power grid.

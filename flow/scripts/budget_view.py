@@ -17,9 +17,9 @@ from pathlib import Path
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 
 
-def budgets(config_path, mode):
+def budgets(config_path, limits_path, mode):
     config = tomllib.loads(config_path.read_text())
-    limits = tomllib.loads((config_path.parent.parent / config["include"]).read_text())
+    limits = tomllib.loads(limits_path.read_text())
     clocks = limits["timing"]["clock"] + config.get("timing", {}).get("clock", [])
     cycle = None
     for clock in clocks:
@@ -60,12 +60,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", required=True, type=Path)
     parser.add_argument("--budgets", required=True, type=Path)
+    parser.add_argument("--limits", required=True, type=Path)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
-    cycle, ports = budgets(args.budgets, args.mode)
+    cycle, ports = budgets(args.budgets, args.limits, args.mode)
     text = args.view.read_text()
 
     # Mean clock arrival inside the partition, from the clock pin's tree paths at the sharpest edge

@@ -3,8 +3,24 @@
 # and the paths between the two clocks are timed as synchronous. The tree builder balances each clock
 # alone, which left the AXI registers 200 ps ahead of the core's at the slow corner and cost hold
 # buffers on every path between them. Clock buffers go in at the root of every clock that is early,
-# one at a time, until its mean arrival at the slow corner is within half a buffer of the latest.
+# one at a time, as long as each brings its mean arrival at the slow corner nearer the latest.
 set balance_buffer BUFx4_ASAP7_75t_L
+
+# A buffer that leaves the miss no smaller is taken out again: its input net takes its loads back.
+proc undo_balance_buffer {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] != $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -24,20 +40,24 @@ foreach clock [dict keys $means] {
     continue
   }
   set added 0
-  set step 0.0
-  while {$latest - [dict get $means $clock] > $step / 2} {
+  while {$latest - [dict get $means $clock] > 0} {
     set root [get_nets -of_objects $port]
     set load [lindex [get_pins -of_objects $root -filter "direction == input"] 0]
     set location [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation]
-    set before [dict get $means $clock]
+    set before [expr {$latest - [dict get $means $clock]}]
     insert_buffer -buffer_cell $balance_buffer -net [get_full_name $root] \
       -location [lmap value $location {expr {double($value) / $dbu}}] \
       -buffer_name clock_balance_$clock -net_name clock_balance_$clock
     estimate_parasitics -placement
     set means [clock_means slow]
-    set step [expr {[dict get $means $clock] - $before}]
+    if {abs($latest - [dict get $means $clock]) >= $before} {
+      undo_balance_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] \
+        -filter "direction == input"]]
+      set means [clock_means slow]
+      break
+    }
     incr added
-    if {$step <= 0 || $added > 40} {
+    if {$added > 40} {
       utl::error FLW 971 "Clock buffers at the root of $clock do not delay it ($added added)"
     }
   }
@@ -50,7 +70,7 @@ foreach clock [dict keys $means] {
 # A block's registers sit its view's clock tree path behind its clock pin. The tree builder reached
 # the copies' pins so early that their registers came 27 ps before the top's mean at the slow corner,
 # which the budgets of every boundary path then paid for. Clock buffers go in front of each early
-# block's clock pin until its registers' mean arrival is within half a buffer of the top's.
+# block's clock pin as long as each brings its registers' mean arrival nearer the top's.
 proc view_tree_latency {master} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {![string match [$master getName]* [file tail $file]]} {
@@ -93,17 +113,20 @@ foreach inst [$block getInsts] {
     continue
   }
   set added 0
-  set step 0.0
-  while {$top_mean - ([pin_arrival $clock_pin slow] + $latency) > $step / 2} {
-    set before [pin_arrival $clock_pin slow]
+  while {$top_mean - ([pin_arrival $clock_pin slow] + $latency) > 0} {
+    set before [expr {$top_mean - [pin_arrival $clock_pin slow] - $latency}]
     set box [[sta::sta_to_db_pin $clock_pin] getBBox]
     insert_buffer -buffer_cell $balance_buffer -load_pins $clock_pin \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
       -buffer_name clock_balance_[$inst getName] -net_name clock_balance_[$inst getName]
     estimate_parasitics -placement
-    set step [expr {[pin_arrival $clock_pin slow] - $before}]
+    if {abs($top_mean - [pin_arrival $clock_pin slow] - $latency) >= $before} {
+      undo_balance_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] \
+        -filter "direction == output"]]
+      break
+    }
     incr added
-    if {$step <= 0 || $added > 10} {
+    if {$added > 10} {
       utl::error FLW 973 "Clock buffers in front of [$inst getName] do not delay it ($added added)"
     }
   }
