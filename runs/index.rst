@@ -199,7 +199,7 @@ each run is the file named in the last column.
      - signoff_both_levels.rst
    * - t7
      - hutchel_rtr
-     - see signoff_both_levels.rst
+     - 58054c1
      - final, GDS
      - +8.4 (flat)
      - 0
@@ -208,3 +208,36 @@ each run is the file named in the last column.
      - 0
      - 3,907 + 1,226 and four partitions
      - budgets_from_flat_timing.rst
+   * - p10
+     - rtr_port
+     - 58054c1
+     - whole sign-off with the top's feed, SIGNOFF PASS
+     - +13.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 2,403 + 1,226
+     - signoff_both_levels.rst
+   * - t7s
+     - hutchel_rtr
+     - 58054c1
+     - whole sign-off, SIGNOFF FAIL (ir)
+     - +28.4
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,907 + 1,226 and four partitions
+     - signoff_both_levels.rst
+   * - e1
+     - hutchel_rtr
+     - 58054c1 and M7 over the local macros
+     - final, power and ir only
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - 3,927 + 1,226 and four partitions
+     - signoff_both_levels.rst

@@ -3,19 +3,19 @@ hutchel_rtr,bench_head_latency_cycles,5
 hutchel_rtr,bench_throughput_pct,100
 hutchel_rtr,bench_workload_end_ns,1618.1
 hutchel_rtr,bench_workload_start_ns,368.1
-hutchel_rtr,cell_area_um2,3965.98
+hutchel_rtr,cell_area_um2,3907.28
 hutchel_rtr,core_area_um2,35307.3
 hutchel_rtr,die_area_um2,35594.2
 hutchel_rtr,excepted_endpoints,16
 hutchel_rtr,exceptions,8
-hutchel_rtr,hold_slack_ns,0.009808
+hutchel_rtr,hold_slack_ns,0.010547
 hutchel_rtr,max_delays_ns,1.25
 hutchel_rtr,period_ns,1.25
-hutchel_rtr,power_mw,377.94
-hutchel_rtr,setup_slack_ns,0.054109
+hutchel_rtr,power_mw,377.718
+hutchel_rtr,setup_slack_ns,0.028354
 hutchel_rtr,synth_cells,18812
 hutchel_rtr,timed_endpoints,27092
-hutchel_rtr,wire_length_um,347101
+hutchel_rtr,wire_length_um,342915
 rtr_port,bench_head_latency_cycles,5
 rtr_port,bench_throughput_pct,100
 rtr_port,bench_workload_end_ns,1618.1

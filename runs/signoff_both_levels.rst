@@ -63,3 +63,66 @@ and the copies.
   straps above the copy. Inside the partition the same current is spread over
   its whole grid. The top's M7 straps over each copy now stand every 2.7 um,
   joined to M8, and M8 and M9 run every 10.8 um instead of 21.6.
+
+Partition, run p10 (commit 58054c1)
+-----------------------------------
+
+The partition's drop is now judged with its grid fed at the 420 points of each
+supply where the top's M7 straps, every 2.7 um, reach its M6 straps over the
+south-west copy (``signoff/rtr_port_feed.toml``). Fed where straps every
+10.8 um reached it, the same layout had dropped 1.66%, and 1.07% with straps
+every 5.4 um (runs with ``--only ir`` on p9's layout).
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD at the 420 points of power.sources; VSS at the 420 points of power.sources
+   SIGNOFF PASS rtr_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every other figure is that of p9: the layout did not change. The drop is
+0.883% (6.18 mV).
+
+Top, run t7 (commit 58054c1)
+----------------------------
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 3.1481 % (at most 2), 22 mV at u_local.g_vc[2].u_vc.u_buffer.g_macro[1].u_sram.u_macro (137.014, 29.376)
+         fail drop/VSS: 3.1499 % (at most 2), 22 mV at u_local.g_vc[2].u_vc.u_buffer.g_macro[1].u_sram.u_macro (137.014, 28.608)
+   SIGNOFF FAIL hutchel_rtr (not signed off): 28 passed; failed: ir
+
+=========================  ==============================
+figure                     t7
+=========================  ==============================
+setup, slow corner         +28.4 ps
+hold, fast corner          +10.5 ps
+clock skew, port skew      18.0 ps, 10.3 ps
+insertion delay, slew      304 ps, 27.8 ps
+power                      378 mW (365 mW in macros and copies)
+drop                       3.15%
+coverage, lines, branches  96.4%, 96.1%
+mutants                    28 of 30, 18 of 20
+cells placed               27,213 (95,349 over all levels)
+DRC, LVS, routing          clean
+=========================  ==============================
+
+The slew miss is gone, and the drop at the copies fell from 9.7% to under the
+local port's. The worst drop now sits at the local port's register files in
+the spine. Sign-off takes each macro at its Liberty power on the workload
+(4.4 mW) with the 1.2 mW of the locked ``macro_mw`` added, 5.6 mW a macro,
+where the specification takes 1.2 mW. The twelve local macros draw 67 mW
+within about 60 x 50 um of the spine.
+
+A trial on t7's scripts (e1, not adopted) added M7 straps every 2.7 um over
+the local port's macros, joined to M6 and M8. Its ``--only power,ir`` run read
+1.63% (VDD) and 1.87% (VSS) at the spine's cells and macros, but 2.33% and
+2.97% at the copies. The report draws each copy's whole current (106 mA) at
+one node beside its centre, from where it leaves through the two nearest M6
+pin shapes, while inside the copy the same current is spread over 420 feed
+points a rail. A second trial that added two more sets of M8 and M9 straps
+changed nothing: the grid still had 24 and 25 pin shapes on M9. Neither trial
+had a whole run, so t7 stands.
