@@ -160,6 +160,7 @@ scripts_pdn_hutchel_rtr := flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 scripts_gpl_hutchel_rtr := flow/scripts/top_global_place.tcl flow/scripts/top_global_place_done.tcl
 scripts_resize_hutchel_rtr := flow/scripts/top_repair.tcl flow/scripts/top_fences.tcl
 scripts_dp_hutchel_rtr := flow/scripts/top_detail_place.tcl
+scripts_cts_rtr_port := flow/rtr_port/repair_guard.sdc
 scripts_cts_hutchel_rtr := flow/scripts/top_fences.tcl flow/scripts/clock_balance.tcl
 
 # Clock tree to GDS. The partition's routed views and GDS must exist by then.

@@ -21,12 +21,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rtr_port/func.sdc
 export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 
 # FLOORPLAN
-# Core at 52% of the synthesized cells (1,805 um2 with 32 repair entries) and the twelve macros
-# (1,226 um2), so 5,828 um2, with 1.08 um around it for the pins. Its height stacks the two macro
-# rows (33.6 um), the feedthrough pins and the allocator band (6 um), so that no feedthrough crosses
-# a macro, and makes the top twice as wide as tall: 230 rows by 1,738 sites.
-export DIE_AREA = 0 0 96.012 64.260
-export CORE_AREA = 1.080 1.080 94.932 63.180
+# Core at 59.4% of the synthesized cells (1,808 um2 with 32 repair entries) and the twelve macros
+# (1,226 um2), so that the top's core holds all levels at 52% and its spine keeps 13 um beside the
+# local port's buffers, with 1.08 um around it for the pins. Its height stacks the two macro rows
+# (33.6 um), the feedthrough pins (18.6 um) and the allocator band (6 um), so that no feedthrough
+# crosses a macro: 214 rows by 1,638 sites, 88.452 x 57.78 um.
+export DIE_AREA = 0 0 90.612 59.940
+export CORE_AREA = 1.080 1.080 89.532 58.860
 # The platform sets MAKE_TRACKS after this file, so the setting must override it.
 override export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export M6_TRACK_OFFSET = 0.020
@@ -89,6 +90,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
+# Boundary ports towards the spine keep a guard band for the derate on the copy's own tree, which
+# cancels here and not in flat timing.
+export REPAIR_GUARD_SDC = $(dir $(DESIGN_CONFIG))repair_guard.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 

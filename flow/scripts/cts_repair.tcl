@@ -3,6 +3,9 @@
 # test mode are left free, so that the shift paths between the chained flops get hold repair too.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+if {[info exists ::env(REPAIR_GUARD_SDC)]} {
+  source $::env(REPAIR_GUARD_SDC)
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
@@ -43,6 +46,9 @@ close $report
 if {[llength [all_clocks]] > 1} {
   source [file join [file dirname [info script]] clock_balance.tcl]
   source $::env(FLOW_SDC_FILE)
+  if {[info exists ::env(REPAIR_GUARD_SDC)]} {
+    source $::env(REPAIR_GUARD_SDC)
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_propagated_clock [all_clocks]
 }

@@ -44,13 +44,20 @@ foreach bterm [$block getBTerms] {
   lappend unbuffered $bterm
 }
 
+# A feedthrough's input buffer drives the wire across the partition, about 90 um and 25 fF, which
+# takes the buffer four times as strong as a port's.
+set through_buffer [regsub {x2_} $port_buffer {x4f_}]
+if {[[ord::get_db] findMaster $through_buffer] == "NULL"} {
+  utl::error FLW 952 "No cell $through_buffer for the feedthroughs"
+}
+
 foreach bterm $unbuffered {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
   set port [get_ports [$bterm getName]]
   if {[$bterm getIoType] == "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] -location $location \
+    insert_buffer -buffer_cell $through_buffer -net [get_nets [[$bterm getNet] getName]] -location $location \
       -buffer_name port_buffer
   } else {
     insert_buffer -buffer_cell $port_buffer -load_pins $port -location $location \
@@ -58,3 +65,29 @@ foreach bterm $unbuffered {
   }
 }
 utl::report "Port buffers added: [llength $unbuffered]"
+
+# BESIDE THE PINS
+# Each port's buffer stands beside its pin. Timing-driven placement pulled the link outputs' buffers
+# 80 um inward to their registers, and the partition's timing view then gave those pins the 24 fF of
+# the wire behind them.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net == "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$inst isFixed]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $inst setLocation $x $y
+  incr moved
+}
+utl::report "Port buffers beside their pins: $moved"
