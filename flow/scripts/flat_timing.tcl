@@ -249,17 +249,28 @@ set macro_pins [dict create]
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_macro == true || is_memory == true" *]] {
   dict set macro_pins [get_full_name $pin] 1
 }
+
+# Mean arrival of the rising clock edge at a pin in one corner, empty where the clock does not reach
+proc clock_arrival {pin corner} {
+  set key $corner,[get_full_name $pin]
+  if {![info exists ::clock_cache($key)]} {
+    set ::clock_cache($key) ""
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\($::clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set ::clock_cache($key) [expr {($early + $late) / 2}]
+    }
+  }
+  return $::clock_cache($key)
+}
+
 set sums [dict create]
 foreach pin [all_registers -edge_triggered -rise_clock $clock -clock_pins] {
   set name [get_full_name $pin]
-  if {[dict exists $macro_pins $name]} {
-    continue
-  }
   set part [owner $name]
   foreach corner $corners {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      dict lappend sums $corner,$part [expr {($early + $late) / 2}]
+    set mean [clock_arrival $pin $corner]
+    if {$mean != "" && ![dict exists $macro_pins $name]} {
+      dict lappend sums $corner,$part $mean
     }
   }
 }
@@ -375,8 +386,8 @@ dict for {key pins} $class_pins {
   }
 }
 
-# Reads the points, slack and required time of each path in a JSON report of report_checks, one field
-# a line as the timer writes it. Times come out in ps.
+# Reads the points, slack, required time and clock reconvergence credit of each path in a JSON report
+# of report_checks, one field a line as the timer writes it. Times come out in ps.
 proc read_checks {file_name} {
   set checks {}
   set section ""
@@ -395,7 +406,7 @@ proc read_checks {file_name} {
     } elseif {[regexp {^      "arrival": ([-0-9.eE+]+),?$} $line -> arrival]} {
       lappend point [expr {$arrival * 1e12}]
       dict lappend check $section $point
-    } elseif {[regexp {^  "(slack|required_time)": ([-0-9.eE+]+),?$} $line -> key value]} {
+    } elseif {[regexp {^  "(slack|required_time|crpr)": ([-0-9.eE+]+),?$} $line -> key value]} {
       dict set check $key [expr {$value * 1e12}]
     }
   }
@@ -539,8 +550,12 @@ foreach corner $corners {
           lappend pins [lindex $point 0]
           lappend times [lindex $point 1]
         }
-        lappend paths [dict create pins $pins times $times \
-          slack [dict get $check slack] required [dict get $check required_time]]
+        set clocks [dict create]
+        foreach {key section} {launch_clock source_clock_path capture_clock target_clock_path crpr crpr} {
+          dict set clocks $key [expr {[dict exists $check $section] ? [dict get $check $section] : ""}]
+        }
+        lappend paths [dict merge [dict create pins $pins times $times \
+          slack [dict get $check slack] required [dict get $check required_time]] $clocks]
       }
       dict set records $corner "$source $destination" $paths
     }
@@ -849,6 +864,67 @@ foreach corner $corners {
 if {[llength $missed_pairs] > 0} {
   dict lappend misses loop "[llength $missed_pairs] pairs of ports have paths over their split, such as\
     [lrange $missed_pairs 0 2]"
+}
+
+# LOOP CLOCKS
+# Clock arrival of the launch and the capture register of every loop path at the slow corner, for the
+# skew target of the loop's registers. The common pin is the last one that both clock paths share,
+# and the derate is what the timer's late launch and early capture add to the mean skew, less the
+# reconvergence credit of that common part.
+set clock_file_name [file join $folder loop_clocks.txt]
+set clock_file [open $clock_file_name w]
+puts $clock_file "level $::env(FLAT_TOP)"
+puts $clock_file "corner slow"
+set clock_paths 0
+set unclocked {}
+set worst_skew ""
+dict for {pair paths} [dict get $records slow] {
+  lassign $pair source destination
+  puts $clock_file "pair $source $destination paths [llength $paths]"
+  foreach path $paths {
+    set launch_points [dict get $path launch_clock]
+    set capture_points [dict get $path capture_clock]
+    set crpr [dict get $path crpr]
+    set common 0
+    while {$common < min([llength $launch_points], [llength $capture_points])
+           && [lindex $launch_points $common 0] == [lindex $capture_points $common 0]} {
+      incr common
+    }
+    incr common -1
+    lassign [lindex $launch_points end] launch launch_late
+    lassign [lindex $capture_points end] capture capture_early
+    set launch_mean [expr {[info exists ::clock_cache(slow,$launch)] ? $::clock_cache(slow,$launch) : ""}]
+    set capture_mean [expr {[info exists ::clock_cache(slow,$capture)] ? $::clock_cache(slow,$capture) : ""}]
+    if {$common < 0 || $crpr == "" || $launch_mean == "" || $capture_mean == ""} {
+      lappend unclocked "$source $destination [lindex [dict get $path pins] end]"
+      continue
+    }
+
+    set common_pin [lindex $launch_points $common 0]
+    set common_mean [expr {([lindex $launch_points $common 1] + [lindex $capture_points $common 1]) / 2}]
+    set skew [expr {$launch_mean - $capture_mean}]
+    set derate [expr {$launch_late - $launch_mean + $capture_mean - $capture_early - $crpr}]
+    puts $clock_file [format "path %s %s launch %s %.1f capture %s %.1f common %s %.1f derate %.1f" $source \
+      $destination $launch $launch_mean $capture $capture_mean $common_pin $common_mean $derate]
+    incr clock_paths
+    if {$worst_skew == "" || abs($skew) > abs([lindex $worst_skew 0])} {
+      set worst_skew [list $skew $source $destination $launch $capture]
+    }
+  }
+}
+close $clock_file
+
+say ""
+if {$worst_skew == ""} {
+  say "Loop registers' clock arrivals at the slow corner: none read"
+} else {
+  say [format "Loop registers' clock arrivals at the slow corner, %d paths in %s: worst launch less capture" \
+    $clock_paths [file tail $clock_file_name]]
+  say [format "%+.1f ps, %s to %s (%s to %s)" {*}$worst_skew]
+}
+if {[llength $unclocked] > 0} {
+  dict lappend misses loop "[llength $unclocked] loop paths have no clock arrival at both ends, such as\
+    [lindex $unclocked 0]"
 }
 
 # FAILURES
