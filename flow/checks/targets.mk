@@ -1,8 +1,9 @@
 include tools/checks.mk
 
 # TARGETS
-# Targets of the specification that sign-off does not measure, on both finished levels and in the
-# bench's logs (make bench). Outputs go to build/targets.
+# Targets of the specification that sign-off does not measure, on both finished levels, in the
+# bench's logs (make bench) and in flat timing's clock arrivals (make flat-timing). Outputs go to
+# build/targets.
 TARGETS_OUT := build/targets
 targets_results = build/$(1)/results/base
 targets_blocks_rtr_port :=
@@ -28,6 +29,9 @@ $(foreach level,rtr_port hutchel_rtr,$(eval $(call targets_clock_rule,$(level)))
 # The bench's logs are read as they are, and must be newer than everything that the bench reads.
 targets_bench_inputs = $(call sources,hutchel_rtr) $(wildcard tb/*.sv sim/*.sv model/*.sv) tb/run.sh
 
+# Flat timing writes the clock arrivals of the loop's registers (make flat-timing).
+targets_loop_clocks := build/hutchel_rtr/flat/loop_clocks.txt
+
 # $(1) options that replace inputs as built
 targets_check = python3 flow/checks/targets.py --settings flow/checks/targets.toml \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(synth_lefs) \
@@ -36,7 +40,7 @@ targets_check = python3 flow/checks/targets.py --settings flow/checks/targets.to
   --top-netlist $(call result_synth,hutchel_rtr) --partition-netlist $(call result_synth,rtr_port) \
   --top-clocks $(TARGETS_OUT)/hutchel_rtr_clocks.txt --partition-clocks $(TARGETS_OUT)/rtr_port_clocks.txt \
   --top-limits signoff/hutchel_rtr.limits.toml --partition-limits signoff/rtr_port.limits.toml \
-  --bench build/bench --bench-inputs $(targets_bench_inputs) $(1)
+  --bench build/bench --bench-inputs $(targets_bench_inputs) --loop-clocks $(targets_loop_clocks) $(1)
 
 targets_inputs := $(TARGETS_OUT)/rtr_port_clocks.txt $(TARGETS_OUT)/hutchel_rtr_clocks.txt
 
@@ -72,7 +76,8 @@ targets_case_by_name = $(strip \
   $(if $(filter %.partition.def.sed,$(1)),$(call targets_case,$(1),$(call targets_results,rtr_port)/6_final.def,--partition-def,file), \
   $(if $(filter %.top.clocks.sed,$(1)),$(call targets_case,$(1),$(TARGETS_OUT)/hutchel_rtr_clocks.txt,--top-clocks,file), \
   $(if $(filter %.bench.sed,$(1)),$(call targets_case,$(1),build/bench/test=workload.log,--bench,folder), \
-  echo "NOT CAUGHT $(1), it names no input that the check reads"; exit 1)))))
+  $(if $(filter %.loop.sed,$(1)),$(call targets_case,$(1),$(targets_loop_clocks),--loop-clocks,file), \
+  echo "NOT CAUGHT $(1), it names no input that the check reads"; exit 1))))))
 
 targets_as_built = $(call targets_check,) > $(TARGETS_OUT)/cases/as_built.log 2>&1
 

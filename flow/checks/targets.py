@@ -208,6 +208,37 @@ def read_bench(folder, sources):
     return bench
 
 
+def read_loop_clocks(path, sources):
+    newer = [source for source in sources if os.path.getmtime(source) > os.path.getmtime(path)]
+    if newer:
+        raise InputError(f"{path} is older than {newer[0]}, run make flat-timing")
+    report = {"path": path, "level": None, "corner": None, "pairs": {}, "paths": []}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("level", "corner") and len(words) == 2:
+            report[words[0]] = words[1]
+        elif words[0] == "pair" and len(words) == 5 and words[3] == "paths":
+            report["pairs"][(words[1], words[2])] = int(words[4])
+        elif words[0] == "path" and len(words) == 14 and words[3::3] == ["launch", "capture", "common", "derate"]:
+            if (words[1], words[2]) not in report["pairs"]:
+                raise InputError(f"line {number} has a path of {words[1]} to {words[2]} before their pair line")
+            report["paths"].append({"source": words[1], "destination": words[2],
+                                    "launch": words[4], "launch_ps": float(words[5]),
+                                    "capture": words[7], "capture_ps": float(words[8]),
+                                    "common": words[10], "common_ps": float(words[11]), "derate_ps": float(words[13])})
+        else:
+            raise InputError(f"line {number} is not understood: {line.strip()[:80]}")
+    if report["level"] is None or report["corner"] is None:
+        raise InputError("names no level or corner")
+    for pair, count in report["pairs"].items():
+        given = sum(1 for path in report["paths"] if (path["source"], path["destination"]) == pair)
+        if given != count:
+            raise InputError(f"{pair[0]} to {pair[1]} has {given} paths with clock arrivals of {count}")
+    return report
+
+
 def read_toml(path):
     with open(path, "rb") as file:
         return tomllib.load(file)
@@ -279,6 +310,7 @@ class Table:
     def __init__(self):
         self.rows = []
         self.failed = []
+        self.notes = []
 
     def add(self, target, limit, measured, passed, source):
         result = "info" if passed is None else "pass" if passed else "FAIL"
@@ -288,6 +320,9 @@ class Table:
         if rule not in self.failed:
             self.failed.append(rule)
         print(f"FAIL {rule}: {problem}")
+
+    def note(self, text):
+        self.notes.append(text)
 
     def show(self):
         heads = ("target", "limit", "measured", "result", "source")
@@ -299,6 +334,10 @@ class Table:
         for row in self.rows:
             print(line.format(*row).rstrip())
         print()
+        for text in self.notes:
+            print(text)
+        if self.notes:
+            print()
 
 
 # TARGETS
@@ -476,6 +515,58 @@ def check_clocks(table, settings, inputs, kit):
                               f"{figure['mean'] - first['mean']:+.1f} ps", None, report["path"])
 
 
+def check_loop_skew(table, settings, inputs, kit):
+    top, partition = settings["top"], settings["partition"]
+    limit = settings["loop_skew"]["max_ps"]
+    reserve = settings["loop_skew"]["reserve_ps"]
+    report = inputs["loop_clocks"][None]
+    source = report["path"]
+    if (report["level"], report["corner"]) != (top, "slow"):
+        table.fail("loop_skew", f"{source} holds {report['level']} at the {report['corner']} corner, "
+                                f"not {top} at the slow one")
+
+    # Every copy must reach every copy, itself included.
+    copies = sorted(copy_boxes(inputs["def"][top], inputs["def"][partition], partition))
+    missing = [f"{first} to {second}" for first in copies for second in copies if not report["pairs"].get((first, second))]
+    if missing:
+        table.fail("loop_skew", f"{source} has no loop path for {len(missing)} pairs of copies, such as {missing[0]}")
+    paths = report["paths"]
+    if not paths:
+        table.add("loop skew, |launch - capture|", f"<= {limit:g} ps", "no paths", False, source)
+        table.fail("loop_skew", f"{source} holds no loop paths")
+        return
+
+    # The figure is unsigned, and the signed worst is reported beside it.
+    skew = lambda path: path["launch_ps"] - path["capture_ps"]
+    worst = max(paths, key=lambda path: abs(skew(path)))
+    figure = abs(skew(worst))
+    passed = figure <= limit
+    table.add("loop skew, |launch - capture|", f"<= {limit:g} ps",
+              f"{figure:.1f} ps, {worst['source']} to {worst['destination']}, "
+              f"{len(paths)} paths in {len(report['pairs'])} pairs", passed and not missing, source)
+    table.note(f"worst loop skew: {worst['launch']} at {worst['launch_ps']:.1f} ps, "
+               f"{worst['capture']} at {worst['capture_ps']:.1f} ps")
+    if not passed:
+        table.fail("loop_skew", f"{worst['source']} to {worst['destination']} launches at {worst['launch_ps']:.1f} ps "
+                                f"and captures at {worst['capture_ps']:.1f} ps, {figure:.1f} ps apart, above {limit:g} ps")
+    late = max(paths, key=skew)
+    table.add("loop skew, launch after capture", "report",
+              f"{skew(late):+.1f} ps, {late['source']} to {late['destination']}", None, source)
+    between = [path for path in paths if path["source"] in copies and path["destination"] in copies
+               and path["source"] != path["destination"]]
+    if between:
+        apart = max(between, key=lambda path: abs(skew(path)))
+        table.add("loop skew, between copies", "report",
+                  f"{abs(skew(apart)):.1f} ps, {apart['source']} to {apart['destination']}", None, source)
+
+    # What the reserve holds: the skew and the timer's derate beyond the common part of the trees
+    used = max(paths, key=lambda path: skew(path) + path["derate_ps"])
+    derate = max(path["derate_ps"] for path in paths)
+    table.add("loop skew and derate", f"report, {reserve:g} ps kept",
+              f"{skew(used) + used['derate_ps']:.1f} ps, {used['source']} to {used['destination']}; "
+              f"derate up to {derate:.1f} ps", None, source)
+
+
 def check_bench(table, settings, inputs, kit):
     bench = inputs["bench"][None]
     goals = {goal["figure"]: goal for goal in inputs["limits"][settings["top"]].get("goal", [])}
@@ -521,6 +612,7 @@ def main():
             parser.add_argument(f"--{level}-{kind}", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--bench-inputs", nargs="*", default=[])
+    parser.add_argument("--loop-clocks", required=True)
     arguments = parser.parse_args()
 
     try:
@@ -534,11 +626,12 @@ def main():
     # Each input is read once, and every rule that needs an input that cannot be read fails.
     readers = {"def": lambda path: read_def(path, kit), "netlist": lambda path: read_netlist(path, kit, levels["partition"]),
                "clocks": read_clock_report, "limits": read_toml,
-               "bench": lambda path: read_bench(path, arguments.bench_inputs)}
+               "bench": lambda path: read_bench(path, arguments.bench_inputs),
+               "loop_clocks": lambda path: read_loop_clocks(path, [arguments.top_def, arguments.partition_def])}
     inputs = {kind: {} for kind in readers}
     problems = {}
     for kind, reader in readers.items():
-        for role, level in levels.items() if kind != "bench" else [(None, None)]:
+        for role, level in levels.items() if kind not in ("bench", "loop_clocks") else [(None, None)]:
             path = getattr(arguments, f"{role}_{kind}" if role else kind)
             try:
                 inputs[kind][level] = reader(path)
@@ -553,6 +646,7 @@ def main():
         (("layers",), ("def", "limits"), check_layers),
         (("clocks",), ("clocks", "limits"), check_clocks),
         (("latency", "throughput", "weight_bus"), ("bench", "limits"), check_bench),
+        (("loop_skew",), ("loop_clocks", "def"), check_loop_skew),
     )
     for names, kinds, check in rules:
         missing = [problem for (kind, _), problem in problems.items() if kind in kinds]

@@ -1,0 +1,1 @@
+0,/^path /s/ derate \([0-9.]*\)$/ derate \1 ps/
