@@ -132,6 +132,51 @@ ports                             dir.   inside  delay, func   delay, shift
 ``sa_down``                       in     500     710           5,680
 ================================  =====  ======  ============  ===========
 
+Skew of the loop's registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 75 ps kept on the loop hold the skew between a launch and a capture
+register and the pessimism that the timer adds on the parts of their two trees
+that they do not share. We sized both from the tree latencies that flat timing
+gives for the top of run t7 with the partition of run p10, at the slow corner.
+
+The trees of two different parts share the top's clock tree only up to
+``clkbuf_1_0__f_core_clk``, whose output is reached at 65.4 ps. The loop's
+registers are reached at 278.3 to 293.8 ps in the copies and at up to 303.8 ps
+in the local port and the spine, so a launch and a capture register have up to
+462 ps of unshared tree between them, at most 228 ps on a copy's side and 238
+ps on the top's. The 5% derate on 462 ps is 23 ps. The timer's early and late
+arrivals part by more than the derate, though: a copy's register with a mean
+arrival of 286.6 ps is reached between 264.0 and 309.3 ps. We therefore take
+the pessimism that flat timing itself charges on each loop path (the late
+launch and the early capture against their means, less the reconvergence
+credit of the shared part), which is at most 36.6 ps, from ``u_port_south`` to
+``u_port_east``.
+
+=======================================================  =====
+item                                                     ps
+=======================================================  =====
+kept on the loop                                         75
+pessimism on the unshared trees, at most                 37
+left for the skew                                        38
+target, launch to capture                                30
+left unspent                                             8
+=======================================================  =====
+
+The target is the specification's 15 ps either side of the mean, which is 30
+ps between the two registers of a path. It fits in the 38 ps that the reserve
+leaves and keeps 8 ps of it unspent. It applies to every pair of the loop, the
+local port and the spine's own registers included, at the slow corner.
+
+``make targets`` measures it from the clock arrivals that ``make flat-timing``
+writes for the launch and the capture register of every loop path. The figure
+is the largest ``|launch - capture|``, so it is unsigned. Between two copies
+the loop runs both ways, so an offset between their trees that helps one
+direction costs the other, and a clock tree is balanced to a spread rather
+than a direction. The largest launch after capture, which is the side that
+costs setup, is reported beside it, as is the skew with the pessimism added
+against the 75 ps.
+
 Crossbar
 ~~~~~~~~
 

@@ -150,3 +150,45 @@ Every other class meets its budget at both corners, and the spine's share of
 the loop stays under 700 ps. The weight bus's input strip holds the hold
 delay of the path from ``wbus_in`` through the west copies to the stage 1
 registers, which the repair puts beside the port buffer.
+
+Skew of the loop's registers (t7 on p10)
+----------------------------------------
+
+Flat timing now writes the mean clock arrival of the launch and the capture
+register of each loop path it reads at the slow corner, 7,260 paths in the
+30 pairs, and ``make targets`` holds them to 30 ps from launch to capture
+(Timing budgets, Skew of the loop's registers). Every pair meets it.
+
+.. code-block:: text
+
+   loop skew, |launch - capture|    <= 30 ps            18.7 ps, u_local to u_port_west, 7260 paths in 30 pairs  pass
+   loop skew, launch after capture  report              +18.7 ps, u_local to u_port_west                         info
+   loop skew, between copies        report              11.8 ps, u_port_south to u_port_east                     info
+   loop skew and derate             report, 75 ps kept  53.3 ps, u_local to u_port_west; derate up to 36.6 ps    info
+
+   worst loop skew: u_local.u_output.out_credit[2]$_SDFF_PP0_/CLK at 297.9 ps,
+   u_port_west/u_logic.g_vc[0].u_vc.u_queue.state[24]$_SDFFE_PP0P_/CLK at 279.2 ps
+
+The worst path runs from a late register of the local port to an early one
+of the west copy. The top's registers have a mean arrival of 292.2 ps against
+283.6 to 285.8 ps in the copies, and each level spreads its own registers by
+about 8 ps either side of its mean. Between two copies the worst is 11.8 ps.
+
+==================================  ==========  ===========
+figure                              budgets     t7 on p10
+==================================  ==========  ===========
+unshared tree, launch and capture   about 300   462
+pessimism on it                     15          36.6
+skew, launch to capture             60          18.7
+skew and pessimism                  75          53.3
+==================================  ==========  ===========
+
+The pessimism is more than twice what the budgets first took, but the skew is
+small enough that the loop still spends at most 53.3 of its 75 ps.
+
+Not checked: the fast corner, and launch registers that reach an endpoint
+only by a shorter path than the worst one, since the loop's search keeps one
+path for each endpoint. The tree builder still takes one skew bound for every
+register and cannot be given this target, so a new tree is held to it only
+once flat timing runs. Sign-off's port skew check holds each port register to
+62.5 ps of its level's mean (t7s, p10), so it does not cover this target.
