@@ -218,11 +218,29 @@ partition-feed: $(call result,hutchel_rtr,final)
 	python3 flow/scripts/partition_feed.py --def build/hutchel_rtr/results/base/6_final.def \
 	  --lef $(PARTITION_VIEWS)/rtr_port.lef --out signoff/rtr_port_feed.toml
 
-# Small pictures for the README and the documents, made from both routed levels
+# PICTURES
+# Small pictures for the README and the documents, made from both routed levels: the routed DEF, and
+# the placement in the GDS with the macros' outlines. The finished results are named by their full
+# path, so that a picture never starts a layout stage.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+picture_resolution_hutchel_rtr := 0.25
+picture_resolution_rtr_port := 0.15
+doc_result = $(CURDIR)/build/$(1)/results/base/6_final.$(2)
+
+$(foreach level,$(DESIGNS),$(call doc_result,$(level),def) $(call doc_result,$(level),gds)):
+	@echo "$@ is missing: run the final stage of its level first"; false
+
+define doc_picture_rules
+doc/images/$(1)_routed.png: $(call doc_result,$(1),def)
+	@PICTURE_RESOLUTION=$(picture_resolution_$(1)) $$(call picture_command,$(1),$$<,$$@)
+
+doc/images/$(1).png: $(call doc_result,$(1),gds) flow/scripts/gds_picture.py
+	@$(PICTURE_PYTHON) flow/scripts/gds_picture.py --gds $$< --lef $(synth_lefs) --out $$@
+endef
+$(foreach level,$(DESIGNS),$(eval $(call doc_picture_rules,$(level))))
+
 .PHONY: doc-pictures
-doc-pictures: $(call result,hutchel_rtr,final) $(call result,rtr_port,final)
-	@PICTURE_RESOLUTION=0.25 $(call picture_command,hutchel_rtr,build/hutchel_rtr/results/base/6_final.def,doc/images/hutchel_rtr_routed.png)
-	@PICTURE_RESOLUTION=0.15 $(call picture_command,rtr_port,build/rtr_port/results/base/6_final.def,doc/images/rtr_port_routed.png)
+doc-pictures: $(foreach level,$(DESIGNS),doc/images/$(level)_routed.png doc/images/$(level).png)
 
 # SIGN-OFF
 # Every level from its netlist to GDS and through the sign-off command, the partition first since
