@@ -209,6 +209,7 @@ abstract-rtr_port: $(partition_abstract)/rtr_port.lef
 
 # PROJECT CHECKS
 include flow/checks/flat.mk flow/checks/scan.mk flow/checks/targets.mk
+include flow/checks/pins.mk
 
 # The partition's drop is judged with its grid fed where the top's M7 straps reach it. The feed
 # points come from the routed top and are committed, so that the partition's sign-off reads them
@@ -231,7 +232,7 @@ doc-pictures: $(call result,hutchel_rtr,final) $(call result,rtr_port,final)
 # All steps run even when one fails, and the run fails if any did.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS := 4
-SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr targets xcheck
+SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr targets check-pin-order xcheck
 
 .PHONY: signoff signoff-layout-rtr_port signoff-layout-hutchel_rtr signoff-run-%
 signoff:
