@@ -1,64 +1,131 @@
 Hutchel-RTR integration notes
 =============================
 
-Hutchel-RTR is the tile's five-port mesh router, a hard block in ASAP7, about
-267.95 x 132.84 um, fixed at RTL freeze (see the specification, section Floorplan). It takes ``core_clk`` at 800 MHz and
-``axi_clk`` at 400 MHz, connects to the four neighbouring routers and to the
-tile's local port, and carries the memory block's 512-bit weight bus from its
-west edge to its east edge in exactly two cycles. These notes give what the
-tile needs to place and connect it. Port meanings, registers and the
-cycle-by-cycle behaviour are in the Hutchel-RTR interface document.
+Hutchel-RTR is the tile's five-port mesh router, a hard block in ASAP7. It
+takes ``core_clk`` at 800 MHz and ``axi_clk`` at 400 MHz, connects to the four
+neighbouring routers and to the tile's local port, and carries the memory
+block's 512-bit weight bus from its west edge to its east edge in exactly two
+cycles. These notes give what the tile needs to place, connect, clock and feed
+it. Port meanings, registers and the cycle-by-cycle behaviour are in the
+Hutchel-RTR interface document, and every pin with its layer and centre is in
+the Hutchel-RTR pin order, which ``make pin-order`` writes from the top's final
+DEF and ``make check-pin-order`` holds to it.
+
+Every figure below names the run that gave it. The runs are listed in the run
+table (Runs):
+
+======  ===========  ==================================================
+run     level        what these notes take from it
+======  ===========  ==================================================
+t7      top          final layout and DEF (pins, grid, outline), flat
+                     timing of both levels
+t7s     top          whole sign-off of t7's layout (clocks, power, drop,
+                     slack)
+p10     partition    whole sign-off of ``rtr_port`` with the top's feed
+======  ===========  ==================================================
+
+The outline of t7 is 267.948 x 132.840 um. It is to be reshaped to about
+253 x 124 um, and the pin order and these figures will then be taken again
+from the new runs.
 
 Pins
 ----
 
-Pins are placed as below. The west and east edge pins lie straight across
-from the partition pins they serve, on M4 and M6, and each group runs in index
-order from mid-height outward, so the upper and lower groups of an edge mirror
-each other. Exact heights follow from the partition pins and are fixed with the outline
-at RTL freeze.
+The Hutchel-RTR pin order lists every pin edge by edge, each edge read
+clockwise (the north edge from its north-west corner, the east edge from its
+north-east corner, the south edge from its south-east corner and the west edge
+from its south-west corner). Its section Edges gives these counts for t7:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
+=====  ===========  ==========================  ===============================
+edge   signal pins  layers                      supply pins
+=====  ===========  ==========================  ===============================
+north  224          110 on M5, 114 on M7        144 on M7, VDD and VSS every
+                                                2.7 um
+east   1,092        808 on M4, 284 on M6        none
+south  290          185 on M5, 105 on M7        144 on M7, as on the north edge
+west   1,092        810 on M4, 282 on M6        none
+=====  ===========  ==========================  ===============================
 
-   * - edge
-     - groups, from the north corner to the south corner
-   * - west
-     - ``north_rx_*`` and ``north_tx_*``, ``wbus_in[255:0]``, the
-       mid-height band (no pins), ``wbus_in[511:256]``, ``west_rx_*`` and
-       ``west_tx_*``
-   * - east
-     - ``east_rx_*`` and ``east_tx_*``, ``wbus_out[255:0]``, the mid-height
-       band (no pins), ``wbus_out[511:256]``, ``south_rx_*`` and
-       ``south_tx_*``
-   * - south
-     - the local port's inputs on the west half and its outputs on the east
-       half, over the spine on M5 and M7
-   * - north
-     - from west to east, scan inputs and test controls, AXI4-Lite inputs,
-       ``core_clk``, ``axi_clk``, ``core_rst_n`` and ``axi_rst_n`` at the
-       middle, AXI4-Lite outputs and scan outputs, over the spine on M5 and
-       M7
+The 49 M9 straps (24 VDD, 25 VSS) cross the outline from the south edge to the
+north edge and are pins too (see Power).
 
-Within a link group the ``rx`` pins come first from mid-height, then the
-``tx`` pins. Within the bus groups bit 0 and bit 256 are nearest mid-height.
-The strips between the edge pins and the partitions are 3.24 um wide and hold
-only port buffers.
+The west and east edge pins lie straight across the 3.24 um strips from the
+partition pins that they serve, on the same layers. Each group runs in index
+order from mid-height outward, and in each link the ``rx`` group is nearer
+mid-height than the ``tx`` group. Where the M4 and M6 slots meet at the end of
+a group a few pins change places (``west_rx_flit[0]`` sits between
+``west_rx_credit[2]`` and ``west_rx_credit[1]``), so the tile's pin script
+must read the order from the table and not from the rule.
+
+===========  ==================================================================
+edge         groups in the table's order (t7)
+===========  ==================================================================
+north        from x 100.43 um: ``scan_in``, ``scan_en``, ``test_mode``, the
+             AXI4-Lite write-address, write-data and read-address channels
+             with ``bready`` and ``rready``, ``core_clk``, ``axi_clk``,
+             ``core_rst_n``, ``axi_rst_n``, the write-response and read-data
+             channels, ``scan_out``, to x 167.34 um
+east         ``east_tx_*``, ``east_rx_*``, ``wbus_out[255:0]``, the
+             mid-height band of 16.3 um without pins, ``wbus_out[511:256]``,
+             ``south_rx_*``, ``south_tx_*``
+south        from x 167.34 um: the local port's outputs, then its inputs
+             (``local_tx_credit`` and ``local_rx_*``), to x 100.43 um
+west         ``west_tx_*``, ``west_rx_*``, ``wbus_in[511:256]``, the
+             mid-height band, ``wbus_in[255:0]``, ``north_rx_*``,
+             ``north_tx_*``
+===========  ==================================================================
+
+Signal pins are 0.084 um deep on M4 and M5 and 0.070 um on M6 and M7, at the
+outline. The tile's wires meet them from outside on the same layer.
 
 Clocks
 ------
 
-* ``core_clk`` is 1.25 ns. ``axi_clk`` is ``core_clk`` divided by two in the
-  tile's clock unit, with its rising edges on every other ``core_clk`` rising
-  edge. Either phase of the division works.
-* Our constraints declare ``axi_clk`` as generated from ``core_clk`` with no
-  offset, and time the paths between the two as synchronous. Any offset at our
-  pins counts against the 40 ps setup and 10 ps hold uncertainty of those
-  paths, so we ask for the rising edges to arrive within 10 ps of each other.
-  A larger offset must be given to us as a clock latency, so the crossing paths
-  can be timed with it.
-* In shift mode both clocks come from the tester at 10 ns.
+``core_clk`` is 1.25 ns. ``axi_clk`` is ``core_clk`` divided by two in the
+tile's clock unit, with its rising edges on every other ``core_clk`` rising
+edge. Either phase of the division works. Both pins are on the north edge near
+its middle, on M5 (x 138.732 and 139.020 um in t7).
+
+Our constraints declare ``axi_clk`` as generated from ``core_clk`` with no
+offset, and time the paths between the two as synchronous. Any offset at our
+pins counts against the 40 ps setup and 10 ps hold uncertainty of those paths,
+so we ask for the rising edges to arrive within 10 ps of each other. A larger
+offset must be given to us as a clock latency, so that the crossing paths can
+be timed with it.
+
+Inside the block each clock has its own tree:
+
+* ``core_clk`` runs from its pin down the spine's centre line to the spine's
+  sinks and to one clock pin on the inner edge of each copy. Each copy has its
+  own tree behind that pin, 192.5 ps at the slow corner (p10).
+* ``axi_clk`` feeds only the AXI engine at the spine's north end. Clock
+  buffers at its root bring its mean arrival to that of ``core_clk``, because
+  the tree builder balances each clock alone.
+
+=============================  ========  ========  ========  =====
+figure                         slow      typical   fast      run
+=============================  ========  ========  ========  =====
+``core_clk``, mean arrival     291.8 ps  216.8 ps  174.5 ps  t7s
+at the registers
+``axi_clk``, mean arrival      304.4 ps  224.4 ps  176.6 ps  t7s
+clock skew                     18.0 ps                       t7s
+skew at port registers         10.3 ps                       t7s
+(``core_clk``, 1,352 of them)
+clock slew                               27.8 ps             t7s
+copies' registers against the  -6.7 to             -1.5 to   t7
+spine's mean                   -8.9 ps             +1.1 ps
+=============================  ========  ========  ========  =====
+
+To the tile the block is one sink of each clock, with an insertion delay of
+about 292 ps (``core_clk``) and 304 ps (``axi_clk``) at the slow corner. Every
+port budget below counts from the mean arrival at our registers, so the tile's
+own registers on our ports must be balanced to our clock pin plus that
+latency. Neighbouring routers have the same latency and must be balanced to
+each other at their pins. Skew left over counts against the 40 ps setup and
+10 ps hold uncertainty that our constraints take on every path.
+
+In shift mode both clocks come from the tester at 10 ns with their rising
+edges aligned, and ``axi_clk`` is then declared as ``core_clk`` undivided.
 
 Resets
 ------
@@ -67,6 +134,14 @@ Resets
   time, without a clock, for at least the synchronizer flops' minimum pulse
   width. Each is synchronized inside the block, so they need no ordering and
   either can be applied alone.
+* Both pins are on the north edge beside the clocks (M5, x 139.212 and
+  139.500 um in t7). The wire from each pin to its synchronizer's clear is
+  bounded to 1,250 ps, and its removal is not checked, since the synchronizer
+  resolves a release at any time.
+* Both resets must be asserted while the clocks start. After
+  ``core_rst_n`` rises, edge 6 is the first normal update. The receivers keep
+  their credit wires at 0 for eight cycles and then return 32 credits per VC
+  at three per cycle, which takes 43 cycles.
 * A core reset drops every packet inside the router and clears the
   configuration. The neighbours see the link-reset code and recover (below).
   Software must write ``COORD``, ``ROUTE`` and the repair tables again, and
@@ -76,13 +151,128 @@ Resets
   traffic and configuration as they are.
 * The weight bus is not reset and keeps its two-cycle timing through both
   resets.
+* In shift mode the tester holds both resets high.
 
-Neighbours and the local port
------------------------------
+The cycle-by-cycle view is in the Hutchel-RTR interface document, section
+Resets.
 
-The four neighbours are Hutchel-RTR blocks, which keep these rules. The tile's
-local injection and ejection units connect to the ``local_`` port and must keep
-them too.
+Boundary timing
+---------------
+
+Each port has the time below outside our pins, counted from the mean clock
+arrival at our registers. The minimum input and output delay is 0 on every
+port. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
+5 fF, so the tile must place its first or last buffer within that load of each
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 18 18
+
+   * - interface
+     - ports
+     - clock
+     - func
+     - shift
+   * - mesh links
+     - ``north_*``, ``east_*``, ``south_*``, ``west_*``
+     - core_clk
+     - 680 ps
+     - 5,000 ps
+   * - local port
+     - ``local_*``
+     - core_clk
+     - 500 ps
+     - 5,000 ps
+   * - weight bus
+     - ``wbus_in``, ``wbus_out``
+     - core_clk
+     - 560 ps
+     - 5,000 ps
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - axi_clk
+     - 1,250 ps
+     - 5,000 ps
+   * - scan, chains 0 to 54
+     - ``scan_in[54:0]``, ``scan_out[54:0]``
+     - core_clk
+     - 625 ps
+     - 5,000 ps
+   * - scan, chain 55
+     - ``scan_in[55]``, ``scan_out[55]``
+     - axi_clk
+     - 1,250 ps
+     - 5,000 ps
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - core_clk
+     - 625 ps, held at 0
+     - 5,000 ps, held at 1
+   * - resets
+     - ``core_rst_n``, ``axi_rst_n``
+     - none
+     - 1,250 ps to the synchronizers
+     - 1,250 ps to the synchronizers
+
+Sign-off of t7's layout meets every budget in both modes: setup +28.4 ps and
+hold +10.5 ps in ``func``, setup +1,246.4 ps in ``shift`` (t7s).
+
+A path from one router to the next has 1,250 - 40 = 1,210 ps. Each router
+keeps 1,210 - 680 = 530 ps inside for its half, so the tile's wire between the
+link pins of two routers has 150 ps at the slow corner, repeaters included.
+The local port leaves the tile's local units 500 ps. The weight bus leaves the
+memory block 560 ps before ``wbus_in``, and the reader of ``wbus_out`` 560 ps
+after it.
+
+Neighbouring routers
+--------------------
+
+The four neighbours are further copies of this block. We take the tiles to be
+stepped without mirroring, so that every router stands in the same
+orientation. The north and south links are on the west and east edges
+(see the specification, section Floorplan), so each link joins an edge of ours
+to the opposite edge of its neighbour:
+
+===========  ===============================  ==================================  =================================
+our link     our pins (t7)                    the neighbour's pins (t7)           route
+===========  ===============================  ==================================  =================================
+north        west edge, y 93.66 to 132.68     ``south_*`` of the tile above, on   out of our west edge, north into
+                                              its east edge, y 0.16 to 39.18      the next tile and one router
+                                                                                  width (267.9 um) east
+east         east edge, y 93.66 to 132.68     ``west_*`` of the tile to the       across the gap between the tiles
+                                              east, on its west edge, y 0.16 to   and 93.5 um down
+                                              39.18
+south        east edge, y 0.16 to 39.18       ``north_*`` of the tile below       as north, turned round
+west         west edge, y 0.16 to 39.18       ``east_*`` of the tile to the west  as east, turned round
+===========  ===============================  ==================================  =================================
+
+The pin order's section Link bit order compares each bundle with its partner.
+Read counter-clockwise round our outline, our pins must meet their partners
+in the reverse of the partners' counter-clockwise order round the neighbour
+for the routes not to cross, whatever path the bundle takes. With both routers
+in the same orientation every bundle arrives reversed, save a few pins at the
+group ends:
+
+==================================  =====  ====================  =================
+bundle                              pins   crossing pairs (t7)   if the neighbour
+                                                                 is mirrored
+==================================  =====  ====================  =================
+``north_tx_*`` to ``south_rx_*``    145    10,432 of 10,440      8
+``east_tx_*`` to ``west_rx_*``      145    10,432 of 10,440      8
+``south_tx_*`` to ``north_rx_*``    145    10,418 of 10,440      22
+``west_tx_*`` to ``east_rx_*``      145    10,418 of 10,440      22
+==================================  =====  ====================  =================
+
+The two directions of a link do not cross each other in the same
+orientation, and they cross as whole bundles when the neighbour is mirrored.
+The tile must therefore either reverse the bit order of each 145-pin bundle
+in its channel or mirror alternate tiles and cross the two bundles of each
+link over one another on two layers. We have not changed the pin order for
+this, and the choice is the tile owner's.
+
+The link partners keep these rules, and the tile's local injection and
+ejection units, which connect to the ``local_`` port, must keep them too:
 
 * Every flit carries the SEC-DED code over data, head and ``vc``, and an idle
   cycle carries ``valid`` 0, ``vc`` 0 and check ``9'h003`` with data and head
@@ -123,50 +313,153 @@ Weight bus
 ----------
 
 ``wbus_out`` in cycle *t* + 2 equals ``wbus_in`` in cycle *t*, in every
-cycle. The bus has no valid and no handshake, and ``wbus_out`` is unknown for
-the first two cycles after the clock starts. ``wbus_in`` must arrive within
-560 ps of the ``core_clk`` edge at our pins, and ``wbus_out`` is given 560 ps
-outside, as for the other port budgets below.
+cycle. The bus has no valid, no handshake and no reset, and ``wbus_out`` is
+unknown for the first two cycles after the clock starts. The bench checks the
+two cycles on every cycle of every run, across a core reset too.
 
-Boundary timing
----------------
+Each half crosses the block in its own band, one above and one below the
+mid-height band:
 
-=========================  ===========================  ================
-ports                      clock                        input and output
-=========================  ===========================  ================
-mesh links                 ``core_clk``                 680 ps
-local port                 ``core_clk``                 500 ps
-weight bus                 ``core_clk``                 560 ps
-AXI4-Lite                  ``axi_clk``                  1,250 ps
-every port, shift mode     tester clock, 10 ns          5 ns
-=========================  ===========================  ================
+=====================  ================  ==================================  ================
+bits                   in, west edge     through                             out, east edge
+=====================  ================  ==================================  ================
+``[255:0]``            y 74.58 to 93.08  ``u_port_north``, stage 1 at the    y 74.60 to 93.13
+                                         spine's west side, stage 2 at its
+                                         east side, ``u_port_east``
+``[511:256]``          y 39.76 to 58.26  ``u_port_west``, stages 1 and 2,    y 39.71 to 58.24
+                                         ``u_port_south``
+=====================  ================  ==================================  ================
 
-The constraints assume a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load on every
-port. Signal routing inside the block uses M1 to M7, and M8 and M9 carry its
-power grid. The block draws an estimated 140 mW, of which 72 mW is in its 60
-SRAM macros, and keeps its own static IR drop within 3% per rail.
+The heights are those of t7. Bit 0 and bit 256 are nearest mid-height on both
+edges, and every bit leaves within 0.6 um of the height at which it enters,
+so a bus that runs on eastward keeps its order. The copies carry the bus as
+unregistered, buffered feedthroughs, and the stages are the only registers on
+it. Each side has 560 ps outside our pins. Inside, flat timing of t7 reads
+667.5 ps before the west copies' ``ft_outer_in`` pins against the 640 ps of
+the partition budgets, so the west strip takes 107.5 ps of its 80 ps. Every
+path still meets, and the miss stands in the pending list.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``, each a pin with several
+shapes (t7):
+
+=====  =====================================================  =============================
+layer  shapes                                                 use
+=====  =====================================================  =============================
+M9     24 VDD and 25 VSS straps, 1.6 um wide, every 10.8 um   the feed, from the south edge
+       a net from x 5.08 to 264.28 um, over the whole height   to the north edge
+M7     72 VDD and 72 VSS shapes on each of the north and      ends of the M7 straps over
+       south edges, 0.544 um wide, every 2.7 um a net over     the copies, 0.032 um deep
+       the copies and none over the spine
+=====  =====================================================  =============================
+
+Sign-off takes each supply as ideal on every one of its M9 pin shapes, and on
+nothing else, so the drop figures assume that the tile holds every M9 strap at
+the rail along its whole length (t7s). The partition's drop assumes the feed
+that the top gives it, at 420 points a rail where the top's M7 straps reach
+its M6 straps (p10).
+
+==========================  ===============  ===============  =====
+figure                      value            limit            run
+==========================  ===============  ===============  =====
+power on the workload,      377.7 mW         none             t7s
+typical corner
+of which each copy          74.4 mW          none             p10
+static drop, top            3.15% (22.0 mV)  2%               t7s
+static drop, partition      0.883%           1%               p10
+                            (6.18 mV)
+==========================  ===============  ===============  =====
+
+The power takes each register file at its Liberty power on the workload with
+1.2 mW added, 5.6 mW a macro, so it and the drop are estimates. The top's drop
+misses its 2%, with the worst point at the local port's register files, so the
+block does not yet keep its 3% per rail. The tile's own drop up to our M9
+straps comes on top.
+
+Layers and keep-outs
+--------------------
+
+Signals route on M1 to M7 and the grid uses M8 and M9. Sign-off of t7's layout
+found no net above M7 and no supply above M9, and signal wire on M2 to M7
+only (t7s).
+
+* The whole outline is a keep-out for the tile's cells and wires on M1 to M9.
+  No tile wire can cross the block, so the links, the bus and the local port
+  reach it only at its edges.
+* The M9 straps reach 0.009 um beyond the north and south edges (y -0.009 to
+  132.849 um in t7). The tile must leave that free or join it to its own
+  straps of the same net.
+* On the north and south edges only the spine's width carries signal pins
+  (x 100.43 to 167.34 um in t7). The rest of those edges holds the M7 supply
+  pins, which the tile's signal wires must keep clear of.
+* The mid-height band on the west and east edges (y 58.26 to 74.58 um in t7)
+  has no pins.
+
+Scan and test
+-------------
+
+Every functional flop but the two synchronizer flops of each reset is in a
+chain. The chains are stitched by synthesis and shift through the routed
+netlist of t7 (``make scan-shift-hutchel_rtr``):
+
+==========  =================================  =========  ============  =========
+chains      registers                          clock      flops each    ports
+==========  =================================  =========  ============  =========
+0 to 31     eight in each copy, partition      core_clk   372 or 373    bits 0-31
+            *p* on bits 8\ *p* to 8\ *p* + 7
+32 to 54    the top's core registers           core_clk   211 or 212    bits 32-54
+55          the AXI engine                     axi_clk    99            bit 55
+==========  =================================  =========  ============  =========
+
+The chains hold 16,902 flops, at most 373 in one chain against the
+specification's limit of 400. ``scan_in[55:0]`` sit at the west end of the
+north edge's signal pins and ``scan_out[55:0]`` at its east end, with
+``scan_en`` and ``test_mode`` beside ``scan_in``. In ``func`` both test controls must be held at 0. In ``shift``
+both are 1, ``test_mode`` opens every clock gate, both clocks run at 10 ns
+with their rising edges aligned, and both resets are held high. Only these two
+modes are constrained.
+
+What the tile provides
+----------------------
+
+* ``core_clk`` and ``axi_clk`` at our north-edge pins, aligned within 10 ps,
+  with its own registers on our ports balanced to our insertion delay (about
+  292 ps for ``core_clk`` at the slow corner, t7s).
+* ``core_rst_n`` and ``axi_rst_n``, asserted while the clocks start.
+* Both supplies on every M9 strap, over its whole length.
+* A channel beside the west and east edges for the link and bus wires, and the
+  bit-order reversal or mirrored tiles that the links need (see Neighbouring
+  routers). The wire between two routers' link pins must fit in 150 ps.
+* A buffer next to every pin, within 5 fF of our outputs and as strong as a
+  ``BUFx2_ASAP7_75t_R`` on our inputs.
+* Local units that keep the link protocol and decode every flit, a memory block
+  that drives ``wbus_in`` within 560 ps, and an AXI4-Lite master on
+  ``axi_clk`` (the slave has no ``AWPROT`` or ``ARPROT``).
+* ``scan_en`` and ``test_mode`` at 0 in functional mode, and the tester's
+  connection to the 56 chains.
 
 Hand-off views
 --------------
 
-The Makefile's hand-off target builds the views below into the build area.
-None of them has been built yet.
+There is no hand-off target yet. ``make final-hutchel_rtr`` and
+``make views-rtr_port`` build the views marked built into the build area.
 
-===================  ==========================================================
-view                 content
-===================  ==========================================================
-GDS                  assembled block, the four partitions merged in (planned)
-LEF                  abstract of ``hutchel_rtr`` with pins and blockages
-                     (planned)
-Liberty              timing model of the block in ``func`` at the slow and
-                     fast corners (planned)
-netlist              gate-level Verilog of the top and the partition (planned)
-SPEF                 extracted parasitics of both levels (planned)
-SDC                  constraints by mode, ``func`` and ``shift`` (planned)
-partition views      abstract and budgets of ``rtr_port`` (planned)
-pin order            the table above as a file for the tile's pin script
-                     (planned)
-===================  ==========================================================
+===============  ===============================================  ================
+view             content                                          state
+===============  ===============================================  ================
+GDS              the top, with the four partitions merged in      built (t7)
+netlist          gate-level Verilog of the top and the partition  built (t7, p10)
+SPEF             extracted parasitics of both levels              built (t7, p10)
+SDC              constraints by level and mode                    committed
+partition views  abstract and timing views of ``rtr_port``        built (p10)
+pin order        the Hutchel-RTR pin order, for the tile's pin    committed, held
+                 script                                           to the DEF
+LEF              abstract of ``hutchel_rtr``                      not built
+Liberty          timing model of ``hutchel_rtr``                  not built
+===============  ===============================================  ================
 
-Timing through the SRAM macros rests on a typical-only model, so every view's
-figures are estimates until a full set of corners is available for the macro.
+Timing through the register-file macros rests on a typical-only model, so
+every view's figures through them are estimates until a full set of corners is
+available for the macro.
