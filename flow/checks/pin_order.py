@@ -282,13 +282,17 @@ def render(units, die, rows, run, commit):
              "south-west corner, and width and height are those of the pin shape. A supply net has one row for "
              "each of its shapes.", ""]
 
-    lines += ["Edges", "-----", "", ".. csv-table::", "   :header: edge, signal pins, supply pins, layers", ""]
+    def by_layer(found):
+        layers = Counter(row["layer"] for row in found)
+        return ", ".join(f"{layers[layer]} on {layer}" for layer in sorted(layers)) or "none"
+
+    lines += ["Edges", "-----", "", ".. csv-table::",
+              "   :header: edge, signal pins, signal layers, supply shapes, supply layers", ""]
     for edge in EDGES + ("strap",):
         signals = [row for row in rows[edge] if row["interface"] != "supply"]
-        layers = Counter(row["layer"] for row in rows[edge])
+        supplies = [row for row in rows[edge] if row["interface"] == "supply"]
         label = "over the outline" if edge == "strap" else edge
-        lines.append(f"   {label}, {len(signals)}, {len(rows[edge]) - len(signals)}, "
-                     f"\"{' '.join(f'{layer} {layers[layer]}' for layer in sorted(layers))}\"")
+        lines.append(f"   {label}, {len(signals)}, \"{by_layer(signals)}\", {len(supplies)}, \"{by_layer(supplies)}\"")
     lines.append("")
 
     for edge in EDGES:
