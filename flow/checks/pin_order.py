@@ -52,7 +52,7 @@ class Failure(Exception):
 def read_def(path):
     if not path.is_file():
         raise Failure("missing", f"{path} is missing: run make final-hutchel_rtr first")
-    units = die = None
+    units = die = declared = None
     pins = []
     inside = False
     pin = None
@@ -68,7 +68,8 @@ def read_def(path):
                     if len(corners) != 2:
                         raise Failure("parse", f"{path}:{number}: DIEAREA is not a rectangle: {line.strip()}")
                     die = [int(value) for corner in corners for value in corner]
-                elif words[:1] == ["PINS"]:
+                elif words[:1] == ["PINS"] and len(words) == 3 and words[1].isdigit():
+                    declared = int(words[1])
                     inside = True
                 elif words[:1] in (["NETS"], ["SPECIALNETS"]):
                     break
@@ -76,17 +77,19 @@ def read_def(path):
             if words[:2] == ["END", "PINS"]:
                 inside = False
                 break
-            pin, port = read_pin_line(path, number, line, words, pin, port, pins)
+            pin, port = read_pin_line(path, number, line, pin, port, pins)
     if units is None or die is None:
         raise Failure("parse", f"{path} has no UNITS or DIEAREA before its PINS")
     if inside or not pins:
         raise Failure("parse", f"{path} has no complete PINS section")
     if pin is not None:
         raise Failure("parse", f"{path}: pin {pin['name']} is not closed by ';'")
+    if len(pins) != declared:
+        raise Failure("parse", f"{path} declares {declared} pins and lists {len(pins)}")
     return units, die, pins
 
 
-def read_pin_line(path, number, line, words, pin, port, pins):
+def read_pin_line(path, number, line, pin, port, pins):
     text = line.strip()
     start = re.fullmatch(r"- (\S+) \+ NET (\S+)( \+ SPECIAL)? \+ DIRECTION (INPUT|OUTPUT|INOUT) \+ USE "
                          r"(SIGNAL|POWER|GROUND|CLOCK|RESET|SCAN|TIEOFF|ANALOG)", text)
