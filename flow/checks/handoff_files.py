@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+import klayout.db as kdb
+
+
+class Problems:
+    def __init__(self):
+        self.lines = []
+        self.failures = []
+
+    def say(self, line):
+        self.lines.append(line)
+
+    def fail(self, rule, line):
+        self.failures.append(f"FAIL {rule}: {line}")
+
+
+# FILES
+def expected(settings, level):
+    names = []
+    for name in settings["files"]["each"]:
+        name = name.replace("LEVEL", level)
+        names += [name.replace("CORNER", corner) for corner in settings["corners"]] if "CORNER" in name else [name]
+    return names + settings["files"].get(level, [])
+
+
+# LEF
+def read_lef(path, problems, level):
+    text = Path(path).read_text()
+    macros = re.findall(r"^MACRO (\S+)", text, re.M)
+    if macros != [level]:
+        problems.fail("lef", f"{path.name} holds the macros {macros}, not {level} alone")
+        return None
+    size = re.search(r"^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;", text, re.M)
+    if not size:
+        problems.fail("lef", f"{path.name} has no SIZE")
+        return None
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
+        body = match.group(2)
+        direction = re.search(r"DIRECTION (\S+) ;", body)
+        use = re.search(r"USE (\S+) ;", body)
+        shapes = []
+        layer = None
+        for line in body.split("\n"):
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, *(float(value) for value in words[1:5])))
+        pins[match.group(1)] = {"direction": direction.group(1).lower() if direction else "",
+                                "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    obstructions = []
+    block = re.search(r"^  OBS\n(.*?)^  END$", text, re.M | re.S)
+    if block:
+        layer = None
+        for line in block.group(1).split("\n"):
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                obstructions.append((layer, *(float(value) for value in words[1:5])))
+    return {"size": (float(size.group(1)), float(size.group(2))), "pins": pins, "obstructions": obstructions}
+
+
+def check_lef(lef, level, supply_layer, problems):
+    width, height = lef["size"]
+    outside = [name for name, pin in lef["pins"].items() for shape in pin["shapes"]
+               if shape[1] < 0 or shape[2] < 0 or shape[3] > width or shape[4] > height]
+    outside += ["OBS" for shape in lef["obstructions"]
+                if shape[1] < 0 or shape[2] < 0 or shape[3] > width or shape[4] > height]
+    if outside:
+        problems.fail("lef", f"{level}: {len(outside)} shapes outside the {width:g} x {height:g} um outline, "
+                             f"such as {outside[0]}")
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = lef["pins"].get(name)
+        if pin is None or pin["use"] != use:
+            problems.fail("supplies", f"{level}: no {name} pin of USE {use} in the abstract")
+            continue
+        layers = sorted({shape[0] for shape in pin["shapes"]})
+        if layers != [supply_layer]:
+            problems.fail("supplies", f"{level}: {name} has shapes on {layers or 'no layer'}, "
+                                      f"where the grid's pins are on {supply_layer}")
+        problems.say(f"{level:<12} {name} {len(pin['shapes'])} straps on {', '.join(layers)}")
+    for name, pin in lef["pins"].items():
+        if pin["use"] == "SIGNAL" and not pin["shapes"]:
+            problems.fail("lef", f"{level}: pin {name} has no shape")
+
+
+# NETLIST
+def module_ports(path, module, problems):
+    text = Path(path).read_text()
+    body = re.search(rf"^module {re.escape(module)} \(.*?\);(.*?)^endmodule", text, re.M | re.S)
+    if not body:
+        problems.fail("netlist", f"{path.name} has no module {module}")
+        return {}
+    ports = {}
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;",
+                                                body.group(1), re.M):
+        if msb:
+            for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    return ports
+
+
+def instances_of(path, module):
+    return len(re.findall(rf"^\s*{re.escape(module)}\s+\S+\s*\(", Path(path).read_text(), re.M))
+
+
+# LIBERTY
+def liberty_ports(path):
+    text = Path(path).read_text()
+    ports = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*\n\s*direction\s*:\s*(\w+)', text, re.M):
+        ports[match.group(1)] = match.group(2)
+    return ports
+
+
+# GDS
+def shape_sets(layout, cell):
+    sets = {}
+    counts = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes = [str(shape) for shape in cell.shapes(index).each()]
+        if shapes:
+            sets[(info.layer, info.datatype)] = set(shapes)
+            counts[(info.layer, info.datatype)] = len(shapes)
+    return sets, counts
+
+
+def boundary(layout, cell, layer):
+    index = layout.find_layer(*layer)
+    if index is None or cell.shapes(index).is_empty():
+        return None
+    return cell.dbbox_per_layer(index)
+
+
+def check_gds(settings, levels, path_of, lefs, problems):
+    layouts = {}
+    for level in levels:
+        path = path_of(level, f"{level}.gds")
+        layout = kdb.Layout()
+        try:
+            layout.read(str(path))
+        except RuntimeError as error:
+            problems.fail("gds", f"{path.name} not read: {error}")
+            continue
+        tops = [cell.name for cell in layout.top_cells()]
+        if tops != [level]:
+            problems.fail("gds", f"{path.name} has the top cells {tops}, not {level} alone")
+            continue
+        layouts[level] = layout
+        box = boundary(layout, layout.top_cell(), tuple(settings["gds"]["boundary"]))
+        if box is None:
+            problems.fail("gds", f"{path.name} has no boundary on {settings['gds']['boundary']}")
+        elif level in lefs and ((box.left, box.bottom) != (0, 0)
+                                or (round(box.right, 3), round(box.top, 3)) != lefs[level]["size"]):
+            problems.fail("gds", f"{level}: the boundary {box} does not match the abstract's "
+                                 f"{lefs[level]['size'][0]:g} x {lefs[level]['size'][1]:g} um")
+        else:
+            problems.say(f"{level:<12} GDS boundary {box.width():g} x {box.height():g} um, as in the abstract")
+
+    top = settings["top"]
+    partition = settings["partition"]
+    if top not in layouts or partition not in layouts:
+        return
+    merged = layouts[top]
+    own = layouts[partition]
+    cell = merged.cell(partition)
+    if cell is None:
+        problems.fail("gds", f"{top}.gds holds no cell {partition}")
+        return
+    placements = [str(instance.dcplx_trans) for instance in merged.top_cell().each_inst()
+                  if instance.cell.name == partition for _ in range(instance.size())]
+    if len(placements) != settings["copies"]:
+        problems.fail("gds", f"{top}.gds places {partition} {len(placements)} times, not {settings['copies']}")
+    problems.say(f"{top:<12} GDS places {partition} {len(placements)} times: {'; '.join(sorted(placements))}")
+
+    # The partition's own shapes and placements must come through the merge unchanged, and so must
+    # every cell below it, though the merge may have written a cell's shapes twice.
+    if shape_sets(merged, cell) != shape_sets(own, own.cell(partition)):
+        problems.fail("gds", f"the shapes of {partition} in {top}.gds differ from {partition}.gds")
+    placed = sorted((instance.cell.name, str(instance.dcplx_trans)) for instance in cell.each_inst())
+    if placed != sorted((instance.cell.name, str(instance.dcplx_trans))
+                        for instance in own.cell(partition).each_inst()):
+        problems.fail("gds", f"the cells placed in {partition} in {top}.gds differ from {partition}.gds")
+    differing = []
+    doubled = []
+    below = [own.cell(index) for index in own.cell(partition).called_cells()]
+    for child in below:
+        copy = merged.cell(child.name)
+        if copy is None:
+            differing.append(child.name)
+            continue
+        merged_sets, merged_counts = shape_sets(merged, copy)
+        own_sets, own_counts = shape_sets(own, child)
+        if merged_sets != own_sets:
+            differing.append(child.name)
+        elif merged_counts != own_counts:
+            doubled.append(child.name)
+    if differing:
+        problems.fail("gds", f"{len(differing)} cells below {partition} differ between the GDS files, "
+                             f"such as {differing[:3]}")
+    problems.say(f"{top:<12} GDS holds {partition} with its {len(placed)} placements and its own shapes as "
+                 f"in {partition}.gds; {len(below) - len(differing)} of {len(below)} cells below it match")
+    if doubled:
+        problems.say(f"{top:<12} note: {len(doubled)} of those cells hold each of their shapes more than once "
+                     f"in {top}.gds, such as {', '.join(doubled[:3])}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Files, abstracts, ports and GDS of the hand-off")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--handoff", required=True, help="folder of the hand-off")
+    parser.add_argument("--supply-layer", nargs=2, action="append", required=True, metavar=("LEVEL", "LAYER"))
+    parser.add_argument("--constraints", required=True, help="folder of the constraints by level")
+    parser.add_argument("--swap", nargs=2, action="append", default=[], metavar=("FILE", "COPY"),
+                        help="read COPY in place of the hand-off's FILE")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    settings = tomllib.loads(Path(arguments.settings).read_text())
+    folder = Path(arguments.handoff)
+    swaps = {name: Path(copy) for name, copy in arguments.swap}
+    supply_layers = dict(arguments.supply_layer)
+    levels = [settings["partition"], settings["top"]]
+    problems = Problems()
+
+    def path_of(level, name):
+        return swaps.get(name, folder / level / name)
+
+    # Every file in place
+    for level in levels:
+        for name in expected(settings, level):
+            path = path_of(level, name)
+            if not path.is_file() or path.stat().st_size == 0:
+                problems.fail("files", f"{level}/{name} is missing or empty")
+        for mode in settings["modes"]:
+            path = path_of(level, f"{mode}.sdc")
+            source = Path(arguments.constraints) / level / f"{mode}.sdc"
+            if path.is_file() and not filecmp.cmp(path, source, shallow=False):
+                problems.fail("files", f"{level}/{mode}.sdc differs from the constraints of the {mode} mode")
+    if problems.failures:
+        report(problems, arguments.report)
+        return 1
+
+    try:
+        lefs = {}
+        for level in levels:
+            lef = read_lef(path_of(level, f"{level}.lef"), problems, level)
+            if lef:
+                lefs[level] = lef
+                check_lef(lef, level, supply_layers[level], problems)
+
+        # One set of ports in abstract, netlist and every timing view
+        for level in levels:
+            netlist = module_ports(path_of(level, f"{level}.v"), level, problems)
+            if level in lefs:
+                abstract = {name: pin["direction"] for name, pin in lefs[level]["pins"].items()
+                            if pin["use"] == "SIGNAL" or pin["use"] == "CLOCK"}
+                views = {"netlist": netlist, "abstract": abstract}
+                for corner in settings["corners"]:
+                    views[f"{corner} Liberty"] = liberty_ports(path_of(level, f"{level}_{corner}.lib"))
+                unlike = [name for name, ports in views.items() if ports != netlist]
+                for name in unlike:
+                    ports = views[name]
+                    missing = sorted(set(netlist) - set(ports))
+                    extra = sorted(set(ports) - set(netlist))
+                    turned = sorted(port for port in set(ports) & set(netlist) if ports[port] != netlist[port])
+                    problems.fail("ports", f"{level} {name} against the netlist: missing {missing[:3]}, "
+                                           f"extra {extra[:3]}, other direction {turned[:3]}")
+                if not unlike:
+                    problems.say(f"{level:<12} {len(netlist)} ports alike in netlist, abstract and "
+                                 f"{len(settings['corners'])} timing views")
+
+        top = settings["top"]
+        partition = settings["partition"]
+        copies = instances_of(path_of(top, f"{top}.v"), partition)
+        if copies != settings["copies"]:
+            problems.fail("netlist", f"{top}.v instantiates {partition} {copies} times, not {settings['copies']}")
+        if not filecmp.cmp(path_of(top, f"{partition}.v"), path_of(partition, f"{partition}.v"), shallow=False):
+            problems.fail("netlist", f"{top}/{partition}.v is not the partition's netlist")
+        module_ports(path_of(top, f"{partition}.v"), partition, problems)
+        problems.say(f"{top:<12} netlist instantiates {partition} {copies} times, its module beside it")
+
+        for level, name in [(level, f"{level}.spef") for level in levels] + [(top, f"{partition}.spef")]:
+            with open(path_of(level, name)) as spef:
+                head = "".join(spef.readline() for _ in range(20))
+            design = re.search(r'^\*DESIGN "(\S+)"', head, re.M)
+            if not design or design.group(1) != Path(name).stem:
+                problems.fail("spef", f"{level}/{name} is not the parasitics of {Path(name).stem}")
+        if not filecmp.cmp(path_of(top, f"{partition}.spef"), path_of(partition, f"{partition}.spef"),
+                           shallow=False):
+            problems.fail("spef", f"{top}/{partition}.spef is not the partition's parasitics")
+
+        check_gds(settings, levels, path_of, lefs, problems)
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        problems.fail("read", f"{type(error).__name__}: {error}")
+
+    report(problems, arguments.report)
+    return 1 if problems.failures else 0
+
+
+def report(problems, path):
+    lines = problems.lines + [""] + problems.failures
+    lines.append(f"HANDOFF FILES {'FAIL' if problems.failures else 'PASS'}")
+    Path(path).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
