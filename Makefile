@@ -209,6 +209,7 @@ abstract-rtr_port: $(partition_abstract)/rtr_port.lef
 
 # PROJECT CHECKS
 include flow/checks/flat.mk flow/checks/scan.mk flow/checks/targets.mk
+include flow/checks/handoff.mk
 
 # The partition's drop is judged with its grid fed where the top's M7 straps reach it. The feed
 # points come from the routed top and are committed, so that the partition's sign-off reads them
