@@ -149,21 +149,24 @@ SRAM macros, and keeps its own static IR drop within 3% per rail.
 Hand-off views
 --------------
 
-The Makefile's hand-off target builds the views below into the build area.
-None of them has been built yet.
+``make handoff`` builds the views below into the build area from the routed
+databases of both levels and checks them. The Hutchel-RTR hand-off views
+document gives each file, where it comes from and what was checked on it.
 
 ===================  ==========================================================
 view                 content
 ===================  ==========================================================
-GDS                  assembled block, the four partitions merged in (planned)
-LEF                  abstract of ``hutchel_rtr`` with pins and blockages
-                     (planned)
-Liberty              timing model of the block in ``func`` at the slow and
-                     fast corners (planned)
-netlist              gate-level Verilog of the top and the partition (planned)
-SPEF                 extracted parasitics of both levels (planned)
-SDC                  constraints by mode, ``func`` and ``shift`` (planned)
-partition views      abstract and budgets of ``rtr_port`` (planned)
+GDS                  assembled block, the four partitions merged in
+LEF                  abstract of ``hutchel_rtr`` with its signal pins, VDD and
+                     VSS on the M9 straps, and blockages
+Liberty              timing model of the block in ``func`` at the slow, fast
+                     and typical corners
+netlist              gate-level Verilog of the top and the partition
+SPEF                 extracted parasitics of both levels, one file for every
+                     corner
+SDC                  constraints by mode, ``func`` and ``shift``
+partition views      GDS, abstract, Liberty, netlist, parasitics and budgets
+                     of ``rtr_port``
 pin order            the table above as a file for the tile's pin script
                      (planned)
 ===================  ==========================================================
