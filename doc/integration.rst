@@ -443,10 +443,6 @@ What the tile provides
 Hand-off views
 --------------
 
-There is no hand-off target yet. ``make final-hutchel_rtr`` and
-``make views-rtr_port`` build the views marked built into the build area.
-
-===============  ===============================================  ================
 view             content                                          state
 ===============  ===============================================  ================
 GDS              the top, with the four partitions merged in      built (t7)
@@ -459,6 +455,28 @@ pin order        the Hutchel-RTR pin order, for the tile's pin    committed, hel
 LEF              abstract of ``hutchel_rtr``                      not built
 Liberty          timing model of ``hutchel_rtr``                  not built
 ===============  ===============================================  ================
+=======
+``make handoff`` builds the views below into the build area from the routed
+databases of both levels and checks them. The Hutchel-RTR hand-off views
+document gives each file, where it comes from and what was checked on it.
+
+===================  ==========================================================
+view                 content
+===================  ==========================================================
+GDS                  assembled block, the four partitions merged in
+LEF                  abstract of ``hutchel_rtr`` with its signal pins, VDD and
+                     VSS on the M9 straps, and blockages
+Liberty              timing model of the block in ``func`` at the slow, fast
+                     and typical corners
+netlist              gate-level Verilog of the top and the partition
+SPEF                 extracted parasitics of both levels, one file for every
+                     corner
+SDC                  constraints by mode, ``func`` and ``shift``
+partition views      GDS, abstract, Liberty, netlist, parasitics and budgets
+                     of ``rtr_port``
+pin order            the pin order table, generated from the top's final
+                     DEF and held to it at sign-off
+===================  ==========================================================
 
 Timing through the register-file macros rests on a typical-only model, so
 every view's figures through them are estimates until a full set of corners is
