@@ -29,14 +29,16 @@ export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* D
 # The outline is worked out from the partition's abstract and the top's own netlist when the
 # floorplan starts. Across: a strip for port buffers, a partition, the spine, a partition and a strip,
 # with 1.08 um at each side for the pins. Up: a partition, the channel and a partition, with no margin,
-# so that the copies stand on rows that start at the die's edge. The spine holds the top's own cells
-# and the local port's macros at TOP_UTILIZATION outside the band that the allocator keeps.
+# so that the copies stand on rows that start at the die's edge. The core holds the synthesized cells
+# and macros of all levels at ALL_LEVELS_UTILIZATION, and the spine takes the width that is left.
 #
-# With a partition of 96.012 x 64.26 um and the top's 4,086 um2 of cells and macros (7,857 um2 at
-# 52%): height 2 x 64.26 + 4.32 = 132.84 um, spine 7,857 / (132.84 - 16) = 67.25, so 67.284 um, and
-# width 2 x 1.08 + 2 x 3.24 + 2 x 96.012 + 67.284 = 267.948 um, 2.02 times the height.
+# With a partition of 90.612 x 59.94 um holding 3,034 um2 (PARTITION_AREA, its synthesized cells and
+# macros at RTL freeze) and the top's 4,086 um2: height 2 x 59.94 + 4.32 = 124.2 um, core width
+# 16,222 / 0.52 / 124.2 = 251.17 um, spine 251.17 - 2 x 3.24 - 2 x 90.612 = 63.47, so 63.396 um on the
+# 0.108 um grid, and die 2 x 1.08 + 251.1 = 253.26 x 124.2 um (2.04 to 1, 31,455 um2).
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
-export TOP_UTILIZATION = 0.52
+export ALL_LEVELS_UTILIZATION = 0.52
+export PARTITION_AREA = 3034.0
 export TOP_PIN_MARGIN = 1.08
 export TOP_STRIP_WIDTH = 3.24
 export TOP_CHANNEL_MIN = 4.0
@@ -57,10 +59,13 @@ export SCAN_CHAIN_LIMIT = 400
 # Partitions mirrored around the spine, the local port's buffers at the spine's south end in three
 # rows of two mirrored pairs, and the allocator fenced into the band at mid-height.
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
-export MACRO_PIN_CHANNEL = 6.48
-export LOCAL_PORT_STRIP = 4.0
+# The local port's pairs keep a narrower pin channel than the partition's, so that the spine keeps
+# 15 um beside them on each side for the crossbar's inputs and the weight bus.
+export MACRO_PIN_CHANNEL = 4.32
+export LOCAL_PORT_STRIP = 3.6
 export MACRO_PLACE_HALO = 1.0 1.0
 export ALLOCATOR_BAND = 8.0
+export XBAR_FENCE_DENSITY = 0.6
 
 # TAPS AND POWER
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
@@ -70,6 +75,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PDN_TOP_LAYER = M9
 export PDN_PARTITIONS = rtr_port
 export PDN_PARTITION_HALO = 0.54
+export LOCAL_BUFFER_M7_PITCH = 5.4
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 
 # ROUTING LAYERS

@@ -16,12 +16,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Upper straps of a level that owns M7 to M9. The via arrays of M6 to M7 and M8 to M9 need wider
-# cut pitches than the defaults, or they break the kit's cut spacing.
+# Upper straps of a level that owns M7 to M9. Every M9 strap is a supply pin along its length, where
+# the tile's grid feeds the block, so M8 and M9 run at 7.2 um. The via arrays of M6 to M7 and M8 to M9
+# need wider cut pitches than the defaults, or they break the kit's cut spacing.
 if {$top_layer == "M9"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 1.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 1.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -266,3 +266,53 @@ set group [odb::dbGroup_create $region allocator]
 dict for {name inst} $allocator {
   $group addInst $inst
 }
+
+# CROSSBAR
+# The multiplexers of the north and east outputs are fenced beside their copies' xb_dst pins. Three of
+# each multiplexer's five sources lie in the south half (the local port's buffers and both south
+# copies), so global placement took them south as well, and 820 nets then ran north through the
+# 15 um beside the local port's buffers. Fenced beside their copies too, the south multiplexers drew
+# 560 of their inputs across the buffers, where M6 is the only free horizontal layer. A multiplexer
+# is the fan-in of its copy's xb_dst pins up to registers; its fence is as tall as those pins and
+# holds it at XBAR_FENCE_DENSITY.
+foreach inst $copies {
+  set name [$inst getName]
+  if {[[$inst getBBox] yMin] < round($mid_height * $dbu)} {
+    continue
+  }
+  set inputs {}
+  set pins_south 1e9
+  set pins_north -1e9
+  foreach iterm [$inst getITerms] {
+    if {[string match xb_dst_* [[$iterm getMTerm] getName]]} {
+      lappend inputs $iterm
+      set pins_south [expr {min($pins_south, [microns [[$iterm getBBox] yMin]])}]
+      set pins_north [expr {max($pins_north, [microns [[$iterm getBBox] yMax]])}]
+    }
+  }
+  set multiplexer [cone $inputs backward]
+  set area 0.0
+  dict for {cell_name cell} $multiplexer {
+    set master [$cell getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set south [expr {$core_south + [snap_down [expr {$pins_south - $core_south}] $row_height]}]
+  set north [expr {$core_south + [snap_up [expr {$pins_north - $core_south}] $row_height]}]
+  set width [snap_up [expr {$area / $::env(XBAR_FENCE_DENSITY) / ($north - $south)}] [expr {2 * $site}]]
+  if {[[$inst getBBox] xMin] < round($spine_west * $dbu)} {
+    set box [list $spine_west $south [expr {$spine_west + $width}] $north]
+  } else {
+    set box [list [expr {$spine_east - $width}] $south $spine_east $north]
+  }
+  set region [odb::dbRegion_create $block crossbar_$name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region crossbar_$name]
+  dict for {cell_name cell} $multiplexer {
+    if {[$cell getGroup] == "NULL"} {
+      $group addInst $cell
+    }
+  }
+  utl::report [format "Crossbar to %s: %d cells, %.1f um2, in %.3f %.3f %.3f %.3f" $name \
+    [llength [$group getInsts]] $area {*}$box]
+}

@@ -97,15 +97,20 @@ set strip $::env(TOP_STRIP_WIDTH)
 set height [expr {2 * $partition_height + $channel}]
 set grid [expr {2 * $site_width}]
 
-# The band that the allocator keeps at mid-height counts apart, so the top's own cells fill the rest
-# of the spine at the utilization given.
-set band [expr {2 * $::env(ALLOCATOR_BAND)}]
-set spine [expr {ceil($top_area / $::env(TOP_UTILIZATION) / ($height - $band) / $grid - 1e-6) * $grid}]
+# The core holds the synthesized cells and macros of all levels at the utilization given: the top's
+# own, measured here, and four copies of the partition's, which its abstract does not carry. The
+# spine takes what the copies and the strips leave, on the 2-site grid, rounded so that utilization
+# stays at or above the figure.
+set all_levels [expr {$top_area + 4 * $::env(PARTITION_AREA)}]
+set core_width [expr {$all_levels / $::env(ALL_LEVELS_UTILIZATION) / $height}]
+set spine [expr {floor(($core_width - 2 * $strip - 2 * $partition_width) / $grid + 1e-6) * $grid}]
 set width [expr {2 * $margin + 2 * $strip + 2 * $partition_width + $spine}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f 0 %.3f %.3f" $margin [expr {$width - $margin}] $height]
-utl::report [format "Top: %d cells, %.1f um2; spine %.3f um at %.0f%%" $cells $top_area $spine \
-  [expr {100.0 * $::env(TOP_UTILIZATION)}]]
+utl::report [format "Top: %d cells, %.1f um2; spine %.3f um, %.1f%% of it" $cells $top_area $spine \
+  [expr {100.0 * $top_area / $spine / $height}]]
+utl::report [format "All levels: %.1f um2 in a core of %.1f um2, %.1f%%" $all_levels \
+  [expr {($width - 2 * $margin) * $height}] [expr {100.0 * $all_levels / ($width - 2 * $margin) / $height}]]
 utl::report [format "Outline %.3f x %.3f um (%.2f to 1), partitions %.3f x %.3f um, channel %.3f um" \
   $width $height [expr {$width / $height}] $partition_width $partition_height $channel]
