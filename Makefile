@@ -294,9 +294,9 @@ xcheck:
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, so that one failure hides no other. A step whose
 # input an earlier step did not make fails with it. Outputs and logs of the run go to build/ci.
-# Mutants run at the top, whose draw covers the partition's modules too.
-CI_SIGNOFF_CHECKS_hutchel_rtr := lock,design,bench,mutants
-CI_SIGNOFF_CHECKS_rtr_port := lock,design,bench
+# From RTL freeze on, coverage and mutants run at both levels.
+CI_SIGNOFF_CHECKS_hutchel_rtr := lock,design,bench,coverage,mutants
+CI_SIGNOFF_CHECKS_rtr_port := lock,design,bench,coverage,mutants
 CI_THREADS := 8
 CI_OUT := build/ci
 CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
