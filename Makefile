@@ -256,7 +256,7 @@ signoff-run-%:
 	tail -n 1 $(SIGNOFF_OUT)/$*.txt | grep -q '^SIGNOFF PASS' && [ $$status -eq 0 ]
 
 # OTHER CHECKS
-.PHONY: model bench mesh xcheck
+.PHONY: model bench mesh xcheck bench-cases
 model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C formal
@@ -270,6 +270,10 @@ mesh:
 xcheck:
 	tb/run.sh xcheck
 
+# The benches' own checks, each made to fail by an edited copy of one file
+bench-cases:
+	tb/run.sh cases
+
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, so that one failure hides no other. A step whose
 # input an earlier step did not make fails with it. Outputs and logs of the run go to build/ci.
@@ -279,9 +283,9 @@ CI_SIGNOFF_CHECKS_rtr_port := lock,design,bench
 CI_THREADS := 8
 CI_OUT := build/ci
 CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
-  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck
+  early-hutchel_rtr floorplan check-cases scan-cases mesh bench-cases xcheck
 
-.PHONY: ci check-cases ci-mesh ci-xcheck
+.PHONY: ci check-cases ci-mesh ci-bench-cases ci-xcheck
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/summary.txt; passed=0; failed=0; \
@@ -329,6 +333,9 @@ ci-flow-%: gpl-%
 
 ci-mesh:
 	tb/run.sh mesh
+
+ci-bench-cases:
+	tb/run.sh cases
 
 # The scan check's bad inputs, on the netlist of global placement, whose chains are stitched
 ci-scan-cases: gpl-rtr_port
