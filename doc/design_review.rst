@@ -32,12 +32,23 @@ Bench runs are runs of the top-level testbench, selected by ``+test=``.
      - serious
      - Every head gets a normal and an escape candidate, and the allocator
        takes the escape VC when the normal one is owned or has no credit.
-     - Not exercised. The normal candidate takes X first whenever the X
-       output is connected, so in a fault-free 2x2 no packet turns from Y to
-       X and the clockwise case cannot be built. ``make mesh`` runs diagonal
-       and any-tile traffic at full load on four routers instead. It shows no
-       deadlock, every packet delivered within a bound, and escape VCs in use
-       (147 packets ended on one), but not this case.
+     - Mesh bench, turn cycle run (``make mesh``). The normal candidate
+       turns from Y to X only after an X output was not allowed one hop
+       back, and a clockwise cycle needs a north-to-east and a south-to-west
+       turn, so an east and a west output must be cleared. One link marked
+       down at both ends gives both only with routers north of its west end
+       and south of its east end, which a 2x2 lacks. The run therefore uses
+       two columns of three routers (0 to 5 at x + 2y) with link 2-3 down.
+       Heads from 2 to 5 turn east at 4, heads from 3 to 0 turn west at 1,
+       and with the x-first flows 0 to 4, 1 to 2 or 4, 4 to 3 or 1 and 5 to
+       1 they close the cycle 0, 2, 4, 5, 3, 1 at full load on normal VCs.
+       The routing bits stay XY, so the escape VCs form no cycle, and the
+       heads at 2 and 3 that have no escape candidate wait at their local
+       input, outside the cycle.
+       The run shows Y-to-X turns on normal VCs at 4 and 1, all six normal
+       VCs of a class without credit at once, escape VCs taken, and every
+       packet delivered within 3,000 cycles. Without the escape fallback the
+       same run deadlocks with every normal credit of the cycle at 0.
    * - R3
      - Credits came back only for granted flits. Eight discarded 4-flit
        packets on one VC leave the sender's count at 0 for good.
