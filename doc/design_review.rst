@@ -189,5 +189,13 @@ Bench runs are runs of the top-level testbench, selected by ``+test=``.
        rule, ignoring flits up to cycle *r* + 5 and credit pulses up to
        *r* + 6, where *r* is the last cycle of its code.
      - bench run test=core_reset (the router's own resets of 1, 30 and 100
-       cycles). The bench's neighbours hold their code for ten cycles or
-       more, so a partner's short code is not exercised.
+       cycles), and bench run test=link_reset, which opens with neighbour
+       codes of 1, 2, 3 and 4 cycles mid-traffic on the west and east links.
+       The neighbours keep the partner rule and ignored 1 to 3 of the
+       router's flits and credit pulses after each of these resets. After
+       every code the router sends nothing from *c* + 4 until credits from
+       the recount arrive. After a reset it returns its last credit in
+       *c* + 3 and the next no earlier than *e* + 13. A one-cycle code is a
+       resync request, so the link stays up and no packet is cut. A partner
+       reset of one cycle is not specified (a partner's code lasts at least
+       two cycles) and is not run.
