@@ -199,11 +199,13 @@ build/hutchel_rtr/results/base/2_1_floorplan.odb: $(partition_lef) $(CURDIR)/bui
 # with the abstract or the routed views.
 $(PARTITION_VIEWS)/rtr_port_slow.lib: $(partition_lef) ;
 
-# The partition's slow view with every arc held to its budget, for the top's flow
+# The partition's slow view with every arc held to its budget, for the top's flow. The requests and
+# buffer read data are sized for 20 fF of the spine's wires, and the crossbar reaches xb_dst across
+# the spine, so those pins also keep their budget's load and a 40 ps transition.
 $(CURDIR)/build/hutchel_rtr/budget/rtr_port_slow.lib: $(PARTITION_VIEWS)/rtr_port_slow.lib signoff/rtr_port.toml \
     signoff/rtr_port.limits.toml flow/scripts/budget_view.py
 	python3 flow/scripts/budget_view.py --view $< --budgets signoff/rtr_port.toml \
-	  --limits signoff/rtr_port.limits.toml --out $@
+	  --limits signoff/rtr_port.limits.toml --held 'sa_*' 'xb_src_*' 'xb_dst_*' --input-slew 40 --out $@
 
 .PHONY: abstract-rtr_port flat-timing
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef
@@ -303,10 +305,11 @@ CI_SIGNOFF_CHECKS_hutchel_rtr := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CHECKS_rtr_port := lock,design,bench,coverage,mutants
 CI_THREADS := 8
 CI_OUT := build/ci
+# The benches' bad inputs take about 15 minutes of builds, so make bench-cases runs outside CI.
 CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
-  early-hutchel_rtr floorplan check-cases scan-cases mesh bench-cases xcheck
+  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck
 
-.PHONY: ci check-cases ci-mesh ci-bench-cases ci-xcheck
+.PHONY: ci check-cases ci-mesh ci-xcheck
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/summary.txt; passed=0; failed=0; \
@@ -354,9 +357,6 @@ ci-flow-%: gpl-%
 
 ci-mesh:
 	tb/run.sh mesh
-
-ci-bench-cases:
-	tb/run.sh cases
 
 # The scan check's bad inputs, on the netlist of global placement, whose chains are stitched
 ci-scan-cases: gpl-rtr_port

@@ -13,6 +13,9 @@ from pathlib import Path
 # figure stays at least the partition's own, so the top that is built on this view meets both. Hold,
 # transitions and the clock tree paths stay as they are. Budgets count from the mean clock arrival at
 # the partition's registers, which the view gives as its clock tree paths from the clock pin.
+# On the pins that --held names, an output may drive only the load that the partition is sized for
+# (the budget's load_ff), and an input gets no slower a transition than --input-slew, so that the
+# top's repair buffers a long wire at the pin instead of leaving its delay in the partition's share.
 
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 
@@ -63,6 +66,8 @@ def main():
     parser.add_argument("--limits", required=True, type=Path)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--held", nargs="*", default=[])
+    parser.add_argument("--input-slew", type=float, default=40.0)
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -88,7 +93,7 @@ def main():
         direction_of[match.group(2)] = direction.group(1) if direction else ""
         spans.append((match.group(2), match.end(), end))
 
-    counts = {"setup": 0, "output": 0, "feedthrough": 0}
+    counts = {"setup": 0, "output": 0, "feedthrough": 0, "loads": 0, "slews": 0}
     unbudgeted = set()
     pieces = []
     position = 0
@@ -100,6 +105,21 @@ def main():
             groups.append(group.start())
         groups.append(len(body))
         rebuilt = body[:groups[0]]
+        _, entry = port_budget(ports, pin, direction)
+        bus = re.sub(r"\[\d+\]$", "", pin)
+        held = any(fnmatch.fnmatchcase(bus, name) for name in args.held)
+        if held and direction == "output" and entry is not None and "load_ff" in entry:
+            rebuilt, found = re.subn(r"max_capacitance\s*:\s*[^;]+;", f"max_capacitance : {entry['load_ff']:.2f};",
+                                     rebuilt, count=1)
+            if found == 0:
+                sys.exit(f"FAIL view: output {pin} has no max_capacitance to hold to its budget's load")
+            counts["loads"] += 1
+        elif held and direction == "input":
+            rebuilt, found = re.subn(r"max_transition\s*:\s*[^;]+;", f"max_transition : {args.input_slew:.2f};",
+                                     rebuilt, count=1)
+            if found == 0:
+                rebuilt = rebuilt.rstrip(" ") + f"max_transition : {args.input_slew:.2f};\n      "
+            counts["slews"] += 1
         for first, last in zip(groups, groups[1:]):
             group = body[first:last]
             kind = re.search(r"timing_type\s*:\s*(\w+)", group)
@@ -145,7 +165,8 @@ def main():
     args.out.write_text("".join(pieces))
     print(f"Budget view {args.out.name}: cycle {cycle:.0f} ps, mean clock arrival inside {latency:.1f} ps, "
           f"{counts['setup']} setup, {counts['output']} clock-to-output and {counts['feedthrough']} "
-          f"feedthrough arcs held to their budgets")
+          f"feedthrough arcs held to their budgets, {counts['loads']} output loads and {counts['slews']} input "
+          f"transitions limited")
 
 
 if __name__ == "__main__":
