@@ -5,11 +5,12 @@ import sys
 import tomllib
 
 # TARGETS
-# Utilization is 52% at RTL freeze. The outline is made of whole rows and sites, and small RTL edits
-# move the synthesized area, so the floorplan figure may stray 2 points. Beyond that the outline no
-# longer follows from the netlist and must be derived again. Placement adds scan flops, taps and
+# Utilization is 52% over all levels at RTL freeze, which puts the partition's synthesized cells and
+# macros at 59.4% of its own core (specification, Outline). The outline is made of whole rows and
+# sites, and small RTL edits move the synthesized area, so the floorplan figure may stray 2 points.
+# Beyond that the outline no longer follows from the netlist and must be derived again. Placement adds scan flops, taps and
 # repair buffers, and the placed figure must stay routable.
-UTILIZATION_TARGET = 52.0
+UTILIZATION_TARGET = 59.4
 UTILIZATION_TOLERANCE = 2.0
 PLACED_UTILIZATION = (45.0, 70.0)
 CHAIN_LIMIT = 400
@@ -245,7 +246,7 @@ def check_utilization(check, settings, design, masters, netlist):
     print(f"utilization: {figure}")
     if abs(floorplan - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
         needed = (synthesized + macros) / (UTILIZATION_TARGET / 100.0)
-        problems.append(f"floorplan {floorplan:.1f}% is not {UTILIZATION_TARGET:.0f}% within "
+        problems.append(f"floorplan {floorplan:.1f}% is not {UTILIZATION_TARGET:g}% within "
                         f"{UTILIZATION_TOLERANCE:.0f} points; the netlist needs a core of {needed:.0f} um2")
     if not PLACED_UTILIZATION[0] <= placed <= PLACED_UTILIZATION[1]:
         problems.append(f"placed {placed:.1f}% is outside {PLACED_UTILIZATION[0]:.0f} to "

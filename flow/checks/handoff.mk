@@ -29,8 +29,9 @@ handoff_inputs := $(foreach level,rtr_port hutchel_rtr,$(foreach file,6_final.gd
   $(foreach file,rtr_port.lef $(foreach corner,$(handoff_corners),rtr_port_$(corner).lib), \
     $(call handoff_result,rtr_port,$(file)))
 
-# The Makefile names the partition's slow view already, and flat.mk the databases.
-$(filter-out $(PARTITION_VIEWS)/rtr_port_slow.lib,$(handoff_inputs)):
+# The Makefile names the partition's slow view and the GDS of both levels already, and flat.mk the
+# databases.
+$(filter-out $(PARTITION_VIEWS)/rtr_port_slow.lib %/6_final.gds,$(handoff_inputs)):
 	@echo "FAIL files: $@ is missing: route the level (make final-LEVEL) and write the partition's views first"; false
 
 # $(1) step, $(2) command
