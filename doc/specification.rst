@@ -695,64 +695,61 @@ partitions and the channel between them.
 Outline
 ~~~~~~~
 
-Both outlines are derived from the synthesized areas, with every placed region
-at 52% utilization (cells and macros over area). Strips and the channel hold
-only port buffers and wires and are left out of the count. The figures below
-are those of RTL freeze, and the outline is fixed with them. The partition's
-outline is set in its flow configuration, and the top's is worked out from the
-partition's abstract and the top's own netlist when its floorplan starts.
-
-Over all levels the synthesized cells and macros (2,860 + 1,226 um2 at the
-top and 4 x (1,808 + 1,226) um2 in the copies, 16,222 um2) fill 45.9% of the
-top's core of 35,307 um2, since the strips, the channel and the partitions'
-pin margins hold no cells of their own. The routed cells, taps and macros of
-both levels fill 56.1% of it (runs t4 and p8). At 52% over all levels the
-synthesized area would need a spine 34 um wide, which cannot hold the top's
-own cells, and the routed area an outline of 289.0 x 132.84 um.
+The outline is fixed at RTL freeze from the synthesized areas, with the top's
+core holding the cells and macros of all levels at 52% utilization. The
+synthesized cells and macros take 2,860 + 1,226 um2 at the top and
+4 x (1,808 + 1,226) um2 in the copies, 16,222 um2 in all, so the core is
+16,222 / 0.52 = 31,196 um2. The strips, the channel and the partitions' pin
+margins hold no cells, so the partitions and the spine each run near 56 to 60%
+inside their own cores. The partition's outline is set in its flow
+configuration, and the top's is worked out from the partition's abstract and
+the top's own netlist when its floorplan starts.
 
 The partition's core height holds the two macro rows (33.6 um), the
-feedthrough pins of one vertical edge (about 18.6 um for 512 pins) and the
-allocator band (6 um) one above the other, so that no feedthrough crosses a
-macro. The height is chosen so that the top is twice as wide as tall, the width
-then follows from the area, and 1.08 um around the core holds the pins.
+feedthrough pins of one vertical edge (18.6 um for 512 pins) and the allocator
+band (6 um) one above the other, so that no feedthrough crosses a macro, and
+1.08 um around the core holds the pins. Its width is what the spine leaves.
 
 =================  ================================  ====================
-partition          derivation                        current
+partition          derivation                        value
 =================  ================================  ====================
 cells and macros   synthesized cells + 12 macros     1,808 + 1,226 um2
-core area          (cells + macros) / 0.52           5,829 um2
-core height        top width / height = 2, in rows   230 rows, 62.10 um
-                   of 0.27 um
-core width         area / height, in sites of        1,738 sites,
-                   0.054 um                          93.85 um
-outline            core + 1.08 um on every side      96.01 x 64.26 um
+core height        macro rows + feedthrough pins +   214 rows, 57.78 um
+                   band, in rows of 0.27 um
+core width         in sites of 0.054 um              1,638 sites, 88.45 um
+utilization        (cells + macros) / core           59.4%
+outline            core + 1.08 um on every side      90.61 x 59.94 um
 =================  ================================  ====================
 
 The top has no margin at the north and south edges, so the copies stand on
-rows that start at the die's edge. The spine holds the top's own cells and the
-local port's macros outside the allocator band (16 um).
+rows that start at the die's edge. The north copies are mirrored, so their pins
+land on the M4 and M6 tracks only when twice the partition height plus the
+channel is a whole number of tracks from their own offsets. With the partition
+at 222 rows that holds for a channel of 16 rows. The spine holds the top's own
+cells, the local port's macros and the allocator band.
 
 =================  ================================  ====================
-top                derivation                        current
+top                derivation                        value
 =================  ================================  ====================
 channel            whole rows from 4 to 10 um, the   4.32 um
                    fewest north-copy pins off their
                    tracks
-height             2 x partition height + channel    132.84 um
-spine cells and    top's own cells + the local       2,860 + 1,226 um2
-macros             port's 12 macros
-spine width        area / 0.52 / (height - 16 um),   67.28 um
-                   in pairs of sites
+height             2 x partition height + channel    124.2 um
+core width         16,222 / 0.52 / height            251.17 um
 strip              fixed                             3.24 um
-width              2 x 1.08 + 2 x strip +            267.95 um
-                   2 x partition width + spine
-outline            width x height                    267.95 x 132.84 um
+spine              core width - 2 x strip -          63.40 um, 55.7% of
+                   2 x partition width, in pairs of  it taken by the top's
+                   sites                             own cells and macros
+width              2 x 1.08 + core width             253.26 um
+outline            width x height                    253.26 x 124.2 um,
+                                                     31,455 um2, 2.04:1
 =================  ================================  ====================
 
-The top is 2.02 times as wide as tall. A first partition of 85.86 x 71.82 um,
-with its feedthrough pins on every second track, made the top 1.62:1. The
-strips hold
-the buffers of 1,092 ports per edge (two links of 290 pins and 512 bus pins).
+A first shape with a partition of 92.77 um and a spine of 59.08 um, and a
+second with these sizes, failed global routing beside the local port's
+buffers until the north and east crossbar multiplexers were fenced beside
+their copies (runs/outline_at_52.rst). The strips hold the buffers of 1,092
+ports per edge (two links of 290 pins and 512 bus pins).
 
 Placements
 ~~~~~~~~~~
@@ -946,10 +943,14 @@ boundary path, for every pair of ports.
 IR drop
 ~~~~~~~
 
-Static IR drop is within 3% per rail (18.9 mV at 0.63 V) in total. The drops of
-the two levels add, so the top has 2% (12.6 mV, from M9 to the partition pins
-and the spine's cells) and each partition 1% (6.3 mV, from its M6 pins to its
-cells). Each macro counts 1.2 mW.
+Static IR drop is within 3% per rail in total. The drops of the two levels
+add, so the top has 2% (from its M9 pins to the partition pins and the spine's
+cells) and each partition 1% (from its M6 pins to its cells, fed where the
+top's M7 straps reach them). The requirements estimate 1.2 mW per SRAM macro.
+The register file's own Liberty gives about 4.4 mW a macro on the workload,
+which covers that estimate, so each macro is taken at its Liberty power and
+nothing is added to it. The macro's model is typical only, so every drop
+figure is an estimate.
 
 Size
 ----
