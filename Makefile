@@ -200,12 +200,12 @@ build/hutchel_rtr/results/base/2_1_floorplan.odb: $(partition_lef) $(CURDIR)/bui
 $(PARTITION_VIEWS)/rtr_port_slow.lib: $(partition_lef) ;
 
 # The partition's slow view with every arc held to its budget, for the top's flow. The requests and
-# buffer read data are sized for 20 fF of the spine's wires, and the crossbar reaches xb_dst across
-# the spine, so those pins also keep their budget's load and a 40 ps transition.
+# buffer read data are sized for 20 fF of the spine's wires, so those pins also keep their budget's
+# load, and the grants a 40 ps transition.
 $(CURDIR)/build/hutchel_rtr/budget/rtr_port_slow.lib: $(PARTITION_VIEWS)/rtr_port_slow.lib signoff/rtr_port.toml \
     signoff/rtr_port.limits.toml flow/scripts/budget_view.py
 	python3 flow/scripts/budget_view.py --view $< --budgets signoff/rtr_port.toml \
-	  --limits signoff/rtr_port.limits.toml --held 'sa_*' 'xb_src_*' 'xb_dst_*' --input-slew 40 --out $@
+	  --limits signoff/rtr_port.limits.toml --held 'sa_*' 'xb_src_*' --input-slew 40 --out $@
 
 .PHONY: abstract-rtr_port flat-timing
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef
@@ -248,23 +248,29 @@ $(foreach level,$(DESIGNS),$(eval $(call doc_picture_rules,$(level))))
 doc-pictures: $(foreach level,$(DESIGNS),doc/images/$(level)_routed.png doc/images/$(level).png)
 
 # SIGN-OFF
-# Every level from its netlist to GDS and through the sign-off command, the partition first since
-# the top reads its routed views and its report, then the project's own scripts. Each level is built
-# by a make of its own, so that the top finds the partition's routed views when its floorplan starts.
-# All steps run even when one fails, and the run fails if any did.
+# Every level from its netlist to GDS and through the sign-off command, then the project's own
+# scripts. The partition goes first, since the top reads its routed views; the top's layout is built
+# while the partition's sign-off runs, and the top's sign-off follows, since it reads the partition's
+# report. Each level is built by a make of its own, so that the top finds the partition's routed
+# views when its floorplan starts. Every step runs even when one fails, with its log in
+# build/signoff/STEP.log, and the run fails if any did.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_THREADS := 4
+SIGNOFF_THREADS_rtr_port := 6
+SIGNOFF_THREADS_hutchel_rtr := 8
 SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr targets check-pin-order xcheck
 
 .PHONY: signoff signoff-layout-rtr_port signoff-layout-hutchel_rtr signoff-run-%
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
-	for step in signoff-layout-rtr_port signoff-run-rtr_port signoff-layout-hutchel_rtr \
-	    signoff-run-hutchel_rtr $(SIGNOFF_SCRIPTS); do \
-	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-28s %s\n' $$step $$result >> $(SIGNOFF_OUT)/summary.txt; \
-	done; \
-	echo "== sign-off summary"; cat $(SIGNOFF_OUT)/summary.txt; [ $$failed -eq 0 ]
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; \
+	run_step() { \
+	  echo "$$1: running"; \
+	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_OUT)/$$1.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  printf '%-28s %s\n' $$1 $$result | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	}; \
+	run_step signoff-layout-rtr_port; \
+	run_step signoff-run-rtr_port & run_step signoff-layout-hutchel_rtr; wait; \
+	for step in signoff-run-hutchel_rtr $(SIGNOFF_SCRIPTS); do run_step $$step; done; \
+	echo "== sign-off summary"; cat $(SIGNOFF_OUT)/summary.txt; ! grep -q FAIL $(SIGNOFF_OUT)/summary.txt
 
 signoff-layout-rtr_port:
 	$(MAKE) --no-print-directory final-rtr_port views-rtr_port
@@ -274,7 +280,7 @@ signoff-layout-hutchel_rtr:
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.txt 2>&1; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.txt 2>&1; \
 	status=$$?; tail -n 40 $(SIGNOFF_OUT)/$*.txt; \
 	tail -n 1 $(SIGNOFF_OUT)/$*.txt | grep -q '^SIGNOFF PASS' && [ $$status -eq 0 ]
 
