@@ -71,6 +71,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The feedthroughs' buffers stay beside their pins once placed there.
+export PORT_BUFFERS_HELD = ft_*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 

@@ -68,10 +68,13 @@ utl::report "Port buffers added: [llength $unbuffered]"
 
 # BESIDE THE PINS
 # Each port's buffer stands beside its pin. Timing-driven placement pulled the link outputs' buffers
-# 80 um inward to their registers, and the partition's timing view then gave those pins the 24 fF of
-# the wire behind them.
+# 80 um inward to their registers, and repair later moved two feedthrough inputs' buffers 30 um away,
+# and the partition's timing view then gave those pins the 8 to 24 fF of the wire behind them. The
+# buffers of the ports that PORT_BUFFERS_HELD names are legalized where they stand and held there
+# (FIRM), so that repair may size them but not move them.
 set core [$block getCoreArea]
 set moved 0
+set ::held_port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getSigType] in {POWER GROUND} || $net == "NULL" || [llength [$net getITerms]] != 1} {
@@ -88,6 +91,20 @@ foreach bterm [$block getBTerms] {
   set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
   $inst setLocation $x $y
+  if {[info exists ::env(PORT_BUFFERS_HELD)]} {
+    foreach pattern $::env(PORT_BUFFERS_HELD) {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend ::held_port_buffers $inst
+      }
+    }
+  }
   incr moved
 }
 utl::report "Port buffers beside their pins: $moved"
+if {[llength $::held_port_buffers] > 0} {
+  detailed_placement
+  foreach inst $::held_port_buffers {
+    $inst setPlacementStatus FIRM
+  }
+  utl::report "Port buffers held beside their pins: [llength $::held_port_buffers]"
+}
