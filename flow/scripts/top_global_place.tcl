@@ -11,15 +11,35 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 buffer_ports
-# The flow sources this file inside a procedure; the step after placement reads the list as a global.
+# The flow sources this file inside a procedure; the step after placement reads the lists as globals.
 set ::port_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend ::port_buffers [$inst getName]
-    $inst setDoNotTouch 1
   }
 }
-utl::report "Port buffers: [llength $::port_buffers]"
+
+# The weight bus's input buffers drive the strip's wire to a west copy's feedthrough, whose share of
+# the bus's path is 80 ps. Repair had left BUFx2 there, which took 91 ps on a route of 8 fF, since the
+# whole path had slack. They are BUFx4 and stay as they are through the flow.
+set bus_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ::bus_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match wbus_in* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $::port_buffers [$inst getName]] >= 0} {
+      $inst swapMaster $bus_buffer
+      lappend ::bus_buffers [$inst getName]
+    }
+  }
+}
+foreach name $::port_buffers {
+  [$block findInst $name] setDoNotTouch 1
+}
+utl::report "Port buffers: [llength $::port_buffers], of which [llength $::bus_buffers] BUFx4 on the weight bus"
 
 # STRIPS
 # The strips between the copies and the west and east edges hold only what serves the edge ports:
