@@ -352,26 +352,25 @@ def check_utilization(table, settings, inputs, kit):
     spine_core = top_core - copies * box_area(layout_partition["die"], layout_partition["units"])
 
     # At RTL freeze
-    # Each level's placeable core holds its synthesized cells and macros at the target. Over all
-    # levels the strips, the channel and the partitions' pin margins hold no cells, so that figure
-    # is reported beside it.
+    # The top's core holds the synthesized cells and macros of all levels at the target. The strips,
+    # the channel and the partitions' pin margins hold no cells, so each level's own share is higher
+    # and only reported.
     synth_top = areas(netlist_top["cells"], kit, partition)
     synth_partition = areas(netlist_partition["cells"], kit, partition)
     if synth_top["partition"] != copies:
         table.fail("utilization", f"{netlist_top['path']} holds {synth_top['partition']} copies of {partition}")
     own = synth_top["logic"] + synth_top["macro"]
     each = synth_partition["logic"] + synth_partition["macro"]
-    share = 100.0 * each / partition_core
-    met = abs(share - target) <= tolerance
-    table.add(f"utilization at RTL freeze, {partition}", f"{target:g} +- {tolerance:g}%",
-              f"{share:.1f}% of {partition_core:.0f} um2", met, netlist_partition["path"])
-    if not met:
-        table.fail("utilization", f"cells and macros at RTL freeze take {share:.1f}% of the partition's core, "
-                   f"not {target:g}% within {tolerance:g} points")
     overall = 100.0 * (own + copies * each) / top_core
-    table.add("utilization at RTL freeze, all levels", "report",
-              f"{overall:.1f}%, {own:.0f} + {copies} x {each:.0f} um2 in {top_core:.0f} um2", None,
+    met = abs(overall - target) <= tolerance
+    table.add("utilization at RTL freeze, all levels", f"{target:g} +- {tolerance:g}%",
+              f"{overall:.1f}%, {own:.0f} + {copies} x {each:.0f} um2 in {top_core:.0f} um2", met,
               f"{netlist_top['path']}, {netlist_partition['path']}")
+    if not met:
+        table.fail("utilization", f"cells and macros at RTL freeze take {overall:.1f}% of the top's core over all "
+                   f"levels, not {target:g}% within {tolerance:g} points")
+    table.add(f"utilization at RTL freeze, {partition}", "report",
+              f"{100.0 * each / partition_core:.1f}% of {partition_core:.0f} um2", None, netlist_partition["path"])
     table.add(f"utilization at RTL freeze, {top} own", "report",
               f"{100.0 * own / spine_core:.1f}% of {spine_core:.0f} um2 beside the copies", None, netlist_top["path"])
 
