@@ -241,3 +241,91 @@ each run is the file named in the last column.
      - 0
      - 3,927 + 1,226 and four partitions
      - signoff_both_levels.rst
+   * - p11
+     - rtr_port
+     - f0cdaa9
+     - whole sign-off with the top's feed, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 2,411 + 1,226
+     - outline_at_52.rst
+   * - t8
+     - hutchel_rtr
+     - 9c2202d
+     - final, GDS
+     - +22.3 (flat)
+     - 0
+     - +8.8 (flat)
+     - 0
+     - 0
+     - 3,849 + 1,226 and four partitions
+     - outline_at_52.rst
+   * - t9
+     - hutchel_rtr
+     - 9c2202d and every partition pin held in the budget view
+     - detailed route, 2 markers left, extraction refused
+     - +0.5 (global route)
+     - 0
+     - +18.9 (global route)
+     - 0
+     - 2
+     - 4,083 + 1,226 and four partitions
+     - outline_at_52.rst
+   * - t10
+     - hutchel_rtr
+     - 0d5aa33
+     - detailed route, 1,166 markers at the east crossbar fence
+     - +8.3 (global route)
+     - 0
+     - +25.9 (global route)
+     - 0
+     - 1,166
+     - 3,989 + 1,226 and four partitions
+     - outline_at_52.rst
+   * - t11
+     - hutchel_rtr
+     - f8907ef and crossbar fences at 45%
+     - final, GDS
+     - +25.3 (flat)
+     - 0
+     - +24.4 (flat)
+     - 0
+     - 0
+     - 3,988 + 1,226 and four partitions
+     - outline_at_52.rst
+   * - t12
+     - hutchel_rtr
+     - t11 and BUFx4 weight-bus input buffers
+     - final, GDS
+     - +25.3 (flat)
+     - 0
+     - +23.0 (flat)
+     - 0
+     - 0
+     - 3,941 + 1,226 and four partitions
+     - outline_at_52.rst
+   * - t13
+     - hutchel_rtr
+     - 12dd4a6
+     - final, GDS, flat timing passes
+     - +41.1 (flat)
+     - 0
+     - +8.6 (flat)
+     - 0
+     - 0
+     - 3,951 + 1,226 and four partitions
+     - outline_at_52.rst
+   * - p12
+     - rtr_port
+     - 7059c9a
+     - whole sign-off with the top's feed, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 2,398 + 1,226
+     - outline_at_52.rst
