@@ -291,7 +291,7 @@ each run is the file named in the last column.
      - final, GDS
      - +25.3 (flat)
      - 0
-     - +24.4 (flat)
+     - +10.2 (flat)
      - 0
      - 0
      - 3,988 + 1,226 and four partitions
@@ -302,7 +302,7 @@ each run is the file named in the last column.
      - final, GDS
      - +25.3 (flat)
      - 0
-     - +23.0 (flat)
+     - +9.8 (flat)
      - 0
      - 0
      - 3,941 + 1,226 and four partitions
