@@ -329,3 +329,14 @@ each run is the file named in the last column.
      - 0
      - 2,398 + 1,226
      - outline_at_52.rst
+   * - t13s
+     - hutchel_rtr
+     - 12dd4a6
+     - whole sign-off, SIGNOFF FAIL only on a stale pending row (the drop passes)
+     - +56.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,951 + 1,226 and four partitions
+     - outline_at_52.rst
