@@ -97,6 +97,15 @@ that the grant reaches is 30 ps early. The 5% derate on about 150 ps of
 unshared tree on each side adds about 15 ps. Flat timing across both levels
 sees all three, so 30 + 30 + 15 = 75 ps are kept out of every split.
 
+The partition's flow repairs its spine-side outputs (the ``sa_`` requests and
+``xb_src_*``) and its ``xb_dst_*`` inputs to 12 ps inside their budgets, from
+the clock tree on (``flow/rtr_port/repair_guard.sdc``). In flat timing the far
+register of such a path hangs on the top's tree, so the derate on the copy's
+own tree no longer cancels, and about 9 ps of it falls into the partition's
+share. Sign-off and the partition's views keep the budgets as they are. The
+grants have no guard band, because the register files' hold at the read
+enables that they reach needs the setup room.
+
 Allocation loop
 ~~~~~~~~~~~~~~~
 
@@ -137,35 +146,35 @@ Skew of the loop's registers
 
 The 75 ps kept on the loop hold the skew between a launch and a capture
 register and the pessimism that the timer adds on the parts of their two trees
-that they do not share. We sized both from the tree latencies that flat timing
-gives for the top of run t7 with the partition of run p10, at the slow corner.
+that they do not share. We size both from the tree latencies that flat timing
+gives for the top of run t13 with the partition of run p12, at the slow corner.
 
 The trees of two different parts share the top's clock tree only up to
-``clkbuf_1_0__f_core_clk``, whose output is reached at 65.4 ps. The loop's
-registers are reached at 278.3 to 293.8 ps in the copies and at up to 303.8 ps
+``clkbuf_1_0__f_core_clk``, whose output is reached at 86.2 ps. The loop's
+registers are reached at 333.4 to 347.0 ps in the copies and at up to 344.6 ps
 in the local port and the spine, so a launch and a capture register have up to
-462 ps of unshared tree between them, at most 228 ps on a copy's side and 238
-ps on the top's. The 5% derate on 462 ps is 23 ps. The timer's early and late
+517 ps of unshared tree between them, at most 261 ps on a copy's side and 258
+ps on the top's. The 5% derate on 517 ps is 26 ps. The timer's early and late
 arrivals part by more than the derate, though: a copy's register with a mean
-arrival of 286.6 ps is reached between 264.0 and 309.3 ps. We therefore take
+arrival of 340.2 ps is reached between 314.2 and 366.2 ps. We therefore take
 the pessimism that flat timing itself charges on each loop path (the late
 launch and the early capture against their means, less the reconvergence
-credit of the shared part), which is at most 36.6 ps, from ``u_port_south`` to
-``u_port_east``.
+credit of the shared part), which is at most 41.3 ps, from ``u_port_south`` to
+the spine.
 
 =======================================================  =====
 item                                                     ps
 =======================================================  =====
 kept on the loop                                         75
-pessimism on the unshared trees, at most                 37
-left for the skew                                        38
+pessimism on the unshared trees, at most                 41
+left for the skew                                        34
 target, launch to capture                                30
-left unspent                                             8
+left unspent                                             4
 =======================================================  =====
 
 The target is the specification's 15 ps either side of the mean, which is 30
-ps between the two registers of a path. It fits in the 38 ps that the reserve
-leaves and keeps 8 ps of it unspent. It applies to every pair of the loop, the
+ps between the two registers of a path. It fits in the 34 ps that the reserve
+leaves and keeps 4 ps of it unspent. It applies to every pair of the loop, the
 local port and the spine's own registers included, at the slow corner.
 
 ``make targets`` measures it from the clock arrivals that ``make flat-timing``
@@ -305,6 +314,13 @@ clock latency, every clock-to-output arc at least that latency plus the inside
 share, and every feedthrough arc at least what the cycle leaves between its
 two pins (250 ps). No arc is quicker than the partition's own. The fast view,
 sign-off and flat timing read the real view and netlist.
+
+The budget view also holds the pins that face the spine's long wires (the
+``--held`` list in the ``Makefile``). The requests and buffer read data may
+drive no more than their budget's 20 fF, and the allocator's inputs and
+``xb_dst_*`` take no input transition above 40 ps. The top's repair then
+buffers a long spine wire at the copy's pin instead of leaving its delay in
+the partition's share.
 
 Checks
 ------

@@ -32,17 +32,17 @@ layout, and it stops with a message when one of them is missing.
    * - ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` of ``hutchel_rtr``
      - ``make final-hutchel_rtr``
 
-We built the hand-off from the routed databases of runs t7 and p10 (commit
-58054c1), on which the flat timing reads setup +8.4 ps and hold +10.3 ps. From
-an empty ``build/handoff`` the target took 79 s, each session on four threads:
+We built the hand-off from the routed databases of runs t13 (commit 12dd4a6)
+and p12 (commit 7059c9a), on which flat timing reads setup +41.1 ps and
+hold +8.6 ps. The target took 113 s, each session on four threads:
 
 =======================================  ========
 step                                     time
 =======================================  ========
-top's timing views, three sessions       28 s
-timing of both levels, six sessions      24 s
-Liberty check                            9 s
-files check                              15 s
+top's timing views, three sessions       41 s
+timing of both levels, six sessions      37 s
+Liberty check                            11 s
+files check                              19 s
 =======================================  ========
 
 Views of the top
@@ -113,7 +113,7 @@ the views that the top was built and signed off with.
      - ``6_final.gds`` of ``make final-rtr_port``, copied
      - all
    * - ``rtr_port.lef``
-     - abstract, 1,783 signal pins on M4 and M6, VDD and VSS on 12 M6 straps
+     - abstract, 1,783 signal pins on M4 and M6, VDD and VSS on 11 M6 straps
        each, M1 to M6 blocked over the outline
      - ``rtr_port.lef`` of ``make views-rtr_port``, copied
      - all
@@ -191,36 +191,37 @@ Abstract of the top
 The router writes the top's abstract as it wrote the partition's, with every
 layer that the block uses blocked over its outline. The top's grid has its
 pins on M9 (``PDN_TOP_LAYER``), but the written abstract also made supply pins
-of the M7 strap ends on the north and south edges (72 for each net on each
-edge, 0.544 x 0.032 um), and its M9 straps and blockages reached up to 23 nm
-past the die, as the layout's straps do. ``flow/scripts/abstract_supplies.py``
-keeps the 24 VDD and 25 VSS straps on M9 as the supply pins, drops the M7
-ends and clips 64 shapes to the 267.948 x 132.84 um outline. The tile
+of the M7 strap ends on the north and south edges (0.544 x 0.032 um) and of
+the edge of the M8 VSS strap along the north edge, and its M9 straps and
+blockages reached up to 23 nm past the die, as the layout's straps do.
+``flow/scripts/abstract_supplies.py`` keeps the 35 VDD and 35 VSS straps on
+M9 as the supply pins, drops the other shapes (136 of VDD and 145 of VSS in
+t13) and clips 85 shapes to the 253.26 x 124.2 um outline. The tile
 therefore connects the block's supplies on M9 only.
 
 Assembled GDS
 -------------
 
-The top's ``6_final.gds`` is delivered as the flow's GDS step merged it. We
-read it with KLayout's Python module and compared it with the partition's own
-GDS:
+The top's ``6_final.gds`` is delivered as the flow's GDS step merged it. The
+files check reads it with KLayout's Python module and compares it with the
+partition's own GDS. On t13 and p12 it finds:
 
 * It has one top cell, ``hutchel_rtr``, and a cell ``rtr_port`` placed four
-  times: R0 at (4.32, 0), MY at (263.628, 0), MX at (4.32, 132.84) and R180 at
-  (263.628, 132.84).
-* The shapes of ``rtr_port`` itself (196,369) and its 229,620 cell placements
-  are the same as in ``rtr_port.gds``.
-* Every one of the 210 cells below ``rtr_port`` holds the same set of shapes
+  times: R0 at (4.32, 0), MY at (248.94, 0), MX at (4.32, 124.2) and R180 at
+  (248.94, 124.2).
+* The shapes of ``rtr_port`` itself and its 223,489 cell placements are the
+  same as in ``rtr_port.gds``.
+* Every one of the 227 cells below ``rtr_port`` holds the same set of shapes
   in both files.
-* The die boundary (layer 235/0) is 267.948 x 132.84 um in the top and
-  96.012 x 64.26 um in the partition, as in the abstracts.
+* The die boundary (layer 235/0) is 253.26 x 124.2 um in the top and
+  90.612 x 59.94 um in the partition, as in the abstracts.
 
-206 of those 210 cells, the standard cells and vias that both levels use,
-hold each of their shapes twice in the merged GDS. The merge added the
-partition's copy of each cell to the top's cell of the same name. The copies
-coincide exactly, so the layout is unchanged, but the file is larger than it
-needs to be, and a deck that reports repeated shapes will report them. This
-is left open.
+222 of those 227 cells, the standard cells and vias that both levels use
+(``VIA_VIA12``, ``VIA_VIA23`` and so on), hold each of their shapes more than
+once in the merged GDS. The merge added the partition's copy of each cell to
+the top's cell of the same name. The copies coincide exactly, so the layout is
+unchanged, but the file is larger than it needs to be, and a deck that reports
+repeated shapes will report them. This is left open.
 
 Checks
 ------
@@ -253,9 +254,10 @@ read, or a table timed for another level, corner or point, fails the check. A
 timing session that fails or runs past its 30 minutes leaves no table, and the
 check stops there.
 
-The largest difference on the views as built is 2.4 ps, and the smallest
-fault that the check must find is the driving cell counted into the arcs,
-about 25 ps. 10 ps lies between the two.
+The largest difference on the views of t13 and p12 is 1.3 ps, and the
+smallest fault that the check must find is the driving cell counted into the
+arcs, about 25 ps. 10 ps lies between the two. The largest difference of
+every level and corner is on a late clock-to-output arc.
 
 .. list-table::
    :header-rows: 1
@@ -268,32 +270,32 @@ about 25 ps. 10 ps lies between the two.
    * - ``rtr_port``
      - slow
      - 5,080
-     - 2.4 ps, hold of ``cfg_my_x[5]``
+     - 0.6 ps, clock to ``xb_src_flit[66]``
      - PASS
    * - ``rtr_port``
      - fast
      - 5,080
-     - 1.5 ps, hold of ``cfg_my_x[5]``
+     - 0.6 ps, clock to ``xb_src_flit[88]``
      - PASS
    * - ``rtr_port``
      - typ
      - 5,080
-     - 1.8 ps, hold of ``cfg_my_x[5]``
+     - 0.7 ps, clock to ``xb_src_flit[88]``
      - PASS
    * - ``hutchel_rtr``
      - slow
      - 10,746
-     - 1.2 ps, clock to ``wbus_out[278]``
+     - 1.3 ps, clock to ``wbus_out[100]``
      - PASS
    * - ``hutchel_rtr``
      - fast
      - 10,746
-     - 0.6 ps, clock to ``wbus_out[485]``
+     - 0.6 ps, clock to ``wbus_out[422]``
      - PASS
    * - ``hutchel_rtr``
      - typ
      - 10,746
-     - 0.7 ps, clock to ``local_tx_flit[137]``
+     - 0.8 ps, clock to ``scan_out[22]``
      - PASS
 
 The report (``build/handoff/check/liberty.txt``) gives, for each group of
@@ -330,8 +332,9 @@ case is caught only by a failure that the hand-off as built does not show.
      - the VDD pin taken out of the top's abstract
      - caught: no VDD pin of USE POWER
 
-The two cases took 19 s. Neither check runs in CI, since CI builds no routed
-database.
+The cases were run on the views of t7 and p10, where they took 19 s, and
+have not been run on those of t13 and p12. Neither check runs in CI, since CI
+builds no routed database.
 
 What is not checked
 -------------------
@@ -345,5 +348,5 @@ What is not checked
   arcs, which the ``func`` session writes with the test controls free.
 * The abstracts are not run through the tile's router, and no DRC or LVS was
   run on the delivered GDS beyond each level's sign-off.
-* The pin order file that the integration notes plan for the tile's pin
-  script is not written.
+* The Hutchel-RTR pin order is held to the top's DEF by
+  ``make check-pin-order``, but no tile pin script has read it yet.

@@ -192,3 +192,94 @@ path for each endpoint. The tree builder still takes one skew bound for every
 register and cannot be given this target, so a new tree is held to it only
 once flat timing runs. Sign-off's port skew check holds each port register to
 62.5 ps of its level's mean (t7s, p10), so it does not cover this target.
+
+Reshaped top (t13 with p12)
+---------------------------
+
+The top was reshaped to 253.26 x 124.2 um at 52% over all levels (Outline at
+52% over all levels). Its first routed layout, t8 on the partition of p11,
+met every path in flat timing and every loop pair, but 190 partition pins read
+over their budgets at the slow corner:
+
+================  =====  ========  ========  ==========================  =========
+class             dir.   used      budget    share                       pins over
+================  =====  ========  ========  ==========================  =========
+``xb_src_``       out    515.5     460       inside                      177
+``xb_dst_``       in     298.4     275       inside                      9
+``ft_outer_in``   in     645.4     640       outside, the west strip     2
+``sa_`` requests  out    145.8     140       inside                      2
+================  =====  ========  ========  ==========================  =========
+
+The copies' ``xb_src_`` pins drove 43 to 53 fF of the spine's wires to the five
+crossbar multiplexers, where the partition is sized for 20 fF. The other
+three classes missed by 5.4 to 23.4 ps. These changes closed them:
+
+* Crossbar fences. The north and east crossbar multiplexers are fenced beside
+  their copies, which global route of the new shape needs. At 60% density the
+  east fence and the buffers at its copy's pins left 1,166 routing markers
+  (t10), and at 45% the top routes clean.
+* Loads and transitions in the budget view. The requests and buffer read data
+  may drive no more than 20 fF, and the allocator's inputs and ``xb_dst_*``
+  take no transition above 40 ps (Timing budgets, Budgets at the top), so the
+  top's repair buffers the spine's long wires at the copies' pins.
+* Guard band in the partition. Since p11 the partition's repair holds the
+  requests, ``xb_src_*`` and ``xb_dst_*`` 12 ps inside their budgets, for the
+  derate on the copy's own tree that flat timing counts in the partition's
+  share. In p12 the grants no longer have it, since flat timing read them
+  33 ps inside their share and the register files' 50 ps of hold at the read
+  enables needs the setup room.
+* Feedthrough buffers held at the pins. Repair in the partition had moved two
+  feedthrough inputs' buffers 30 um from their pins, and the timing view then
+  gave those pins 8 fF, which flat timing counted in the west strip's share.
+  The buffers now stay beside their pins (p12).
+* Port buffers of the weight bus. Repair had left ``BUFx2`` at ``wbus_in``,
+  which took 91 ps on a route of 8 fF because the whole path had slack, and
+  the west strip read 650.7 ps of its 640 in t11. These buffers are now
+  ``BUFx4`` and are not resized.
+
+Run t12 had the stronger bus buffers without the ``xb_dst_*`` transition
+held, and 11 ``xb_dst_`` pins read up to 303.6 ps of 275. Run t13 has both,
+on the partition of p12. Flat timing of t13:
+
+.. code-block:: text
+
+   corner      setup     hold  verdict
+   slow         41.1     26.7  meets
+   fast        336.3      8.6  meets
+
+   class   dir     pins timed  outside  budget   inside  budget  closest pin                        verdict
+   xb_src  output   560   560    401.0   750.0    424.6   460.0  u_port_north/xb_src_flit[58]       meets
+   xb_dst  input    560   560    663.2   935.0    221.2   275.0  u_port_south/xb_dst_vc[1]          meets
+   ft      input   2048  1024    633.0   640.0    178.2   570.0  u_port_north/ft_outer_in[167]      meets
+   sa      output   212   212    888.1  1070.0    121.7   140.0  u_port_north/sa_out_free[2]        meets
+
+   allocation loop, slow: 30 of 30 pairs meet; spine 566 to 611 ps against 700 between copies
+   FLAT TIMING PASS
+
+Every class meets its budget at both corners, and the smallest margin of a
+copy's pins is 7.0 ps (``u_port_north``) at the slow corner.
+
+.. code-block:: text
+
+   run  setup slow (flat)  hold fast (flat)  loop pairs over  boundary pins over  worst margin
+   t8   +22.3              +8.8              0 of 30          190                 -55.5 (xb_src_)
+   t11  +25.3              +10.2             0 of 30          5                   -10.7 (ft_outer_in)
+   t12  +25.3              +9.8              0 of 30          11                  -28.6 (xb_dst_)
+   t13  +41.1              +8.6              0 of 30          0                   +7.0
+
+================  =====  ========  ========  ========
+class             dir.   budget    t8        t13
+================  =====  ========  ========  ========
+``xb_src_``       out    460       515.5     424.6
+``xb_dst_``       in     275       298.4     221.2
+``ft_outer_in``   in     640       645.4     633.0
+``sa_`` requests  out    140       145.8     121.7
+================  =====  ========  ========  ========
+
+The loop's registers are closer together on t13 than on t8. The largest
+launch after capture is 9.7 ps (``u_local`` to ``u_local``), against 13.5 ps
+on t8, and 8.3 ps between two copies. With the pessimism on the unshared trees
+(up to 41.3 ps) the loop spends at most 48.1 of its 75 ps (Timing budgets,
+Skew of the loop's registers).
+
+Not checked: the loop's skew at the fast corner, as on t7.
