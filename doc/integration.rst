@@ -17,16 +17,18 @@ table (Runs):
 ======  ===========  ==================================================
 run     level        what these notes take from it
 ======  ===========  ==================================================
-t7      top          final layout and DEF (pins, grid, outline), flat
-                     timing of both levels
-t7s     top          whole sign-off of t7's layout (clocks, power, drop,
+t13     top          final layout and DEF (pins, grid, outline), flat
+                     timing of both levels, clock trees, scan shift,
+                     hand-off views
+t13s    top          whole sign-off of t13's layout (clocks, power, drop,
                      slack)
-p10     partition    whole sign-off of ``rtr_port`` with the top's feed
+p12     partition    whole sign-off of ``rtr_port`` with the top's feed
 ======  ===========  ==================================================
 
-The outline of t7 is 267.948 x 132.840 um. It is to be reshaped to about
-253 x 124 um, and the pin order and these figures will then be taken again
-from the new runs.
+The outline of t13 is 253.26 x 124.2 um. It holds the four copies of the
+partition, 90.612 x 59.94 um each, two on either side of a 63.396 um spine,
+with a 4.32 um channel between the two copies of a side and a 3.24 um strip of
+port buffers between each copy and the west or east edge.
 
 Pins
 ----
@@ -34,42 +36,42 @@ Pins
 The Hutchel-RTR pin order lists every pin edge by edge, each edge read
 clockwise (the north edge from its north-west corner, the east edge from its
 north-east corner, the south edge from its south-east corner and the west edge
-from its south-west corner). Its section Edges gives these counts for t7:
+from its south-west corner). Its section Edges gives these counts for t13:
 
 =====  ===========  ==========================  ===============================
 edge   signal pins  layers                      supply pins
 =====  ===========  ==========================  ===============================
-north  224          110 on M5, 114 on M7        144 on M7, VDD and VSS every
-                                                2.7 um
-east   1,092        808 on M4, 284 on M6        none
-south  290          185 on M5, 105 on M7        144 on M7, as on the north edge
-west   1,092        810 on M4, 282 on M6        none
+north  224          131 on M5, 93 on M7         144 on M7 and 1 on M8
+east   1,092        828 on M4, 264 on M6        none
+south  290          170 on M5, 120 on M7        136 on M7
+west   1,092        828 on M4, 264 on M6        none
 =====  ===========  ==========================  ===============================
 
-The 49 M9 straps (24 VDD, 25 VSS) cross the outline from the south edge to the
-north edge and are pins too (see Power).
+The 70 M9 straps (35 VDD, 35 VSS) cross the outline from the south edge to the
+north edge and are pins too. The supply pins on the edges are described under
+Power.
 
 The west and east edge pins lie straight across the 3.24 um strips from the
 partition pins that they serve, on the same layers. Each group runs in index
 order from mid-height outward, and in each link the ``rx`` group is nearer
 mid-height than the ``tx`` group. Where the M4 and M6 slots meet at the end of
-a group a few pins change places (``west_rx_flit[0]`` sits between
-``west_rx_credit[2]`` and ``west_rx_credit[1]``), so the tile's pin script
-must read the order from the table and not from the rule.
+a group a few pins change places (``west_tx_flit[0]`` sits between
+``west_tx_flit[5]`` and ``west_tx_flit[4]``), so the tile's pin script must
+read the order from the table and not from the rule.
 
 ===========  ==================================================================
-edge         groups in the table's order (t7)
+edge         groups in the table's order (t13)
 ===========  ==================================================================
-north        from x 100.43 um: ``scan_in``, ``scan_en``, ``test_mode``, the
+north        from x 95.05 um: ``scan_in``, ``scan_en``, ``test_mode``, the
              AXI4-Lite write-address, write-data and read-address channels
              with ``bready`` and ``rready``, ``core_clk``, ``axi_clk``,
              ``core_rst_n``, ``axi_rst_n``, the write-response and read-data
-             channels, ``scan_out``, to x 167.34 um
+             channels, ``scan_out``, to x 157.84 um
 east         ``east_tx_*``, ``east_rx_*``, ``wbus_out[255:0]``, the
-             mid-height band of 16.3 um without pins, ``wbus_out[511:256]``,
+             mid-height band of 16.4 um without pins, ``wbus_out[511:256]``,
              ``south_rx_*``, ``south_tx_*``
-south        from x 167.34 um: the local port's outputs, then its inputs
-             (``local_tx_credit`` and ``local_rx_*``), to x 100.43 um
+south        from x 157.84 um: the local port's outputs, then its inputs
+             (``local_tx_credit`` and ``local_rx_*``), to x 95.05 um
 west         ``west_tx_*``, ``west_rx_*``, ``wbus_in[511:256]``, the
              mid-height band, ``wbus_in[255:0]``, ``north_rx_*``,
              ``north_tx_*``
@@ -84,7 +86,8 @@ Clocks
 ``core_clk`` is 1.25 ns. ``axi_clk`` is ``core_clk`` divided by two in the
 tile's clock unit, with its rising edges on every other ``core_clk`` rising
 edge. Either phase of the division works. Both pins are on the north edge near
-its middle, on M5 (x 138.732 and 139.020 um in t7).
+its middle, ``core_clk`` on M5 at x 130.668 um and ``axi_clk`` on M7 at
+x 130.960 um (t13).
 
 Our constraints declare ``axi_clk`` as generated from ``core_clk`` with no
 offset, and time the paths between the two as synchronous. Any offset at our
@@ -97,7 +100,7 @@ Inside the block each clock has its own tree:
 
 * ``core_clk`` runs from its pin down the spine's centre line to the spine's
   sinks and to one clock pin on the inner edge of each copy. Each copy has its
-  own tree behind that pin, 192.5 ps at the slow corner (p10).
+  own tree behind that pin, 190.4 ps at the slow corner (p12).
 * ``axi_clk`` feeds only the AXI engine at the spine's north end. Clock
   buffers at its root bring its mean arrival to that of ``core_clk``, because
   the tree builder balances each clock alone.
@@ -105,19 +108,19 @@ Inside the block each clock has its own tree:
 =============================  ========  ========  ========  =====
 figure                         slow      typical   fast      run
 =============================  ========  ========  ========  =====
-``core_clk``, mean arrival     291.8 ps  216.8 ps  174.5 ps  t7s
+``core_clk``, mean arrival     337.4 ps  247.9 ps  198.6 ps  t13s
 at the registers
-``axi_clk``, mean arrival      304.4 ps  224.4 ps  176.6 ps  t7s
-clock skew                     18.0 ps                       t7s
-skew at port registers         10.3 ps                       t7s
-(``core_clk``, 1,352 of them)
-clock slew                               27.8 ps             t7s
-copies' registers against the  -6.7 to             -1.5 to   t7
-spine's mean                   -8.9 ps             +1.1 ps
+``axi_clk``, mean arrival      334.4 ps  246.1 ps  193.5 ps  t13s
+clock skew                     15.3 ps                       t13s
+skew at port registers         4.9 ps    5.7 ps    6.3 ps    t13s
+(``core_clk``, 1,345 of them)
+clock slew                               33.2 ps             t13s
+copies' registers against the  -2.2 to             +2.6 to   t13
+spine's mean                   -0.4 ps             +4.4 ps
 =============================  ========  ========  ========  =====
 
 To the tile the block is one sink of each clock, with an insertion delay of
-about 292 ps (``core_clk``) and 304 ps (``axi_clk``) at the slow corner. Every
+about 337 ps (``core_clk``) and 334 ps (``axi_clk``) at the slow corner. Every
 port budget below counts from the mean arrival at our registers, so the tile's
 own registers on our ports must be balanced to our clock pin plus that
 latency. Neighbouring routers have the same latency and must be balanced to
@@ -134,8 +137,8 @@ Resets
   time, without a clock, for at least the synchronizer flops' minimum pulse
   width. Each is synchronized inside the block, so they need no ordering and
   either can be applied alone.
-* Both pins are on the north edge beside the clocks (M5, x 139.212 and
-  139.500 um in t7). The wire from each pin to its synchronizer's clear is
+* Both pins are on the north edge beside the clocks (M5, x 131.436 and
+  131.628 um in t13). The wire from each pin to its synchronizer's clear is
   bounded to 1,250 ps, and its removal is not checked, since the synchronizer
   resolves a release at any time.
 * Both resets must be asserted while the clocks start. After
@@ -215,8 +218,12 @@ pin.
      - 1,250 ps to the synchronizers
      - 1,250 ps to the synchronizers
 
-Sign-off of t7's layout meets every budget in both modes: setup +28.4 ps and
-hold +10.5 ps in ``func``, setup +1,246.4 ps in ``shift`` (t7s).
+Sign-off of t13's layout meets every budget in both modes (t13s). In ``func``
+setup is +56.0 ps at the slow corner and hold +8.2 ps at the fast corner. In
+``shift`` setup is +4,484.2 ps and hold +8.2 ps. The resets' paths to their
+synchronizers keep +1,246.2 ps in both modes. Flat timing of t13 with the
+partition of p12 holds every partition pin to its budget as well, with
+setup +41.1 ps at the slow corner and hold +8.6 ps at the fast one.
 
 A path from one router to the next has 1,250 - 40 = 1,210 ps. Each router
 keeps 1,210 - 680 = 530 ps inside for its half, so the tile's wire between the
@@ -235,16 +242,16 @@ orientation. The north and south links are on the west and east edges
 to the opposite edge of its neighbour:
 
 ===========  ===============================  ==================================  =================================
-our link     our pins (t7)                    the neighbour's pins (t7)           route
+our link     our pins (t13)                   the neighbour's pins (t13)          route
 ===========  ===============================  ==================================  =================================
-north        west edge, y 93.66 to 132.68     ``south_*`` of the tile above, on   out of our west edge, north into
-                                              its east edge, y 0.16 to 39.18      the next tile and one router
-                                                                                  width (267.9 um) east
-east         east edge, y 93.66 to 132.68     ``west_*`` of the tile to the       across the gap between the tiles
-                                              east, on its west edge, y 0.16 to   and 93.5 um down
-                                              39.18
-south        east edge, y 0.16 to 39.18       ``north_*`` of the tile below       as north, turned round
-west         west edge, y 0.16 to 39.18       ``east_*`` of the tile to the west  as east, turned round
+north        west edge, y 89.29 to 124.04     ``south_*`` of the tile above, on   out of our west edge, north into
+                                              its east edge, y 0.16 to 34.91      the next tile and one router
+                                                                                  width (253.3 um) east
+east         east edge, y 89.29 to 124.04     ``west_*`` of the tile to the       across the gap between the tiles
+                                              east, on its west edge, y 0.16 to   and 89.1 um down
+                                              34.91
+south        east edge, y 0.16 to 34.91       ``north_*`` of the tile below       as north, turned round
+west         west edge, y 0.16 to 34.91       ``east_*`` of the tile to the west  as east, turned round
 ===========  ===============================  ==================================  =================================
 
 The pin order's section Link bit order compares each bundle with its partner.
@@ -255,20 +262,20 @@ in the same orientation every bundle arrives reversed, save a few pins at the
 group ends:
 
 ==================================  =====  ====================  =================
-bundle                              pins   crossing pairs (t7)   if the neighbour
+bundle                              pins   crossing pairs (t13)  if the neighbour
                                                                  is mirrored
 ==================================  =====  ====================  =================
-``north_tx_*`` to ``south_rx_*``    145    10,432 of 10,440      8
-``east_tx_*`` to ``west_rx_*``      145    10,432 of 10,440      8
-``south_tx_*`` to ``north_rx_*``    145    10,418 of 10,440      22
-``west_tx_*`` to ``east_rx_*``      145    10,418 of 10,440      22
+``north_tx_*`` to ``south_rx_*``    145    10,411 of 10,440      29
+``east_tx_*`` to ``west_rx_*``      145    10,411 of 10,440      29
+``south_tx_*`` to ``north_rx_*``    145    10,420 of 10,440      20
+``west_tx_*`` to ``east_rx_*``      145    10,420 of 10,440      20
 ==================================  =====  ====================  =================
 
 The two directions of a link do not cross each other in the same
-orientation, and they cross as whole bundles when the neighbour is mirrored.
-The tile must therefore either reverse the bit order of each 145-pin bundle
-in its channel or mirror alternate tiles and cross the two bundles of each
-link over one another on two layers. We have not changed the pin order for
+orientation, and they cross as whole bundles (145 x 145 = 21,025 pairs) when
+the neighbour is mirrored. The tile must therefore either reverse the bit
+order of each 145-pin bundle in its channel or mirror alternate tiles and
+cross the two bundles of each link over one another on two layers. We have not changed the pin order for
 this, and the choice is the tile owner's.
 
 The link partners keep these rules, and the tile's local injection and
@@ -323,86 +330,102 @@ mid-height band:
 =====================  ================  ==================================  ================
 bits                   in, west edge     through                             out, east edge
 =====================  ================  ==================================  ================
-``[255:0]``            y 74.58 to 93.08  ``u_port_north``, stage 1 at the    y 74.60 to 93.13
+``[255:0]``            y 70.28 to 88.72  ``u_port_north``, stage 1 at the    y 70.29 to 88.76
                                          spine's west side, stage 2 at its
                                          east side, ``u_port_east``
-``[511:256]``          y 39.76 to 58.26  ``u_port_west``, stages 1 and 2,    y 39.71 to 58.24
+``[511:256]``          y 35.48 to 53.92  ``u_port_west``, stages 1 and 2,    y 35.44 to 53.91
                                          ``u_port_south``
 =====================  ================  ==================================  ================
 
-The heights are those of t7. Bit 0 and bit 256 are nearest mid-height on both
-edges, and every bit leaves within 0.6 um of the height at which it enters,
-so a bus that runs on eastward keeps its order. The copies carry the bus as
-unregistered, buffered feedthroughs, and the stages are the only registers on
-it. Each side has 560 ps outside our pins. Inside, flat timing of t7 reads
-667.5 ps before the west copies' ``ft_outer_in`` pins against the 640 ps of
-the partition budgets, so the west strip takes 107.5 ps of its 80 ps. Every
-path still meets, and the miss stands in the pending list.
+The heights are those of t13. Bit 0 and bit 256 are nearest mid-height on
+both edges, and every bit leaves within 0.5 um of the height at which it
+enters (0.47 um at most, bit 231), so a bus that runs on eastward keeps its
+order. The copies carry the bus as unregistered, buffered feedthroughs, and
+the stages are the only registers on it. Each ``wbus_in`` pin drives a
+``BUFx4_ASAP7_75t_R`` port buffer beside it. Each side has 560 ps outside our
+pins. Inside, flat timing of t13 reads 633.0 ps before the west copies'
+``ft_outer_in`` pins and 608.5 ps after the east copies' ``ft_outer_out``
+pins, against the 640 ps of the partition budgets, so both strips keep within
+their 80 ps.
 
 Power
 -----
 
 The block has two supply nets, ``VDD`` and ``VSS``, each a pin with several
-shapes (t7):
+shapes (t13):
 
 =====  =====================================================  =============================
 layer  shapes                                                 use
 =====  =====================================================  =============================
-M9     24 VDD and 25 VSS straps, 1.6 um wide, every 10.8 um   the feed, from the south edge
-       a net from x 5.08 to 264.28 um, over the whole height   to the north edge
-M7     72 VDD and 72 VSS shapes on each of the north and      ends of the M7 straps over
-       south edges, 0.544 um wide, every 2.7 um a net over     the copies, 0.032 um deep
-       the copies and none over the spine
+M9     35 VDD and 35 VSS straps, 1.6 um wide, every 7.2 um    the feed, from the south edge
+       a net, centres from x 2.08 to 250.08 um, over the      to the north edge
+       whole height
+M7     68 VDD and 70 VSS shapes on the north edge and 68 of   ends of the M7 straps over the
+       each on the south edge, 0.544 um wide, every 2.7 um a  copies, 0.032 um deep
+       net over the copies
+M7     6 VSS shapes on the north edge over the spine, every   ends of the spine's M7 straps,
+       10.8 um from x 100.28 to 154.28 um, and none on the    0.032 um deep
+       south edge
+M8     one VSS shape along the north edge, x 1.08 to          edge of the M8 strap that runs
+       252.18 um, 0.04 um deep                                along it
 =====  =====================================================  =============================
 
-Sign-off takes each supply as ideal on every one of its M9 pin shapes, and on
-nothing else, so the drop figures assume that the tile holds every M9 strap at
-the rail along its whole length (t7s). The partition's drop assumes the feed
-that the top gives it, at 420 points a rail where the top's M7 straps reach
-its M6 straps (p10).
+Only the M9 straps are supply pins in the abstract (see the Hutchel-RTR
+hand-off views, section Abstract of the top). Sign-off takes each supply as
+ideal on every one of its 35 M9 pin shapes, and on nothing else, so the drop
+figures assume that the tile holds every M9 strap at the rail along its whole
+length (t13s). The partition's drop assumes the feed that the top gives it, at
+363 points a rail where the top's M7 straps reach its M6 straps (p12).
 
 ==========================  ===============  ===============  =====
 figure                      value            limit            run
 ==========================  ===============  ===============  =====
-power on the workload,      377.7 mW         none             t7s
+power on the workload,      306.2 mW         none             t13s
 typical corner
-of which each copy          74.4 mW          none             p10
-static drop, top            3.15% (22.0 mV)  2%               t7s
-static drop, partition      0.883%           1%               p10
-                            (6.18 mV)
+of which each copy          60.2 mW          none             p12
+static drop, top            1.90% (13.3 mV)  2%               t13s
+static drop, partition      0.899%           1%               p12
+                            (6.30 mV)
 ==========================  ===============  ===============  =====
 
-The power takes each register file at its Liberty power on the workload with
-1.2 mW added, 5.6 mW a macro, so it and the drop are estimates. The top's drop
-misses its 2%, with the worst point at the local port's register files, so the
-block does not yet keep its 3% per rail. The tile's own drop up to our M9
-straps comes on top.
+Each register file is taken at its Liberty power on the workload, about
+4.4 mW a macro, with nothing added (see the specification, section IR drop).
+The macro's timing and power views are typical only, so the power and the
+drop are estimates. The top's worst point is on ``VSS`` in ``u_port_west``
+(x 49.6, y 28.6 um), and ``VDD`` reads 1.82% (12.7 mV). With the partition's
+own drop the block keeps each rail within the specification's 3%, at 2.80% on
+``VSS`` and 2.61% on ``VDD``. The tile's own drop up to our M9 straps comes on
+top. Run t13s ends in SIGNOFF FAIL only because the pending list still holds
+the top's drop as a known miss, and sign-off asks for that row to be removed.
 
 Layers and keep-outs
 --------------------
 
-Signals route on M1 to M7 and the grid uses M8 and M9. Sign-off of t7's layout
-found no net above M7 and no supply above M9, and signal wire on M2 to M7
-only (t7s).
+Signals route on M1 to M7 and the grid uses M8 and M9. ``make targets``
+finds signal wire up to M7 and supply up to M9 in t13's DEF, and sign-off
+found no net above M7, no supply above M9 and signal wire on M2 to M7 only
+(t13s).
 
-* The whole outline is a keep-out for the tile's cells and wires on M1 to M9.
-  No tile wire can cross the block, so the links, the bus and the local port
-  reach it only at its edges.
+* The whole outline (0, 0 to 253.26, 124.2 um in t13) is a keep-out for the
+  tile's cells and wires on M1 to M9. No tile wire can cross the block, so
+  the links, the bus and the local port reach it only at its edges.
 * The M9 straps reach 0.009 um beyond the north and south edges (y -0.009 to
-  132.849 um in t7). The tile must leave that free or join it to its own
+  124.209 um in t13). The tile must leave that free or join it to its own
   straps of the same net.
 * On the north and south edges only the spine's width carries signal pins
-  (x 100.43 to 167.34 um in t7). The rest of those edges holds the M7 supply
-  pins, which the tile's signal wires must keep clear of.
-* The mid-height band on the west and east edges (y 58.26 to 74.58 um in t7)
-  has no pins.
+  (x 95.05 to 157.84 um in t13). The rest of those edges holds the M7 supply
+  pins, and on the north edge six VSS shapes on M7 stand among the signal
+  pins and the M8 strap's edge runs along the whole edge. The tile's signal
+  wires must keep clear of all of them.
+* The mid-height band on the west and east edges has no pins (y 53.92 to
+  70.28 um on the west edge and 53.91 to 70.29 um on the east edge in t13).
 
 Scan and test
 -------------
 
 Every functional flop but the two synchronizer flops of each reset is in a
 chain. The chains are stitched by synthesis and shift through the routed
-netlist of t7 (``make scan-shift-hutchel_rtr``):
+netlist of t13 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
 
 ==========  =================================  =========  ============  =========
 chains      registers                          clock      flops each    ports
@@ -416,17 +439,17 @@ chains      registers                          clock      flops each    ports
 The chains hold 16,902 flops, at most 373 in one chain against the
 specification's limit of 400. ``scan_in[55:0]`` sit at the west end of the
 north edge's signal pins and ``scan_out[55:0]`` at its east end, with
-``scan_en`` and ``test_mode`` beside ``scan_in``. In ``func`` both test controls must be held at 0. In ``shift``
-both are 1, ``test_mode`` opens every clock gate, both clocks run at 10 ns
-with their rising edges aligned, and both resets are held high. Only these two
-modes are constrained.
+``scan_en`` and ``test_mode`` beside ``scan_in``. In ``func`` both test
+controls must be held at 0. In ``shift`` both are 1, ``test_mode`` opens every
+clock gate, both clocks run at 10 ns with their rising edges aligned, and both
+resets are held high. Only these two modes are constrained.
 
 What the tile provides
 ----------------------
 
 * ``core_clk`` and ``axi_clk`` at our north-edge pins, aligned within 10 ps,
   with its own registers on our ports balanced to our insertion delay (about
-  292 ps for ``core_clk`` at the slow corner, t7s).
+  337 ps for ``core_clk`` at the slow corner, t13s).
 * ``core_rst_n`` and ``axi_rst_n``, asserted while the clocks start.
 * Both supplies on every M9 strap, over its whole length.
 * A channel beside the west and east edges for the link and bus wires, and the
@@ -443,22 +466,11 @@ What the tile provides
 Hand-off views
 --------------
 
-view             content                                          state
-===============  ===============================================  ================
-GDS              the top, with the four partitions merged in      built (t7)
-netlist          gate-level Verilog of the top and the partition  built (t7, p10)
-SPEF             extracted parasitics of both levels              built (t7, p10)
-SDC              constraints by level and mode                    committed
-partition views  abstract and timing views of ``rtr_port``        built (p10)
-pin order        the Hutchel-RTR pin order, for the tile's pin    committed, held
-                 script                                           to the DEF
-LEF              abstract of ``hutchel_rtr``                      not built
-Liberty          timing model of ``hutchel_rtr``                  not built
-===============  ===============================================  ================
-=======
 ``make handoff`` builds the views below into the build area from the routed
 databases of both levels and checks them. The Hutchel-RTR hand-off views
-document gives each file, where it comes from and what was checked on it.
+document gives each file, where it comes from and what was checked on it. The
+views of t13 and p12 pass both checks (LIBERTY CHECK PASS, HANDOFF FILES
+PASS).
 
 ===================  ==========================================================
 view                 content
