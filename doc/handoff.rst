@@ -325,15 +325,17 @@ case is caught only by a failure that the hand-off as built does not show.
      - edit
      - result
    * - ``handoff.arcs.setup_late_50ps.rtr_port_slow.lib.sed``
-     - the setup arc of ``cfg_tbl_dim`` for a rising input 50 ps later along
+     - the setup arc of ``cfg_tbl_dim`` for a falling input 50 ps later along
        its row of 0 ps clock slew, a port that is not the worst of its group
-     - caught: Liberty 366.3 ps, timed 316.3 ps
+     - caught: Liberty 366.6 ps, timed 316.5 ps
    * - ``handoff.supplies.vdd_pin_dropped.hutchel_rtr.lef.sed``
      - the VDD pin taken out of the top's abstract
      - caught: no VDD pin of USE POWER
 
-The cases were run on the views of t7 and p10, where they took 19 s, and
-have not been run on those of t13 and p12. Neither check runs in CI, since CI
+The cases were run on the views of t13 and p12. The Liberty case names the
+values of the partition's view that it edits, so it changes nothing once the
+partition is routed again, and the harness then reports it as not caught. It
+was rewritten for p12 for that reason. Neither check runs in CI, since CI
 builds no routed database.
 
 What is not checked
