@@ -782,7 +782,12 @@ VC 2 and 3 in the row at the edge away from mid-height and VC 0 and 1 above
 it. The block keeps 10 um of logic on the spine side and leaves the rest, on
 the outer side, to the link receiver. The local port's 12 macros stand at the
 spine's south end in three rows of two mirrored pairs, each column holding the
-three slices of two VCs (VC 0 and 1 to the west). The orientation of each macro
+three slices of two VCs (VC 0 and 1 to the west). Their pin channels are
+4.32 um, so that the spine keeps 15 um beside them on each side for the
+crossbar's inputs and the weight bus. The multiplexers of the north and east
+crossbar outputs are fenced beside their copies' ``xb_dst_`` pins, since
+placement otherwise takes all five towards the local port's buffers. The
+orientation of each macro
 follows from its copy's orientation, so the floorplan script finds the macros
 by query and the CI floorplan check reads their orientation.
 
