@@ -252,12 +252,12 @@ doc-pictures: $(foreach level,$(DESIGNS),doc/images/$(level)_routed.png doc/imag
 # scripts. The partition goes first, since the top reads its routed views; the top's layout is built
 # while the partition's sign-off runs, and the top's sign-off follows, since it reads the partition's
 # report. Each level is built by a make of its own, so that the top finds the partition's routed
-# views when its floorplan starts. Every step runs even when one fails, with its log in
-# build/signoff/STEP.log, and the run fails if any did.
+# views when its floorplan starts. The bench runs ahead of the targets, which read its logs. Every
+# step runs even when one fails, with its log in build/signoff/STEP.log, and the run fails if any did.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS_rtr_port := 6
 SIGNOFF_THREADS_hutchel_rtr := 8
-SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr targets check-pin-order xcheck
+SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr bench targets check-pin-order xcheck
 
 .PHONY: signoff signoff-layout-rtr_port signoff-layout-hutchel_rtr signoff-run-%
 signoff:
