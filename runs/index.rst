@@ -340,3 +340,25 @@ each run is the file named in the last column.
      - 0
      - 3,951 + 1,226 and four partitions
      - outline_at_52.rst
+   * - r1
+     - both
+     - 7557057
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, targets without bench logs
+     - +14.2 and +56.0
+     - 0
+     - +3.9 and +8.2
+     - 0
+     - 0
+     - as p12 and t13
+     - release_1_0.rst
+   * - r2
+     - both
+     - 49ea90d
+     - make signoff and make handoff from a clean checkout, release 1.0
+     - running
+     - 0
+     - running
+     - 0
+     - 0
+     - as p12 and t13
+     - release_1_0.rst
