@@ -700,8 +700,9 @@ core holding the cells and macros of all levels at 52% utilization. The
 synthesized cells and macros take 2,860 + 1,226 um2 at the top and
 4 x (1,808 + 1,226) um2 in the copies, 16,222 um2 in all, so the core is
 16,222 / 0.52 = 31,196 um2. The strips, the channel and the partitions' pin
-margins hold no cells, so the partitions and the spine each run near 56 to 60%
-inside their own cores. The partition's outline is set in its flow
+margins hold no cells, so the partition runs at 59.4% inside its own core and
+the spine at 51.9%. The spine keeps the more room, since global routing beside
+the local port's buffers needs it (runs/outline_at_52.rst). The partition's outline is set in its flow
 configuration, and the top's is worked out from the partition's abstract and
 the top's own netlist when its floorplan starts.
 
@@ -737,7 +738,7 @@ channel            whole rows from 4 to 10 um, the   4.32 um
 height             2 x partition height + channel    124.2 um
 core width         16,222 / 0.52 / height            251.17 um
 strip              fixed                             3.24 um
-spine              core width - 2 x strip -          63.40 um, 55.7% of
+spine              core width - 2 x strip -          63.40 um, 51.9% of
                    2 x partition width, in pairs of  it taken by the top's
                    sites                             own cells and macros
 width              2 x 1.08 + core width             253.26 um
