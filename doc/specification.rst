@@ -702,7 +702,8 @@ synthesized cells and macros take 2,860 + 1,226 um2 at the top and
 16,222 / 0.52 = 31,196 um2. The strips, the channel and the partitions' pin
 margins hold no cells, so the partition runs at 59.4% inside its own core and
 the spine at 51.9%. The spine keeps the more room, since global routing beside
-the local port's buffers needs it (runs/outline_at_52.rst). The partition's outline is set in its flow
+the local port's buffers needs it (run record "Outline at 52% over all
+levels"). The partition's outline is set in its flow
 configuration, and the top's is worked out from the partition's abstract and
 the top's own netlist when its floorplan starts.
 
