@@ -750,7 +750,7 @@ outline            width x height                    253.26 x 124.2 um,
 A first shape with a partition of 92.77 um and a spine of 59.08 um, and a
 second with these sizes, failed global routing beside the local port's
 buffers until the north and east crossbar multiplexers were fenced beside
-their copies (runs/outline_at_52.rst). The strips hold the buffers of 1,092
+their copies (run record "Outline at 52% over all levels"). The strips hold the buffers of 1,092
 ports per edge (two links of 290 pins and 512 bus pins).
 
 Placements
