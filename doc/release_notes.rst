@@ -24,11 +24,10 @@ outline           253.26 x 124.2 um (2.04:1, 31,455 um2), 52.0% over all
 Sign-off
 --------
 
-Both levels pass the sign-off command, and the project's own scripts pass. Run
-r2 repeats r1 with the bench ahead of the targets.
+Both levels pass the sign-off command, and the project's own scripts pass.
 
 ==========================  ==============================================
-item                        result (r1, targets once the bench ran)
+item                        result (r2)
 ==========================  ==============================================
 ``rtr_port``                SIGNOFF PASS, 28 checks; setup +14.2 ps, hold
                             +3.9 ps, drop 0.899% at the top's feed points

@@ -354,10 +354,10 @@ each run is the file named in the last column.
    * - r2
      - both
      - 49ea90d
-     - make signoff and make handoff from a clean checkout, release 1.0
-     - running
+     - make signoff and make handoff from a clean checkout, SIGNOFF PASS at both levels and every script, release 1.0
+     - +14.2 and +56.0
      - 0
-     - running
+     - +3.9 and +8.2
      - 0
      - 0
      - as p12 and t13

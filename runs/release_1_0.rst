@@ -46,5 +46,25 @@ PASS).
 Second run (r2, commit 49ea90d)
 --------------------------------------
 
-The second run started at 05:54 UTC and had not ended when this record was
-written.
+Both levels were rebuilt to the same files again, and every step passed. The
+whole run took about 58 minutes, and ``make handoff`` passed after it.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtr_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hutchel_rtr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff-layout-rtr_port      pass
+   signoff-layout-hutchel_rtr   pass
+   signoff-run-rtr_port         pass
+   signoff-run-hutchel_rtr      pass
+   flat-timing                  pass
+   scan-shift-rtr_port          pass
+   scan-shift-hutchel_rtr       pass
+   bench                        pass
+   targets                      pass
+   check-pin-order              pass
+   xcheck                       pass
+
+   LIBERTY CHECK PASS
+   HANDOFF FILES PASS
