@@ -801,8 +801,9 @@ M6 track, leaving out M6 slots that would meet a supply strap. M6 tracks start
 0.020 um up at both levels, so that the pins of the mirrored north copies land
 on the top's tracks (twice the offset equals twice the partition height plus
 the channel, modulo the 0.064 um pitch). Each group is spread
-evenly over its slots, in index order from mid-height outward. In the R0 view,
-from the north (mid-height) corner down:
+evenly over its slots, in name order from mid-height outward, except the
+transmit pins (see Link bit order below). In the R0 view, from the north
+(mid-height) corner down:
 
 * The inner edge starts with the 68 ``sa_*`` request, status and grant pins,
   which take about 4 um and lie inside the band.
@@ -811,23 +812,41 @@ from the north (mid-height) corner down:
   height, so every net runs straight. ``ft_outer_in`` and ``ft_outer_out``
   alternate on the outer edge, and ``ft_inner_out`` and ``ft_inner_in`` on
   the inner edge.
-* Below the feedthroughs the outer edge carries ``rx_*`` and then ``tx_*``,
-  and the inner edge carries ``xb_src_*``, ``xb_dst_*``, ``cfg_*``,
+* Below the feedthroughs the outer edge carries ``rx_*`` in name order and
+  then ``tx_*`` in reverse name order, so that ``tx_credit[0]`` is the lowest
+  pin. The inner edge carries ``xb_src_*``, ``xb_dst_*``, ``cfg_*``,
   ``stat_*``, and then ``core_clk``, ``core_rst_n``, ``port_id``,
   ``test_mode`` and scan.
 
-The north copies are mirrored top to bottom. The channel is chosen to put
-most of their pins on the top's tracks, but not every M6 pin lands on one. We
-plan to fix this at both levels with an M6 track offset that puts the
-partition's pins on the top's tracks in all four orientations.
-
 The top's pins on the west and east edges lie straight across the strips from
-the partition pins they serve, on the same layers and in the same order. On the
+the partition pins they serve, in the same order. A link pin goes to the
+nearest free slot below the pin above it, and may change layer where a strap
+covers the level slot. The bus pins keep their layer, in any order. On the
 north edge the AXI4-Lite, clock, reset and scan pins sit over the spine on M5
 and M7, with the clocks and resets at the middle between the AXI4-Lite inputs
 and outputs, and scan at both ends. The local port's pins lie on the spine's
 south edge on M5 and M7, inputs on the west half and outputs on the east half.
 The integration notes list the top pin order.
+
+Link bit order
+~~~~~~~~~~~~~~
+
+The tiles are stepped without mirroring, so each link joins our router to an
+identical neighbour. Let *H* be the partition's height, *c* the channel, and
+*y_tx(i)* and *y_rx(i)* the heights of ``tx`` and ``rx`` pin *i* in the R0
+view. The east link's copy is the R0 view turned R180, so our ``east_tx`` bit
+*i* stands at *2H + c - y_tx(i)*. The neighbour's ``west_rx`` bit *i* comes
+from its R0 copy and stands at *y_rx(i)*. The routes between the two edges
+cross no other route of the bundle when both pin columns run in the same bit
+order, that is when *y_tx* falls wherever *y_rx* rises. The transmit pins
+therefore run along the link edge in the reverse bit order of the receive
+pins. The north and south copies are the MX and MY views, whose heights are
+*2H + c - y* and *y*, so the same order serves all four links.
+
+Each bundle pairs ``tx_X`` with the neighbour's ``rx_X`` (flit, ``valid``,
+``vc``, and the credits, which run the other way). The two bundles of a link
+keep their own bands, so they stay apart as well. The pin order lists the
+crossing pairs of every bundle from the top's DEF.
 
 Mid-height band and allocation loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ export TOP_STRIP_WIDTH = 3.24
 export TOP_CHANNEL_MIN = 4.0
 export TOP_CHANNEL_MAX = 10.0
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
-# M6 tracks start 0.020 um up at both levels: with a 64.26 um partition and the 4.32 um channel, the
+# M6 tracks start 0.020 um up at both levels: with a 59.94 um partition and the 4.32 um channel, the
 # pins of the mirrored north copies then land on the top's tracks (2 x offset = 2 x height + channel,
 # modulo the 0.064 um pitch). The platform sets MAKE_TRACKS after this file.
 override export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl

@@ -138,8 +138,10 @@ place_on_edge east $east_through [slots_between $through_top $through_bottom]
 utl::report [format "Feedthrough pins from %.3f to %.3f um" $through_bottom $through_top]
 
 # LINK
+# Transmit bits run up the edge and receive bits down it. The copies are this view turned R180, MX
+# and MY, so a link then meets the same pins of an identical neighbouring tile in bit order.
 set below [expr {$through_bottom - 0.5}]
-place_on_edge west [concat [edge_ports {rx_*}] [edge_ports {tx_*}]] [slots_between $below 0]
+place_on_edge west [concat [edge_ports {rx_*}] [lreverse [edge_ports {tx_*}]]] [slots_between $below 0]
 
 # SPINE
 # Crossbar, configuration and counters below the feedthroughs, then clock, reset, strap and scan.

@@ -148,6 +148,7 @@ foreach edge {west east} {
     set lowest {}
     set highest {}
     set ports [ports_matching [list $pattern]]
+    set targets {}
     foreach port $ports {
       set target {}
       foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -160,10 +161,34 @@ foreach edge {west east} {
       if {$target == {}} {
         utl::error FLW 961 "Port $port reaches no partition pin"
       }
-      lassign $target centre layer
+      lappend targets [list $port {*}$target]
+    }
+
+    # Link ports are taken from the top down, each to the nearest free slot clear of the last one
+    # and below it, so that a bundle keeps the partition pins' bit order. Pins on M4 and M6 closer
+    # than a keep-out would be pushed apart by the pin placer. A change of layer counts as 0.1 um
+    # there, so that a strap over the level slot doesn't push the rest of the bundle down. The
+    # bus's pins keep to their pins' layers, in any order.
+    set ordered [expr {![string match wbus* $pattern]}]
+    set penalty [expr {round(($ordered ? 0.1 : 1.0) * $dbu)}]
+    set gap 0
+    foreach layer_name [dict get $::edge_layers $edge] {
+      set layer [$tech findLayer $layer_name]
+      set gap [expr {max($gap, [$layer getSpacing] + [$layer getWidth])}]
+    }
+    if {$ordered} {
+      set targets [lsort -integer -decreasing -index 1 $targets]
+    }
+    set last {}
+    set furthest 0
+    foreach entry $targets {
+      lassign $entry port centre layer
       set best {}
       foreach slot [dict keys $slots] {
-        set distance [expr {abs([lindex $slot 0] - $centre) + ([lindex $slot 1] == $layer ? 0 : 1000)}]
+        if {$ordered && $last != {} && [lindex $slot 0] > $last - $gap} {
+          continue
+        }
+        set distance [expr {abs([lindex $slot 0] - $centre) + ([lindex $slot 1] == $layer ? 0 : $penalty)}]
         if {$best == {} || $distance < $best_distance} {
           set best $slot
           set best_distance $distance
@@ -174,11 +199,14 @@ foreach edge {west east} {
       }
       dict unset slots $best
       place_at $edge $port $best
-      set y [expr {double([lindex $best 0]) / $dbu}]
+      set last [lindex $best 0]
+      set furthest [expr {max($furthest, abs($last - $centre))}]
+      set y [expr {double($last) / $dbu}]
       set lowest [expr {$lowest == {} ? $y : min($lowest, $y)}]
       set highest [expr {$highest == {} ? $y : max($highest, $y)}]
     }
-    utl::report [format "%-5s %-10s %4d pins from %.3f to %.3f um" $edge $pattern [llength $ports] $lowest $highest]
+    utl::report [format "%-5s %-10s %4d pins from %.3f to %.3f um, at most %.3f um off their partition pins" \
+      $edge $pattern [llength $ports] $lowest $highest [expr {double($furthest) / $dbu}]]
   }
 }
 
