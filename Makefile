@@ -244,8 +244,15 @@ doc/images/$(1).png: $(call doc_result,$(1),gds) flow/scripts/gds_picture.py
 endef
 $(foreach level,$(DESIGNS),$(eval $(call doc_picture_rules,$(level))))
 
+# The links' bundles between our east edge and an identical neighbour's west edge, from the
+# partition's abstract and the top's channel
+doc/images/link_bit_order.svg: $(PARTITION_VIEWS)/rtr_port.lef $(call doc_result,hutchel_rtr,def) \
+    flow/scripts/link_edge_picture.py
+	python3 flow/scripts/link_edge_picture.py --lef $< --top-def $(word 2,$^) --out $@
+
 .PHONY: doc-pictures
-doc-pictures: $(foreach level,$(DESIGNS),doc/images/$(level)_routed.png doc/images/$(level).png)
+doc-pictures: $(foreach level,$(DESIGNS),doc/images/$(level)_routed.png doc/images/$(level).png) \
+  doc/images/link_bit_order.svg
 
 # SIGN-OFF
 # Every level from its netlist to GDS and through the sign-off command, then the project's own
@@ -254,7 +261,10 @@ doc-pictures: $(foreach level,$(DESIGNS),doc/images/$(level)_routed.png doc/imag
 # report. Each level is built by a make of its own, so that the top finds the partition's routed
 # views when its floorplan starts. The bench runs ahead of the targets, which read its logs. Every
 # step runs even when one fails, with its log in build/signoff/STEP.log, and the run fails if any did.
+# SIGNOFF_FLAGS goes to the sign-off command at both levels: --release for a release run, --record
+# to write the figures that the next runs are held to.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS_rtr_port := 6
 SIGNOFF_THREADS_hutchel_rtr := 8
 SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr bench targets check-pin-order xcheck
@@ -280,7 +290,7 @@ signoff-layout-hutchel_rtr:
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.txt 2>&1; \
+	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.txt 2>&1; \
 	status=$$?; tail -n 40 $(SIGNOFF_OUT)/$*.txt; \
 	tail -n 1 $(SIGNOFF_OUT)/$*.txt | grep -q '^SIGNOFF PASS' && [ $$status -eq 0 ]
 
