@@ -34,16 +34,23 @@ layout, and it stops with a message when one of them is missing.
 
 We built the hand-off from the routed databases of runs t13 (commit 12dd4a6)
 and p12 (commit 7059c9a), on which flat timing reads setup +41.1 ps and
-hold +8.6 ps. The target took 113 s, each session on four threads:
+hold +8.6 ps. With the plain SDC, ``make handoff`` on the routed databases of
+release run r2, which are those of t13 and p12 file for file, took 160 s from
+an empty ``build/handoff``, each session on four threads:
 
-=======================================  ========
-step                                     time
-=======================================  ========
-top's timing views, three sessions       41 s
-timing of both levels, six sessions      37 s
-Liberty check                            11 s
-files check                              19 s
-=======================================  ========
+==============================================  ========
+step                                            time
+==============================================  ========
+top's timing views, three sessions              26 s
+plain SDC of both levels, twelve sessions       39 s
+timing of both levels, six sessions             28 s
+timing of the delivered SDC, twelve sessions    28 s
+Liberty check                                   11 s
+files check                                     18 s
+SDC check                                       4 s
+==============================================  ========
+
+The SDC steps added 71 s to the target.
 
 Views of the top
 ----------------
@@ -89,10 +96,12 @@ All files are in ``build/handoff/hutchel_rtr``.
      - parasitics inside the partition, read once for each copy
      - ``6_final.spef`` of ``make final-rtr_port``, copied
      - every corner
-   * - ``func.sdc``, ``shift.sdc``
-     - the top's constraints by mode
-     - ``constraints/hutchel_rtr``, copied
-     - ``func``, ``shift``
+   * - ``hutchel_rtr_{func,shift}_{slow,fast,typ}.sdc``
+     - the top's constraints as plain SDC
+     - ``constraints/hutchel_rtr`` read on ``6_final.odb`` with
+       ``6_final.spef`` and written by the router, by
+       ``flow/scripts/handoff_sdc.tcl``
+     - one mode and corner each
 
 Views of the partition
 ----------------------
@@ -129,10 +138,12 @@ the views that the top was built and signed off with.
      - parasitics
      - ``6_final.spef`` of ``make final-rtr_port``, copied
      - every corner
-   * - ``func.sdc``, ``shift.sdc``
-     - the partition's budgets, which the abstract's timing was built to
-     - ``constraints/rtr_port``, copied
-     - ``func``, ``shift``
+   * - ``rtr_port_{func,shift}_{slow,fast,typ}.sdc``
+     - the partition's budgets, which the abstract's timing was built to,
+       as plain SDC
+     - ``constraints/rtr_port`` read on ``6_final.odb`` with ``6_final.spef``
+       and written by the router, by ``flow/scripts/handoff_sdc.tcl``
+     - one mode and corner each
 
 Corners
 -------
@@ -185,6 +196,54 @@ read once for each copy with its instance path (``u_port_north``,
 ``u_port_east``, ``u_port_south``, ``u_port_west``), and the top's folder
 carries a copy of it for that use.
 
+Plain SDC
+---------
+
+Our constraints (``constraints/LEVEL/MODE.sdc``) source the sign-off
+command's SDC helper, which the tile's timer does not have. The helper gives
+each port delay against the mean clock arrival of the level's registers, as a
+``-reference_pin`` on the register nearest that mean once the clock tree is
+built. The hand-off therefore carries SDC that the router writes from the
+constraints. A session loads one corner, reads ``6_final.odb`` and
+``6_final.spef``, sets ``::clock_tree_built``, reads the constraints,
+propagates the clocks and writes them back with ``write_sdc -digits 6``.
+Each file holds SDC commands alone, with every value in ps: the clocks,
+propagated, their uncertainty, the derates, the case analysis of
+``scan_en`` and ``test_mode``, the drivers and loads, a delay of each port
+with its reference register, and the resets' ``set_max_delay`` and
+``set_false_path``. No file sources anything or holds a variable, a procedure
+or a path. The two header lines name the writing tool and the libraries by
+file name. The partition's files hold its budgets.
+
+The helper picks the reference register at the corner that is loaded, and it
+picks a different register at each corner:
+
+===============  ===========  ===============================================
+level            clock        reference register (``.../CLK``), slow / fast /
+                              typ
+===============  ===========  ===============================================
+``rtr_port``     core_clk     ``u_logic.g_vc[1].u_vc.u_queue.state[12]``,
+                              ``u_logic.g_vc[1].u_vc.u_queue.storage[39]``,
+                              ``u_logic.g_vc[3].u_vc.u_queue.storage[200]``
+``hutchel_rtr``  core_clk     ``u_local.u_translate.g_dimension[1]``
+                              ``.g_entry[6].threshold_q[3]``,
+                              ``u_local.g_vc[2].u_vc.u_queue.storage[62]``,
+                              ``u_wbus_pipe.stage2_q[346]``
+``hutchel_rtr``  axi_clk      ``u_axi_slave.aw_address_q[5]``,
+                              ``u_axi_slave.ar_address_q[7]``,
+                              ``u_axi_slave.wdata_q[8]``
+===============  ===========  ===============================================
+
+Both modes pick the same registers. One file for a mode does not serve all
+three corners: with the slow corner's register at the fast corner, the
+partition's worst ``func`` setup slack moved from +73.9 to +70.7 ps, its hold
+slack from +5.7 to +4.0 ps, and one endpoint by 5.6 ps. The hand-off therefore
+has a file for each mode and corner, ``LEVEL_MODE_CORNER.sdc``, and the tile
+reads the file of the scene that it times. It reads that file alone and
+sources nothing else. In our timer, the loads that an SDC sets are timed right
+only when the parasitics are read after it, so the check reads the SPEF before
+and after the SDC.
+
 Abstract of the top
 -------------------
 
@@ -226,8 +285,8 @@ repeated shapes will report them. This is left open.
 Checks
 ------
 
-``make check-handoff`` runs two checks, and the hand-off is good only when
-both end in PASS.
+``make check-handoff`` runs three checks, and the hand-off is good only when
+all three end in PASS.
 
 The Liberty check (``flow/checks/liberty_check.py``) compares every arc of
 each level's Liberty with the timing of that level's routed database at the
@@ -314,6 +373,53 @@ netlist, the abstract and the three Liberty files of each level, the top's
 netlist instantiating ``rtr_port`` four times, each SPEF naming its design,
 and the assembled GDS as described above.
 
+The SDC check (``flow/checks/sdc_check.py``) compares each delivered SDC with
+the constraints it was written from. The session that writes a file also
+times the level from the constraints. A fresh session of the same script then
+reads the routed database, the parasitics and the delivered file alone, with
+no tree flag and nothing sourced, and times the level at the same corner. Each
+session lists every endpoint's worst setup and hold slack and counts the input
+and output ports that ``check_setup`` finds without a delay. The check fails
+when any endpoint's setup or hold slack differs by more than 0.5 ps, when an
+endpoint is timed in one run and not in the other, or when the counts differ.
+It also fails a file that runs anything but SDC commands and the object
+queries in their brackets, takes a variable, names a path or another design,
+or creates no clock. A missing or unreadable table, a session that fails and
+a table of another level, mode or corner fail it too.
+
+The delivered files reproduce the constraints to the 6 decimals they are
+written with, and on r2's databases every endpoint agreed exactly. A reference
+register taken at another corner moves port slacks by up to 5.6 ps, and the
+smallest edit of the cases below by more. 0.5 ps lies between rounding and the
+smallest error that matters.
+
+============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
+level         mode   corner  timed   untimed  setup       SDC         hold     SDC      apart
+============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
+``rtr_port``  func   slow    7,692   0        +12.390     +12.390     +28.431  +28.431  0.000
+``rtr_port``  func   fast    7,692   0        +73.926     +73.926     +5.690   +5.690   0.000
+``rtr_port``  func   typ     7,692   0        +56.366     +56.366     +17.382  +17.382  0.000
+``rtr_port``  shift  slow    7,692   0        +1,285.374  +1,285.374  +28.431  +28.431  0.000
+``rtr_port``  shift  fast    7,692   0        +1,333.926  +1,333.926  +5.690   +5.690   0.000
+``rtr_port``  shift  typ     7,692   0        +1,316.366  +1,316.366  +17.382  +17.382  0.000
+``hutchel``   func   slow    13,594  1,045    +43.563     +43.563     +26.669  +26.669  0.000
+``hutchel``   func   fast    13,594  1,045    +334.978    +334.978    +8.631   +8.631   0.000
+``hutchel``   func   typ     13,594  1,045    +278.242    +278.242    +18.143  +18.143  0.000
+``hutchel``   shift  slow    13,594  1,045    +1,247.338  +1,247.338  +26.669  +26.669  0.000
+``hutchel``   shift  fast    13,594  1,045    +1,246.958  +1,246.958  +8.631   +8.631   0.000
+``hutchel``   shift  typ     13,594  1,045    +1,246.166  +1,246.166  +18.143  +18.143  0.000
+============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
+
+The slacks are in ps, first from the constraints and then from the delivered
+SDC, and apart is the largest difference at one endpoint. ``hutchel`` stands
+for ``hutchel_rtr``. The untimed endpoints of the top have no slack in either
+run. They are the 1,024 weight-bus feedthrough outputs of the four copies,
+whose paths the partition's Liberty carries as arcs through the copy, the
+write clock pins of the twelve register files and the nine unread AXI
+inputs. These figures come from the router's timing of
+the routed database with its own extraction, not from sign-off's, so they are
+not the sign-off slacks of the README.
+
 Each check has a bad input in ``tests/cases``, and
 ``make check-handoff-cases`` runs them on copies of the hand-off's files. A
 case is caught only by a failure that the hand-off as built does not show.
@@ -331,12 +437,38 @@ case is caught only by a failure that the hand-off as built does not show.
    * - ``handoff.supplies.vdd_pin_dropped.hutchel_rtr.lef.sed``
      - the VDD pin taken out of the top's abstract
      - caught: no VDD pin of USE POWER
+   * - ``handoff.plain.helper_sourced.rtr_port_func_slow.sdc.sed``
+     - ``source /opt/signoff/sdc.tcl`` after ``current_design``, which
+       changes no slack
+     - caught: line 7 names a path, and runs ``source``
+   * - ``handoff.slack.period_1240.hutchel_rtr_func_slow.sdc.sed``
+     - ``core_clk`` at 1240 ps instead of 1250 ps
+     - caught: setup of 13,590 endpoints apart, ``s_axi_rdata[29]`` 1031.0 ps
+       against 1011.0 ps
+   * - ``handoff.delays.stat_output_dropped.rtr_port_shift_fast.sdc.sed``
+     - the maximum output delay of ``stat_corrected[0]`` taken out
+     - caught: 1 output port without a delay against 0, and its setup untimed
+   * - ``handoff.slack.reference_pin_dropped.rtr_port_func_typ.sdc.sed``
+     - every input delay without its reference register, so that it counts
+       from the ideal clock edge
+     - caught: setup of 2,637 endpoints apart, by up to 150.6 ps
+   * - ``handoff.slack.slow_reference_register.rtr_port_func_fast.sdc.sed``
+     - the slow corner's reference register in the fast corner's file
+     - caught: setup of 2,533 endpoints apart, ``scan_out[4]`` 223.0 ps
+       against 217.4 ps
+   * - ``handoff.read.clock_bracket_open.hutchel_rtr_shift_typ.sdc.sed``
+     - the closing bracket of ``create_clock`` taken out, so that the timer
+       cannot read the file
+     - caught: the session stops and leaves no table
 
-The cases were run on the views of t13 and p12. The Liberty case names the
-values of the partition's view that it edits, so it changes nothing once the
-partition is routed again, and the harness then reports it as not caught. It
-was rewritten for p12 for that reason. Neither check runs in CI, since CI
-builds no routed database.
+The cases were last run on the views that ``make handoff`` wrote from r2's
+databases, the same as those of t13 and p12. The Liberty case
+names the values of the partition's view that it edits, so it changes nothing
+once the partition is routed again, and the harness then reports it as not
+caught. It was rewritten for p12 for that reason. The SDC cases
+``stat_output_dropped`` and ``slow_reference_register`` name a port and
+registers of this layout, and the same holds for them. No hand-off check runs
+in CI, since CI builds no routed database.
 
 What is not checked
 -------------------
@@ -348,6 +480,16 @@ What is not checked
 * The arcs are compared at one point of slew and load, not over their tables.
 * Nothing checks the shift mode's timing through the views beyond their
   arcs, which the ``func`` session writes with the test controls free.
+* The SDC check times each file in the router that wrote it. A stock
+  OpenROAD (26Q2) read ``rtr_port_func_slow.sdc`` once by hand, on the
+  partition's ``6_final.def`` and ``6_final.spef``, with no warning, and gave
+  setup +12.345 ps and hold +28.418 ps against +12.390 and +28.431 ps in the
+  router. No other timer has read the files, and ``make handoff`` does not
+  repeat that run.
+* The SDC check compares worst slacks by endpoint. A changed port delay goes
+  unseen where the port's paths are the worst at no endpoint, before or after
+  the change.
+* ``check_setup`` findings other than ports without delays are not compared.
 * The abstracts are not run through the tile's router, and no DRC or LVS was
   run on the delivered GDS beyond each level's sign-off.
 * The Hutchel-RTR pin order is held to the top's DEF by

@@ -470,7 +470,8 @@ Hand-off views
 databases of both levels and checks them. The Hutchel-RTR hand-off views
 document gives each file, where it comes from and what was checked on it. The
 views of t13 and p12 pass both checks (LIBERTY CHECK PASS, HANDOFF FILES
-PASS).
+PASS), and the plain SDC written from r2's databases, the same layouts, passes
+the SDC check (SDC CHECK PASS).
 
 ===================  ==========================================================
 view                 content
@@ -483,7 +484,10 @@ Liberty              timing model of the block in ``func`` at the slow, fast
 netlist              gate-level Verilog of the top and the partition
 SPEF                 extracted parasitics of both levels, one file for every
                      corner
-SDC                  constraints by mode, ``func`` and ``shift``
+SDC                  plain constraints for each mode and corner (``func`` and
+                     ``shift`` at slow, fast and typical), with the reference
+                     register of every port delay as a pin. The tile reads the
+                     file of its scene alone.
 partition views      GDS, abstract, Liberty, netlist, parasitics and budgets
                      of ``rtr_port``
 pin order            the pin order table, generated from the top's final

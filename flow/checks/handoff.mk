@@ -57,12 +57,6 @@ $(eval $(call handoff_copy,hutchel_rtr/rtr_port.v,rtr_port,6_final.v))
 $(eval $(call handoff_copy,hutchel_rtr/hutchel_rtr.spef,hutchel_rtr,6_final.spef))
 $(eval $(call handoff_copy,hutchel_rtr/rtr_port.spef,rtr_port,6_final.spef))
 
-# Constraints by mode; the partition's are its budgets.
-HANDOFF_FILES += $(foreach level,rtr_port hutchel_rtr,$(HANDOFF)/$(level)/func.sdc $(HANDOFF)/$(level)/shift.sdc)
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-
 # TOP VIEWS
 # The partition's view script writes the top's timing views too, one corner a session, from the
 # functional constraints. It reads the database and parasitics from one folder and writes beside
@@ -136,12 +130,13 @@ check-handoff: $(HANDOFF_FILES) $(handoff_tables)
 	$(call handoff_step,Liberty check,$(call liberty_check,$(handoff_pairs),,$(handoff_reports)/liberty.txt)) \
 	  || status=1; \
 	$(call handoff_step,files check,$(call handoff_files_check,,$(handoff_reports)/files.txt)) || status=1; \
+	$(call handoff_step,SDC check,$(call handoff_sdc_check,$(handoff_sdc_runs),,,$(handoff_reports)/sdc.txt)) || status=1; \
 	exit $$status
 
 # BAD INPUTS
 # Each tests/cases/handoff.RULE.NAME.FILE.sed edits one file of the hand-off, and must make its check
 # fail on RULE with a failure that the hand-off as built does not show. A Liberty goes to the Liberty
-# check, any other file to the files check.
+# check, an SDC to the SDC check and any other file to the files check.
 HANDOFF_CASES := $(notdir $(wildcard tests/cases/handoff.*.sed))
 handoff_case_folder := $(HANDOFF)/cases
 
@@ -178,3 +173,5 @@ case-handoff.%.sed:
 	else \
 	  echo "NOT CAUGHT $$case, see $$log"; exit 1; \
 	fi
+
+include flow/checks/handoff_sdc.mk

@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+
+class Unreadable(Exception):
+    pass
+
+
+# PLAIN SDC
+# Commands that the timer writes, and the queries that may stand in their brackets
+COMMANDS = {
+    "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_uncertainty",
+    "set_clock_latency", "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_clock_sense",
+    "set_sense", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "group_path", "set_disable_timing", "set_case_analysis", "set_logic_zero",
+    "set_logic_one", "set_timing_derate", "set_load", "set_driving_cell", "set_input_transition",
+    "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_fanout_load", "set_ideal_network",
+    "set_ideal_latency", "set_ideal_transition", "set_data_check", "set_max_time_borrow",
+    "set_min_pulse_width", "set_clock_gating_check", "set_wire_load_model", "set_wire_load_mode",
+    "set_operating_conditions",
+}
+QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "all_inputs",
+           "all_outputs", "all_clocks", "all_registers", "list"}
+PATH = re.compile(r"""(?:^|[\s{"'=(,:])[/~][\w.]""")
+
+
+def braces_emptied(line):
+    while True:
+        emptied = re.sub(r"\{[^{}]*\}", "{}", line)
+        if emptied == line:
+            return line
+        line = emptied
+
+
+def plain_failures(path, level):
+    failures = []
+    name = Path(path).name
+    commands = []
+    lines = Path(path).read_text().split("\n")
+    number = 0
+    while number < len(lines):
+        first = number + 1
+        line = lines[number]
+        while line.endswith("\\") and number + 1 < len(lines):
+            number += 1
+            line = line[:-1] + " " + lines[number]
+        number += 1
+        if PATH.search(line):
+            failures.append(f"FAIL plain: {name} line {first} names a path: '{line.strip()[:80]}'")
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        bare = braces_emptied(line)
+        if "$" in bare:
+            failures.append(f"FAIL plain: {name} line {first} takes a variable: '{line.strip()[:80]}'")
+        if ";" in bare:
+            failures.append(f"FAIL plain: {name} line {first} holds more than one command")
+        if words[0] not in COMMANDS:
+            failures.append(f"FAIL plain: {name} line {first} runs '{words[0]}', which is no SDC command")
+        for query in re.findall(r"\[\s*(\S+)", bare):
+            if query not in QUERIES:
+                failures.append(f"FAIL plain: {name} line {first} runs '{query}' inside brackets")
+        commands.append(words)
+    designs = [words[1] for words in commands if words[0] == "current_design" and len(words) > 1]
+    if designs != [level]:
+        failures.append(f"FAIL plain: {name} names the design {' and '.join(designs) or 'nowhere'}, not {level}")
+    if not any(words[0] == "create_clock" for words in commands):
+        failures.append(f"FAIL plain: {name} creates no clock")
+    return failures
+
+
+# ENDPOINT SLACKS
+def slack_table(path, level, mode, corner):
+    missing = {}
+    slacks = {}
+    header = None
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.rstrip("\n").split("\t")
+            if number == 1:
+                header = line.rstrip("\n")
+                continue
+            try:
+                if fields[0] == "missing" and len(fields) == 3:
+                    missing[fields[1]] = int(fields[2])
+                elif fields[0] == "slack" and len(fields) == 4:
+                    slacks[fields[1]] = (float(fields[2]), float(fields[3]))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: '{line.strip()[:60]}' not read")
+    if header != f"# {level} {mode} {corner}":
+        raise Unreadable(f"{path}: timed as '{(header or '')[2:]}', not {level} {mode} {corner}")
+    if set(missing) != {"input", "output"}:
+        raise Unreadable(f"{path}: no count of ports without delays")
+    if not any(math.isfinite(value) for pair in slacks.values() for value in pair):
+        raise Unreadable(f"{path}: no timed endpoint")
+    return missing, slacks
+
+
+# COMPARISON
+def worst(slacks, side):
+    return min(pair[side] for pair in slacks.values() if math.isfinite(pair[side]))
+
+
+def compare(level, mode, corner, sdc, reference, delivered, tolerance):
+    run = f"{level} {mode} {corner}"
+    want_missing, want = slack_table(reference, level, mode, corner)
+    have_missing, have = slack_table(delivered, level, mode, corner)
+    failures = []
+
+    for kind in ("input", "output"):
+        if want_missing[kind] != have_missing[kind]:
+            failures.append(f"FAIL delays: {run}: {have_missing[kind]} {kind} ports lack a delay in "
+                            f"{Path(sdc).name}, {want_missing[kind]} in the constraints")
+    only = sorted(set(want) ^ set(have))
+    if only:
+        failures.append(f"FAIL endpoints: {run}: {len(only)} endpoints are timed in one run alone, such as {only[0]}")
+
+    # An endpoint that one run times and the other leaves untimed counts as apart without limit.
+    apart = (0.0, "-")
+    over = {"setup": [], "hold": []}
+    for endpoint in sorted(set(want) & set(have)):
+        for side, kind in enumerate(("setup", "hold")):
+            expected, found = want[endpoint][side], have[endpoint][side]
+            if math.isinf(expected) or math.isinf(found):
+                if expected != found:
+                    over[kind].append((math.inf, endpoint, expected, found))
+                continue
+            difference = found - expected
+            if abs(difference) > abs(apart[0]):
+                apart = (difference, endpoint)
+            if abs(difference) > tolerance:
+                over[kind].append((abs(difference), endpoint, expected, found))
+    for kind, misses in over.items():
+        if misses:
+            _, endpoint, expected, found = max(misses)
+            failures.append(f"FAIL slack: {run}: {kind} of {len(misses)} endpoints more than {tolerance:g} ps "
+                            f"apart, the largest at {endpoint}: constraints {expected:.3f} ps, SDC {found:.3f} ps")
+
+    timed = sum(1 for pair in have.values() if any(math.isfinite(value) for value in pair))
+    row = (f"{timed:>6} {len(have) - timed:>7} {worst(want, 0):>9.3f} {worst(have, 0):>9.3f} "
+           f"{worst(want, 1):>9.3f} {worst(have, 1):>9.3f} {apart[0]:>+8.3f}")
+    return row, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Each plain SDC of the hand-off timed against its constraints")
+    parser.add_argument("--settings", required=True, help="TOML with the tolerance")
+    parser.add_argument("--check", nargs=6, action="append", required=True,
+                        metavar=("LEVEL", "MODE", "CORNER", "SDC", "REFERENCE", "DELIVERED"),
+                        help="a delivered SDC, the endpoint slacks from the constraints and those from the SDC")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    tolerance = tomllib.loads(Path(arguments.settings).read_text())["sdc"]["tolerance_ps"]
+    report = [f"Each delivered SDC timed alone against the constraints it was written from; an endpoint whose "
+              f"setup or hold slack is more than {tolerance:g} ps apart fails. Worst slacks in ps from the "
+              f"constraints, then from the SDC; apart is the largest difference at one endpoint.",
+              "",
+              f"{'level':<12} {'mode':<6} {'corner':<6} {'timed':>6} {'untimed':>7} {'setup':>9} {'SDC':>9} "
+              f"{'hold':>9} {'SDC':>9} {'apart':>8}  verdict"]
+    failures = []
+    for level, mode, corner, sdc, reference, delivered in arguments.check:
+        found = []
+        try:
+            found += plain_failures(sdc, level)
+            row, more = compare(level, mode, corner, sdc, reference, delivered, tolerance)
+            found += more
+        except (Unreadable, OSError, ValueError) as error:
+            row = f"{'not read':>6}"
+            found.append(f"FAIL read: {level} {mode} {corner}: {error}")
+        report.append(f"{level:<12} {mode:<6} {corner:<6} {row}  {'FAIL' if found else 'agree'}")
+        failures += found
+
+    verdict = f"SDC CHECK {'FAIL' if failures else 'PASS'}"
+    Path(arguments.report).write_text("\n".join(report + [""] + failures + [verdict]) + "\n")
+    print("\n".join(report + [""] + failures[:100] + [verdict]))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

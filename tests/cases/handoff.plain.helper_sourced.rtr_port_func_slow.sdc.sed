@@ -1,0 +1,2 @@
+/^current_design /a\
+source /opt/signoff/sdc.tcl

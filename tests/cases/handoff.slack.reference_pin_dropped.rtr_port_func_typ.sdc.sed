@@ -1,0 +1,1 @@
+/^set_input_delay /s/ -reference_pin \[get_pins {[^}]*}\]//
