@@ -201,11 +201,13 @@ $(PARTITION_VIEWS)/rtr_port_slow.lib: $(partition_lef) ;
 
 # The partition's slow view with every arc held to its budget, for the top's flow. The requests and
 # buffer read data are sized for 20 fF of the spine's wires, so those pins also keep their budget's
-# load, and the grants and the crossbar's outputs reach the copies within a 40 ps transition.
+# load, and the grants and the crossbar's outputs reach the copies within a 40 ps transition. A view
+# written again with the same content keeps the old file, so that the top's stages don't rerun.
 $(CURDIR)/build/hutchel_rtr/budget/rtr_port_slow.lib: $(PARTITION_VIEWS)/rtr_port_slow.lib signoff/rtr_port.toml \
     signoff/rtr_port.limits.toml flow/scripts/budget_view.py Makefile
 	python3 flow/scripts/budget_view.py --view $< --budgets signoff/rtr_port.toml \
-	  --limits signoff/rtr_port.limits.toml --held 'sa_*' 'xb_src_*' 'xb_dst_*' --input-slew 40 --out $@
+	  --limits signoff/rtr_port.limits.toml --held 'sa_*' 'xb_src_*' 'xb_dst_*' --input-slew 40 --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: abstract-rtr_port flat-timing
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef
