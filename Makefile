@@ -164,7 +164,7 @@ scripts_cts_rtr_port := flow/rtr_port/repair_guard.sdc
 scripts_cts_hutchel_rtr := flow/scripts/top_fences.tcl flow/scripts/clock_balance.tcl
 
 # Clock tree to GDS. The partition's routed views and GDS must exist by then.
-scripts_final_hutchel_rtr := flow/scripts/upper_metal_rc.tcl
+scripts_final_hutchel_rtr := flow/scripts/upper_metal_rc.tcl flow/scripts/gds_shared_cells.py
 
 .PHONY: cts-hutchel_rtr grt-hutchel_rtr route-hutchel_rtr final-hutchel_rtr
 cts-hutchel_rtr: $(call result,hutchel_rtr,cts)
@@ -208,6 +208,17 @@ $(CURDIR)/build/hutchel_rtr/budget/rtr_port_slow.lib: $(PARTITION_VIEWS)/rtr_por
 	python3 flow/scripts/budget_view.py --view $< --budgets signoff/rtr_port.toml \
 	  --limits signoff/rtr_port.limits.toml --held 'sa_*' 'xb_src_*' 'xb_dst_*' --input-slew 40 --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The flow's merge reads the partition's GDS into a layout that holds the library cells and vias of
+# the top already, and adds the partition's copy of each to the top's own. The final GDS is written
+# again from the merged one with each of those cells once, and is removed when that step fails.
+top_gds := $(call result,hutchel_rtr,final)
+$(top_gds): build/hutchel_rtr/stamps/final.sha256 $(call result,hutchel_rtr,route) \
+    $(CURDIR)/$(partition_results)/6_final.gds
+	$(call run_stage,hutchel_rtr,final,$(call layout_command,hutchel_rtr,final))
+	$(call run_stage,hutchel_rtr,gds,python3 flow/scripts/gds_shared_cells.py \
+	  --merged build/hutchel_rtr/results/base/6_1_merged.gds --partition $(CURDIR)/$(partition_results)/6_final.gds \
+	  --cell rtr_port --out $@ > build/hutchel_rtr/logs/gds.log 2>&1 || { cat build/hutchel_rtr/logs/gds.log; rm -f $@; false; })
 
 .PHONY: abstract-rtr_port flat-timing
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef

@@ -261,26 +261,63 @@ therefore connects the block's supplies on M9 only.
 Assembled GDS
 -------------
 
-The top's ``6_final.gds`` is delivered as the flow's GDS step merged it. The
-files check reads it with KLayout's Python module and compares it with the
-partition's own GDS. On t13 and p12 it finds:
+The flow's GDS step builds the top from its final DEF, reads the platform's
+cell libraries into it and then the partition's ``6_final.gds``. At that point
+the top's layout already holds every standard cell and every via that its own
+DEF uses, and KLayout's reader adds the shapes of a cell that it reads to the
+cell of the same name. Each cell that both levels use therefore came out with
+its shapes twice, once from each level. The Makefile follows the flow's merge
+with a step of its own (``flow/scripts/gds_shared_cells.py``), which writes the
+top's ``6_final.gds`` again from the merged file. Every cell below
+``rtr_port`` must then hold its shapes exactly once or exactly twice over the
+partition's own copy, and a doubled cell is given the partition's copy alone.
+Anything else is a clash between the two levels' definitions and stops the
+build. The step depends on the partition's GDS, so a new partition GDS merges
+the top again. The partition's own GDS is not touched.
+
+The files check reads the top's GDS with KLayout's Python module and compares
+it with the partition's. On the top of t13 merged with this step, and p12, it
+finds:
 
 * It has one top cell, ``hutchel_rtr``, and a cell ``rtr_port`` placed four
   times: R0 at (4.32, 0), MY at (248.94, 0), MX at (4.32, 124.2) and R180 at
   (248.94, 124.2).
 * The shapes of ``rtr_port`` itself and its 223,489 cell placements are the
   same as in ``rtr_port.gds``.
-* Every one of the 227 cells below ``rtr_port`` holds the same set of shapes
-  in both files.
+* Every one of the 227 cells below ``rtr_port`` holds each of its shapes as
+  many times as in ``rtr_port.gds``.
 * The die boundary (layer 235/0) is 253.26 x 124.2 um in the top and
   90.612 x 59.94 um in the partition, as in the abstracts.
 
-222 of those 227 cells, the standard cells and vias that both levels use
-(``VIA_VIA12``, ``VIA_VIA23`` and so on), hold each of their shapes more than
-once in the merged GDS. The merge added the partition's copy of each cell to
-the top's cell of the same name. The copies coincide exactly, so the layout is
-unchanged, but the file is larger than it needs to be, and a deck that reports
-repeated shapes will report them. This is left open.
+The merge of t13 before and after the step compares as follows. The top cell
+and ``rtr_port`` are the same in both, every standard cell after the step is
+the same as in the platform's library, and a tiled XOR of the flattened top
+finds no difference on any of its 50 layers. Sign-off's DRC and LVS of the top
+pass on the GDS after the step, with the same 98,505 markers in the rules that
+stock blocks break as on the flow's merge in r2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - flow's merge
+     - after the step
+   * - cells defined in the file, each once
+     - 292
+     - 292
+   * - cells below ``rtr_port`` with each shape as often as in ``rtr_port.gds``
+     - 5 of 227
+     - 227 of 227
+   * - shapes in the 291 cells other than ``hutchel_rtr`` and ``rtr_port``
+     - 68,679
+     - 44,429
+   * - size of the file
+     - 77.6 MB
+     - 76.0 MB
+
+Note that some standard cells of the ASAP7 libraries repeat a shape in their
+own layout (42 of the RVT library). Those repeats are the library's and stay,
+so a repeated shape is judged against the same cell in the partition's GDS.
 
 Checks
 ------
@@ -371,7 +408,8 @@ its outline and VDD and VSS on the grid's pin layer alone (M9 at the top, M6
 in the partition). It finds the same ports with the same directions in the
 netlist, the abstract and the three Liberty files of each level, the top's
 netlist instantiating ``rtr_port`` four times, each SPEF naming its design,
-and the assembled GDS as described above.
+and the assembled GDS as described above. A cell below ``rtr_port`` that holds
+a shape more often than the partition's GDS fails the check.
 
 The SDC check (``flow/checks/sdc_check.py``) compares each delivered SDC with
 the constraints it was written from. The session that writes a file also
@@ -460,6 +498,12 @@ case is caught only by a failure that the hand-off as built does not show.
      - the closing bracket of ``create_clock`` taken out, so that the timer
        cannot read the file
      - caught: the session stops and leaves no table
+
+The GDS rule has no case in ``tests/cases``, since the cases are edits of
+text files. It was seen to fail on the top's GDS as the flow's merge wrote it
+before the step above, kept outside the repository::
+
+   FAIL gds: 222 cells below rtr_port repeat shapes in hutchel_rtr.gds (24250 shapes more than in rtr_port.gds), such as VIA_VIA12, VIA_VIA23, VIA_VIA34
 
 The cases were last run on the views that ``make handoff`` wrote from r2's
 databases, the same as those of t13 and p12. The Liberty case

@@ -122,7 +122,7 @@ liberty_check = python3 flow/checks/liberty_check.py --settings $(HANDOFF_SETTIN
 
 # $(1) options, $(2) report
 handoff_files_check = python3 flow/checks/handoff_files.py --settings $(HANDOFF_SETTINGS) --handoff $(HANDOFF) \
-  --constraints constraints --supply-layer rtr_port $(call handoff_pin_layer,rtr_port) \
+  --supply-layer rtr_port $(call handoff_pin_layer,rtr_port) \
   --supply-layer hutchel_rtr $(call handoff_pin_layer,hutchel_rtr) $(1) --report $(2)
 
 check-handoff: $(HANDOFF_FILES) $(handoff_tables)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import filecmp
 import re
 import sys
@@ -125,16 +126,23 @@ def liberty_ports(path):
 
 
 # GDS
-def shape_sets(layout, cell):
-    sets = {}
+def shape_counts(layout, cell):
     counts = {}
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        shapes = [str(shape) for shape in cell.shapes(index).each()]
+        shapes = collections.Counter(str(shape) for shape in cell.shapes(index).each())
         if shapes:
-            sets[(info.layer, info.datatype)] = set(shapes)
-            counts[(info.layer, info.datatype)] = len(shapes)
-    return sets, counts
+            info = layout.get_info(index)
+            counts[(info.layer, info.datatype)] = shapes
+    return counts
+
+
+def shape_sets(counts):
+    return {layer: set(shapes) for layer, shapes in counts.items()}
+
+
+def surplus(counts, reference):
+    none = collections.Counter()
+    return sum(sum((shapes - reference.get(layer, none)).values()) for layer, shapes in counts.items())
 
 
 def boundary(layout, cell, layer):
@@ -186,35 +194,37 @@ def check_gds(settings, levels, path_of, lefs, problems):
     problems.say(f"{top:<12} GDS places {partition} {len(placements)} times: {'; '.join(sorted(placements))}")
 
     # The partition's own shapes and placements must come through the merge unchanged, and so must
-    # every cell below it, though the merge may have written a cell's shapes twice.
-    if shape_sets(merged, cell) != shape_sets(own, own.cell(partition)):
+    # every cell below it, each shape as many times as in the partition's GDS.
+    if shape_counts(merged, cell) != shape_counts(own, own.cell(partition)):
         problems.fail("gds", f"the shapes of {partition} in {top}.gds differ from {partition}.gds")
     placed = sorted((instance.cell.name, str(instance.dcplx_trans)) for instance in cell.each_inst())
     if placed != sorted((instance.cell.name, str(instance.dcplx_trans))
                         for instance in own.cell(partition).each_inst()):
         problems.fail("gds", f"the cells placed in {partition} in {top}.gds differ from {partition}.gds")
     differing = []
-    doubled = []
+    repeated = []
     below = [own.cell(index) for index in own.cell(partition).called_cells()]
     for child in below:
         copy = merged.cell(child.name)
         if copy is None:
             differing.append(child.name)
             continue
-        merged_sets, merged_counts = shape_sets(merged, copy)
-        own_sets, own_counts = shape_sets(own, child)
-        if merged_sets != own_sets:
+        merged_counts = shape_counts(merged, copy)
+        own_counts = shape_counts(own, child)
+        if shape_sets(merged_counts) != shape_sets(own_counts) or surplus(own_counts, merged_counts):
             differing.append(child.name)
         elif merged_counts != own_counts:
-            doubled.append(child.name)
+            repeated.append((child.name, surplus(merged_counts, own_counts)))
     if differing:
         problems.fail("gds", f"{len(differing)} cells below {partition} differ between the GDS files, "
                              f"such as {differing[:3]}")
+    if repeated:
+        problems.fail("gds", f"{len(repeated)} cells below {partition} repeat shapes in {top}.gds "
+                             f"({sum(extra for _, extra in repeated)} shapes more than in {partition}.gds), "
+                             f"such as {', '.join(name for name, _ in repeated[:3])}")
     problems.say(f"{top:<12} GDS holds {partition} with its {len(placed)} placements and its own shapes as "
-                 f"in {partition}.gds; {len(below) - len(differing)} of {len(below)} cells below it match")
-    if doubled:
-        problems.say(f"{top:<12} note: {len(doubled)} of those cells hold each of their shapes more than once "
-                     f"in {top}.gds, such as {', '.join(doubled[:3])}")
+                 f"in {partition}.gds; {len(below) - len(differing) - len(repeated)} of {len(below)} cells "
+                 f"below it match, each shape as often as in {partition}.gds")
 
 
 def main():
@@ -222,7 +232,6 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--handoff", required=True, help="folder of the hand-off")
     parser.add_argument("--supply-layer", nargs=2, action="append", required=True, metavar=("LEVEL", "LAYER"))
-    parser.add_argument("--constraints", required=True, help="folder of the constraints by level")
     parser.add_argument("--swap", nargs=2, action="append", default=[], metavar=("FILE", "COPY"),
                         help="read COPY in place of the hand-off's FILE")
     parser.add_argument("--report", required=True)
@@ -244,11 +253,6 @@ def main():
             path = path_of(level, name)
             if not path.is_file() or path.stat().st_size == 0:
                 problems.fail("files", f"{level}/{name} is missing or empty")
-        for mode in settings["modes"]:
-            path = path_of(level, f"{mode}.sdc")
-            source = Path(arguments.constraints) / level / f"{mode}.sdc"
-            if path.is_file() and not filecmp.cmp(path, source, shallow=False):
-                problems.fail("files", f"{level}/{mode}.sdc differs from the constraints of the {mode} mode")
     if problems.failures:
         report(problems, arguments.report)
         return 1
