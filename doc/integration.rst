@@ -257,26 +257,25 @@ west         west edge, y 0.16 to 34.91       ``east_*`` of the tile to the west
 The pin order's section Link bit order compares each bundle with its partner.
 Read counter-clockwise round our outline, our pins must meet their partners
 in the reverse of the partners' counter-clockwise order round the neighbour
-for the routes not to cross, whatever path the bundle takes. With both routers
-in the same orientation every bundle arrives reversed, save a few pins at the
-group ends:
+for the routes not to cross, whatever path the bundle takes. The partition's
+transmit pins run in the reverse bit order of its receive pins (the
+specification, section Link bit order), so with both routers in the same
+orientation every bundle arrives in order:
 
 ==================================  =====  ====================  =================
-bundle                              pins   crossing pairs (t13)  if the neighbour
+bundle                              pins   crossing pairs (t14)  if the neighbour
                                                                  is mirrored
 ==================================  =====  ====================  =================
-``north_tx_*`` to ``south_rx_*``    145    10,411 of 10,440      29
-``east_tx_*`` to ``west_rx_*``      145    10,411 of 10,440      29
-``south_tx_*`` to ``north_rx_*``    145    10,420 of 10,440      20
-``west_tx_*`` to ``east_rx_*``      145    10,420 of 10,440      20
+``north_tx_*`` to ``south_rx_*``    145    0                     10,440
+``east_tx_*`` to ``west_rx_*``      145    0                     10,440
+``south_tx_*`` to ``north_rx_*``    145    0                     10,440
+``west_tx_*`` to ``east_rx_*``      145    0                     10,440
 ==================================  =====  ====================  =================
 
-The two directions of a link do not cross each other in the same
-orientation, and they cross as whole bundles (145 x 145 = 21,025 pairs) when
-the neighbour is mirrored. The tile must therefore either reverse the bit
-order of each 145-pin bundle in its channel or mirror alternate tiles and
-cross the two bundles of each link over one another on two layers. We have not changed the pin order for
-this, and the choice is the tile owner's.
+The two directions of a link do not cross each other either, so each link
+runs as two flat bundles of 145 wires from our edge to the neighbour's, and
+the tiles are stepped without mirroring. A mirrored neighbour would reverse
+every bundle and cross the two bundles of each link as wholes.
 
 The link partners keep these rules, and the tile's local injection and
 ejection units, which connect to the ``local_`` port, must keep them too:
@@ -452,9 +451,9 @@ What the tile provides
   337 ps for ``core_clk`` at the slow corner, t13s).
 * ``core_rst_n`` and ``axi_rst_n``, asserted while the clocks start.
 * Both supplies on every M9 strap, over its whole length.
-* A channel beside the west and east edges for the link and bus wires, and the
-  bit-order reversal or mirrored tiles that the links need (see Neighbouring
-  routers). The wire between two routers' link pins must fit in 150 ps.
+* A channel beside the west and east edges for the link and bus wires, with
+  the tiles stepped without mirroring (see Neighbouring routers). The wire
+  between two routers' link pins must fit in 150 ps.
 * A buffer next to every pin, within 5 fF of our outputs and as strong as a
   ``BUFx2_ASAP7_75t_R`` on our inputs.
 * Local units that keep the link protocol and decode every flit, a memory block

@@ -362,3 +362,25 @@ each run is the file named in the last column.
      - 0
      - as p12 and t13
      - release_1_0.rst
+   * - p13
+     - rtr_port
+     - 7a2243e
+     - final, views, with the transmit pins in reverse bit order; sign-off timing passes
+     - +6.8
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 2,410 + 1,226
+     - link_bit_order.rst
+   * - t14
+     - hutchel_rtr
+     - 7a2243e
+     - final, GDS, flat timing passes, 0 crossing pairs on every link
+     - +33.2 (flat)
+     - 0
+     - +8.9 (flat)
+     - 0
+     - 0
+     - 4,012 + 1,226 and four partitions
+     - link_bit_order.rst
