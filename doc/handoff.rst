@@ -468,51 +468,49 @@ case is caught only by a failure that the hand-off as built does not show.
    * - case
      - edit
      - result
-   * - ``handoff.arcs.setup_late_50ps.rtr_port_slow.lib.sed``
+   * - ``handoff.arcs.setup_late_50ps.rtr_port_slow.lib.py``
      - the setup arc of ``cfg_tbl_dim`` for a falling input 50 ps later along
        its row of 0 ps clock slew, a port that is not the worst of its group
-     - caught: Liberty 366.6 ps, timed 316.5 ps
+     - caught: Liberty 441.3 ps, timed 391.3 ps
    * - ``handoff.supplies.vdd_pin_dropped.hutchel_rtr.lef.sed``
      - the VDD pin taken out of the top's abstract
      - caught: no VDD pin of USE POWER
+   * - ``handoff.gds.library_cells_twice.hutchel_rtr.gds.py``
+     - every cell below ``rtr_port`` holds its shapes twice, as the flow's
+       merge wrote them
+     - caught: 220 cells repeat shapes (26,940 shapes more than in
+       ``rtr_port.gds``)
    * - ``handoff.plain.helper_sourced.rtr_port_func_slow.sdc.sed``
      - ``source /opt/signoff/sdc.tcl`` after ``current_design``, which
        changes no slack
      - caught: line 7 names a path, and runs ``source``
    * - ``handoff.slack.period_1240.hutchel_rtr_func_slow.sdc.sed``
      - ``core_clk`` at 1240 ps instead of 1250 ps
-     - caught: setup of 13,590 endpoints apart, ``s_axi_rdata[29]`` 1031.0 ps
-       against 1011.0 ps
+     - caught: setup of 13,590 endpoints apart, ``s_axi_rdata[3]`` 1028.3 ps
+       against 1008.3 ps
    * - ``handoff.delays.stat_output_dropped.rtr_port_shift_fast.sdc.sed``
      - the maximum output delay of ``stat_corrected[0]`` taken out
      - caught: 1 output port without a delay against 0, and its setup untimed
    * - ``handoff.slack.reference_pin_dropped.rtr_port_func_typ.sdc.sed``
      - every input delay without its reference register, so that it counts
        from the ideal clock edge
-     - caught: setup of 2,637 endpoints apart, by up to 150.6 ps
-   * - ``handoff.slack.slow_reference_register.rtr_port_func_fast.sdc.sed``
+     - caught: setup of 2,637 endpoints apart
+   * - ``handoff.slack.slow_reference_register.rtr_port_func_fast.sdc.py``
      - the slow corner's reference register in the fast corner's file
-     - caught: setup of 2,533 endpoints apart, ``scan_out[4]`` 223.0 ps
-       against 217.4 ps
+     - caught: setup of 2,533 endpoints apart, ``scan_out[6]`` 210.3 ps
+       against 216.8 ps
    * - ``handoff.read.clock_bracket_open.hutchel_rtr_shift_typ.sdc.sed``
      - the closing bracket of ``create_clock`` taken out, so that the timer
        cannot read the file
      - caught: the session stops and leaves no table
 
-The GDS rule has no case in ``tests/cases``, since the cases are edits of
-text files. It was seen to fail on the top's GDS as the flow's merge wrote it
-before the step above, kept outside the repository::
-
-   FAIL gds: 222 cells below rtr_port repeat shapes in hutchel_rtr.gds (24250 shapes more than in rtr_port.gds), such as VIA_VIA12, VIA_VIA23, VIA_VIA34
-
-The cases were last run on the views that ``make handoff`` wrote from r2's
-databases, the same as those of t13 and p12. The Liberty case
-names the values of the partition's view that it edits, so it changes nothing
-once the partition is routed again, and the harness then reports it as not
-caught. It was rewritten for p12 for that reason. The SDC cases
-``stat_output_dropped`` and ``slow_reference_register`` name a port and
-registers of this layout, and the same holds for them. No hand-off check runs
-in CI, since CI builds no routed database.
+A ``.sed`` case is a sed script. A ``.py`` case reads the file and writes the
+edited copy, for a GDS or for an edit that must find its values in the file
+as built, so that it holds on the next layout too. The results above are from
+the views that ``make handoff`` wrote from the databases of p13 and t14. The
+case ``stat_output_dropped`` names a port, which stays, and the others find
+what they edit. No hand-off check runs in CI, since CI builds no routed
+database.
 
 What is not checked
 -------------------

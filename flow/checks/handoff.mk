@@ -136,8 +136,9 @@ check-handoff: $(HANDOFF_FILES) $(handoff_tables)
 # BAD INPUTS
 # Each tests/cases/handoff.RULE.NAME.FILE.sed edits one file of the hand-off, and must make its check
 # fail on RULE with a failure that the hand-off as built does not show. A Liberty goes to the Liberty
-# check, an SDC to the SDC check and any other file to the files check.
-HANDOFF_CASES := $(notdir $(wildcard tests/cases/handoff.*.sed))
+# check, an SDC to the SDC check and any other file to the files check. A GDS is edited by a script,
+# tests/cases/handoff.RULE.NAME.FILE.py, which reads the file and writes the edited copy.
+HANDOFF_CASES := $(notdir $(wildcard tests/cases/handoff.*.sed tests/cases/handoff.*.py))
 handoff_case_folder := $(HANDOFF)/cases
 
 check-handoff-cases:
@@ -152,13 +153,17 @@ check-handoff-cases:
 	echo "$(words $(HANDOFF_CASES)) bad hand-off inputs, $$missed not caught"; \
 	[ $$missed -eq 0 ]
 
-case-handoff.%.sed:
-	@case=handoff.$*.sed; rule=$$(echo $* | cut -d. -f1); file=$$(echo $* | cut -d. -f3-); \
-	log=$(handoff_case_folder)/$$case.log; \
+case-handoff.%:
+	@case=handoff.$*; edit=$${case##*.}; name=$${case%.*}; rule=$$(echo $$name | cut -d. -f2); \
+	file=$$(echo $$name | cut -d. -f4-); log=$(handoff_case_folder)/$$case.log; \
 	sources=$$(ls $(HANDOFF)/*/$$file 2>/dev/null); \
 	if [ $$(echo $$sources | wc -w) -ne 1 ]; then echo "NOT CAUGHT $$case, $$file is no single file of the hand-off"; exit 1; fi; \
 	level=$$(basename $$(dirname $$sources)); edited=$(handoff_case_folder)/$$case.$$file; \
-	sed -f tests/cases/$$case $$sources > $$edited || exit 1; \
+	case $$edit in \
+	  sed) sed -f tests/cases/$$case $$sources > $$edited ;; \
+	  py) python3 tests/cases/$$case $$sources $$edited ;; \
+	  *) echo "NOT CAUGHT $$case, no edit of kind $$edit"; false ;; \
+	esac || exit 1; \
 	if cmp -s $$sources $$edited; then echo "NOT CAUGHT $$case, it changes nothing"; exit 1; fi; \
 	case $$file in \
 	  *.lib) corner=$${file#$${level}_}; corner=$${corner%.lib}; baseline=$(handoff_reports)/liberty.txt; \

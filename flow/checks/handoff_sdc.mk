@@ -34,9 +34,12 @@ $(handoff_sdc_reports)/$(1)_$(2)_$(3).delivered.tsv: $(HANDOFF)/$(1)/$(1)_$(2)_$
 	@$$(call handoff_step,$(1) $(2) $(3) SDC timing,$$(call handoff_sdc_command,$$(word 2,$$^),$$(word 3,$$^),$$<, \
 	  $(call handoff_sdc_libs,$(1),$(3)),$(2) $(3),,$$@))
 
-# make takes this rule ahead of the general case rule of handoff.mk, whose stem is longer.
+# make takes these rules ahead of the general case rule of handoff.mk, whose stem is longer.
 case-handoff.%.$(1)_$(2)_$(3).sdc.sed: $(handoff_sdc_reports)/$(1)_$(2)_$(3).constraints.tsv
 	@$$(call handoff_sdc_case,handoff.$$*.$(1)_$(2)_$(3).sdc.sed,$(1),$(2),$(3),$$(firstword $$(subst ., ,$$*)))
+
+case-handoff.%.$(1)_$(2)_$(3).sdc.py: $(handoff_sdc_reports)/$(1)_$(2)_$(3).constraints.tsv
+	@$$(call handoff_sdc_case,handoff.$$*.$(1)_$(2)_$(3).sdc.py,$(1),$(2),$(3),$$(firstword $$(subst ., ,$$*)))
 endef
 $(foreach level,rtr_port hutchel_rtr,$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners), \
   $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
@@ -62,7 +65,7 @@ handoff_sdc_check = python3 flow/checks/sdc_check.py --settings $(HANDOFF_SETTIN
 handoff_sdc_case = log=$(handoff_case_folder)/$(1).log; baseline=$(handoff_reports)/sdc.txt; \
   original=$(HANDOFF)/$(2)/$(2)_$(3)_$(4).sdc; mkdir -p $(handoff_case_folder); rm -f $(handoff_case_folder)/$(1).tsv; \
   test -f $$baseline || { echo "NOT CAUGHT $(1), $$baseline is missing: run make check-handoff first"; exit 1; }; \
-  sed -f tests/cases/$(1) $$original > $(handoff_case_folder)/$(1).sdc || exit 1; \
+  $(if $(filter %.py,$(1)),python3 tests/cases/$(1) $$original $(handoff_case_folder)/$(1).sdc,sed -f tests/cases/$(1) $$original > $(handoff_case_folder)/$(1).sdc) || exit 1; \
   if cmp -s $$original $(handoff_case_folder)/$(1).sdc; then echo "NOT CAUGHT $(1), it changes nothing"; exit 1; fi; \
   { $(call handoff_sdc_command,$(call handoff_result,$(2),6_final.odb),$(call handoff_result,$(2),6_final.spef), \
       $(handoff_case_folder)/$(1).sdc,$(call handoff_sdc_libs,$(2),$(4)),$(3) $(4),,$(handoff_case_folder)/$(1).tsv); \
