@@ -1034,6 +1034,62 @@ leaves two cycles of margin, and the logic must stay in reset for at least two
 cycles. The note Protocol models gives the sizes, what each model
 leaves out, the counterexamples and the bench runs that cover them.
 
+Verification
+------------
+
+The bench drives the five links and the AXI port from neighbour models and
+checks every flit, credit pulse, counter and register read against the
+reference model. Its runs must stay within 40 s together, since sign-off's
+netlist simulations and mutants repeat them. Run ``test=errors`` ends with a
+stream that flips one wire in every flit, each input at full rate on an output
+of its own, until every input has more than 16,400 corrected flits. Bit 14 of
+the corrected counters is set nowhere else.
+
+Sign-off draws mutants at both levels. The mutants below survive every run.
+Each was applied by hand to a copy of the RTL and simulated, and by reading
+the RTL we found no input sequence that changes an output of the design, for
+the reasons given. That is an argument, not a proof: sign-off's own proof did
+not finish for them, and a proof by induction of ``rtr_port`` 95 timed out
+after 5 minutes. They stay counted as misses. The numbers are those of the
+default draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no output changes
+   * - ``rtr_port`` 95
+     - bit 1 of ``hold_left - 1`` in ``rtr_output_port`` inverted
+     - From its reset value of 8 the count runs 8, 5, 6, 7, 4, 1, 2, 3, 0,
+       again eight cycles before it reaches 0, and only ``hold_left != 0`` is
+       used.
+   * - ``rtr_port`` 101, ``hutchel_rtr`` 94
+     - ``buffer_write`` in ``rtr_input_vc`` also true for a filler or
+       uncorrectable flit outside a packet
+     - The extra write goes to the entry at the write pointer, which does not
+       move. That entry is free whenever the buffer has room, and the read
+       pointer reaches it only after a real write has replaced it. Discarded
+       heads are written in the same way by design.
+   * - ``hutchel_rtr`` 1
+     - head flag of the south input's VC 2 stuck at 0 in ``normal_ready``
+       for the south output
+     - The flag matters only for a request from the south input to the south
+       output. Route compute never sends a packet back through the mesh port
+       it came in on, so that request never occurs.
+   * - ``hutchel_rtr`` 3
+     - ``~rst_n`` stuck at 0 in ``take_fill`` of the local port's link
+       receiver
+     - Reset then loads the flit and VC on the local link, with valid low, in
+       place of the filler pattern. The receive register takes such a flit in
+       every idle cycle anyway, and no output depends on a flit without valid.
+   * - ``hutchel_rtr`` 109
+     - ``~rst_n`` stuck at 1 in ``load`` of the route queue of the south
+       input's VC 1
+     - Reset then leaves the queue's 31 entries as they were. Only entries
+       from the read index up to the write index are read, and both indexes
+       are reset, so every entry read was written after the reset.
+
 Known limitations
 -----------------
 
