@@ -57,20 +57,20 @@ Views
 databases of the release run. The Hutchel-RTR hand-off views document lists
 each file, its source, corner and mode, and what was checked on it.
 
-==============  =====================================================
-level           views
-==============  =====================================================
-``hutchel_rtr`` assembled GDS with the four copies merged in, LEF
-                abstract with signal pins and M9 supply pins, Liberty
-                at the slow, fast and typical corners, hierarchical
-                netlist with the partition's, SPEF, SDC for ``func``
-                and ``shift``
-``rtr_port``    GDS, LEF, Liberty at each corner, netlist, SPEF, and
-                the budget SDC of both modes
-pin order       the top's pins by edge and the links' bit order
-                against a neighbouring tile, generated from the final
-                DEF and held to it by ``make check-pin-order``
-==============  =====================================================
+===============  =====================================================
+level            views
+===============  =====================================================
+``hutchel_rtr``  assembled GDS with the four copies merged in, LEF
+                 abstract with signal pins and M9 supply pins, Liberty
+                 at the slow, fast and typical corners, hierarchical
+                 netlist with the partition's, SPEF, SDC for ``func``
+                 and ``shift``
+``rtr_port``     GDS, LEF, Liberty at each corner, netlist, SPEF, and
+                 the budget SDC of both modes
+pin order        the top's pins by edge and the links' bit order
+                 against a neighbouring tile, generated from the final
+                 DEF and held to it by ``make check-pin-order``
+===============  =====================================================
 
 Open items
 ----------

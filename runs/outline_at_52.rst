@@ -95,7 +95,7 @@ the budgets not on every pin.
                                                              behind them
 
 The top's budget view of the partition now holds the requests and read data
-to the 20 fF load that the partition is sized for, and the grants and xb_dst_
+to the 20 fF load that the partition is sized for, and the grants and ``xb_dst_``
 to a 40 ps transition, so that the top's repair buffers the spine's wires at
 the copies' pins. Holding every pin of the view that way (t9) added 2,900
 buffers and left two shorts that extraction refused; holding the three
