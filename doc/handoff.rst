@@ -32,25 +32,24 @@ layout, and it stops with a message when one of them is missing.
    * - ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` of ``hutchel_rtr``
      - ``make final-hutchel_rtr``
 
-We built the hand-off from the routed databases of runs t13 (commit 12dd4a6)
-and p12 (commit 7059c9a), on which flat timing reads setup +41.1 ps and
-hold +8.6 ps. With the plain SDC, ``make handoff`` on the routed databases of
-release run r2, which are those of t13 and p12 file for file, took 160 s from
-an empty ``build/handoff``, each session on four threads:
+We built the hand-off from the routed databases of runs t14 and p13 (commit
+eac8f22, the layouts of 7a2243e), on which flat timing reads setup +33.2 ps
+and hold +8.9 ps. ``make handoff`` on them ran every step below and took
+171 s, each session on four threads:
 
 ==============================================  ========
 step                                            time
 ==============================================  ========
 top's timing views, three sessions              26 s
-plain SDC of both levels, twelve sessions       39 s
-timing of both levels, six sessions             28 s
-timing of the delivered SDC, twelve sessions    28 s
-Liberty check                                   11 s
+plain SDC of both levels, twelve sessions       38 s
+timing of both levels, six sessions             30 s
+timing of the delivered SDC, twelve sessions    39 s
+Liberty check                                   12 s
 files check                                     18 s
 SDC check                                       4 s
 ==============================================  ========
 
-The SDC steps added 71 s to the target.
+The SDC steps added 81 s to the target.
 
 Views of the top
 ----------------
@@ -216,33 +215,32 @@ or a path. The two header lines name the writing tool and the libraries by
 file name. The partition's files hold its budgets.
 
 The helper picks the reference register at the corner that is loaded, and it
-picks a different register at each corner:
+picks a different register at each corner (p13 and t14):
 
 ===============  ===========  ===============================================
 level            clock        reference register (``.../CLK``), slow / fast /
                               typ
 ===============  ===========  ===============================================
-``rtr_port``     core_clk     ``u_logic.g_vc[1].u_vc.u_queue.state[12]``,
-                              ``u_logic.g_vc[1].u_vc.u_queue.storage[39]``,
-                              ``u_logic.g_vc[3].u_vc.u_queue.storage[200]``
-``hutchel_rtr``  core_clk     ``u_local.u_translate.g_dimension[1]``
-                              ``.g_entry[6].threshold_q[3]``,
-                              ``u_local.g_vc[2].u_vc.u_queue.storage[62]``,
-                              ``u_wbus_pipe.stage2_q[346]``
-``hutchel_rtr``  axi_clk      ``u_axi_slave.aw_address_q[5]``,
-                              ``u_axi_slave.ar_address_q[7]``,
-                              ``u_axi_slave.wdata_q[8]``
+``rtr_port``     core_clk     ``u_logic.g_vc[2].u_vc.u_queue.storage[208]``,
+                              ``u_logic.g_vc[0].u_vc.u_queue.storage[28]``,
+                              ``u_logic.u_translate.below_q[40]``
+``hutchel_rtr``  core_clk     ``u_config.g_entry[6].x_q[7]``,
+                              ``u_local.g_vc[0].u_vc.u_queue.storage[196]``,
+                              ``u_wbus_pipe.stage1_q[196]``
+``hutchel_rtr``  axi_clk      ``u_axi_slave.rdata_q[12]``,
+                              ``u_axi_slave.wdata_q[9]``,
+                              ``u_axi_slave.wdata_q[10]``
 ===============  ===========  ===============================================
 
 Both modes pick the same registers. One file for a mode does not serve all
 three corners: with the slow corner's register at the fast corner, the
-partition's worst ``func`` setup slack moved from +73.9 to +70.7 ps, its hold
-slack from +5.7 to +4.0 ps, and one endpoint by 5.6 ps. The hand-off therefore
-has a file for each mode and corner, ``LEVEL_MODE_CORNER.sdc``, and the tile
-reads the file of the scene that it times. It reads that file alone and
-sources nothing else. In our timer, the loads that an SDC sets are timed right
-only when the parasitics are read after it, so the check reads the SPEF before
-and after the SDC.
+partition's worst ``func`` setup slack moved from +63.1 to +62.6 ps, its hold
+slack from +1.8 to +1.3 ps, and one endpoint by 7.9 ps (p13). The hand-off
+therefore has a file for each mode and corner, ``LEVEL_MODE_CORNER.sdc``, and
+the tile reads the file of the scene that it times. It reads that file alone
+and sources nothing else. In our timer, the loads that an SDC sets are timed
+right only when the parasitics are read after it, so the check reads the SPEF
+before and after the SDC.
 
 Abstract of the top
 -------------------
@@ -255,7 +253,7 @@ the edge of the M8 VSS strap along the north edge, and its M9 straps and
 blockages reached up to 23 nm past the die, as the layout's straps do.
 ``flow/scripts/abstract_supplies.py`` keeps the 35 VDD and 35 VSS straps on
 M9 as the supply pins, drops the other shapes (136 of VDD and 145 of VSS in
-t13) and clips 85 shapes to the 253.26 x 124.2 um outline. The tile
+t14) and clips 85 shapes to the 253.26 x 124.2 um outline. The tile
 therefore connects the block's supplies on M9 only.
 
 Assembled GDS
@@ -276,25 +274,30 @@ build. The step depends on the partition's GDS, so a new partition GDS merges
 the top again. The partition's own GDS is not touched.
 
 The files check reads the top's GDS with KLayout's Python module and compares
-it with the partition's. On the top of t13 merged with this step, and p12, it
+it with the partition's. On the top of t14 merged with this step, and p13, it
 finds:
 
 * It has one top cell, ``hutchel_rtr``, and a cell ``rtr_port`` placed four
   times: R0 at (4.32, 0), MY at (248.94, 0), MX at (4.32, 124.2) and R180 at
   (248.94, 124.2).
-* The shapes of ``rtr_port`` itself and its 223,489 cell placements are the
+* The shapes of ``rtr_port`` itself and its 223,638 cell placements are the
   same as in ``rtr_port.gds``.
-* Every one of the 227 cells below ``rtr_port`` holds each of its shapes as
+* Every one of the 221 cells below ``rtr_port`` holds each of its shapes as
   many times as in ``rtr_port.gds``.
 * The die boundary (layer 235/0) is 253.26 x 124.2 um in the top and
   90.612 x 59.94 um in the partition, as in the abstracts.
 
-The merge of t13 before and after the step compares as follows. The top cell
-and ``rtr_port`` are the same in both, every standard cell after the step is
-the same as in the platform's library, and a tiled XOR of the flattened top
-finds no difference on any of its 50 layers. Sign-off's DRC and LVS of the top
-pass on the GDS after the step, with the same 98,505 markers in the rules that
-stock blocks break as on the flow's merge in r2.
+The merge of t14 before and after the step compares as follows. The step
+found 216 of the 221 cells below ``rtr_port`` twice in the flow's merge and 5
+once. The top cell and ``rtr_port`` hold the same shapes and placements in
+both files, and after the step each of the 207 standard cells below
+``rtr_port`` is the same as in the platform's library (the other 14 are vias
+and the register file). Sign-off's DRC and LVS of the top pass on the GDS after the
+step, with 98,449 markers in the 15 rules that stock blocks break (t14s, on
+the 68 of 338 windows that the deck drew). A tiled XOR of the flattened top
+before and after the step, and DRC on the flow's merge, were run on r2's
+layouts only: the XOR found no difference on any of its 50 layers, and DRC
+gave the same 98,505 markers on both files.
 
 .. list-table::
    :header-rows: 1
@@ -303,17 +306,17 @@ stock blocks break as on the flow's merge in r2.
      - flow's merge
      - after the step
    * - cells defined in the file, each once
-     - 292
-     - 292
+     - 288
+     - 288
    * - cells below ``rtr_port`` with each shape as often as in ``rtr_port.gds``
-     - 5 of 227
-     - 227 of 227
-   * - shapes in the 291 cells other than ``hutchel_rtr`` and ``rtr_port``
-     - 68,679
-     - 44,429
+     - 5 of 221
+     - 221 of 221
+   * - shapes in the 286 cells other than ``hutchel_rtr`` and ``rtr_port``
+     - 67,015
+     - 43,560
    * - size of the file
-     - 77.6 MB
-     - 76.0 MB
+     - 78.9 MB
+     - 77.3 MB
 
 Note that some standard cells of the ASAP7 libraries repeat a shape in their
 own layout (42 of the RVT library). Those repeats are the library's and stay,
@@ -350,10 +353,12 @@ read, or a table timed for another level, corner or point, fails the check. A
 timing session that fails or runs past its 30 minutes leaves no table, and the
 check stops there.
 
-The largest difference on the views of t13 and p12 is 1.3 ps, and the
+The largest difference on the views of t14 and p13 is 1.4 ps, and the
 smallest fault that the check must find is the driving cell counted into the
-arcs, about 25 ps. 10 ps lies between the two. The largest difference of
-every level and corner is on a late clock-to-output arc.
+arcs, about 25 ps. 10 ps lies between the two. At each corner the top's
+largest difference is on a late clock-to-output arc, and the partition's on
+the hold arc of ``cfg_my_y[2]``, where the Liberty reads 0.8 to 1.4 ps below
+the routed timing.
 
 .. list-table::
    :header-rows: 1
@@ -366,32 +371,32 @@ every level and corner is on a late clock-to-output arc.
    * - ``rtr_port``
      - slow
      - 5,080
-     - 0.6 ps, clock to ``xb_src_flit[66]``
+     - 1.4 ps, hold of ``cfg_my_y[2]``
      - PASS
    * - ``rtr_port``
      - fast
      - 5,080
-     - 0.6 ps, clock to ``xb_src_flit[88]``
+     - 0.8 ps, hold of ``cfg_my_y[2]``
      - PASS
    * - ``rtr_port``
      - typ
      - 5,080
-     - 0.7 ps, clock to ``xb_src_flit[88]``
+     - 1.0 ps, hold of ``cfg_my_y[2]``
      - PASS
    * - ``hutchel_rtr``
      - slow
      - 10,746
-     - 1.3 ps, clock to ``wbus_out[100]``
+     - 0.7 ps, clock to ``wbus_out[87]``
      - PASS
    * - ``hutchel_rtr``
      - fast
      - 10,746
-     - 0.6 ps, clock to ``wbus_out[422]``
+     - 0.6 ps, clock to ``scan_out[22]``
      - PASS
    * - ``hutchel_rtr``
      - typ
      - 10,746
-     - 0.8 ps, clock to ``scan_out[22]``
+     - 0.8 ps, clock to ``local_tx_flit[36]``
      - PASS
 
 The report (``build/handoff/check/liberty.txt``) gives, for each group of
@@ -426,37 +431,39 @@ or creates no clock. A missing or unreadable table, a session that fails and
 a table of another level, mode or corner fail it too.
 
 The delivered files reproduce the constraints to the 6 decimals they are
-written with, and on r2's databases every endpoint agreed exactly. A reference
-register taken at another corner moves port slacks by up to 5.6 ps, and the
-smallest edit of the cases below by more. 0.5 ps lies between rounding and the
-smallest error that matters.
+written with, and on the databases of p13 and t14 every endpoint agreed
+exactly. A reference register taken at another corner moves port slacks by up
+to 7.9 ps (p13), and the smallest edit of the cases below by more. 0.5 ps lies
+between rounding and the smallest error that matters.
 
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
 level         mode   corner  timed   untimed  setup       SDC         hold     SDC      apart
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
-``rtr_port``  func   slow    7,692   0        +12.390     +12.390     +28.431  +28.431  0.000
-``rtr_port``  func   fast    7,692   0        +73.926     +73.926     +5.690   +5.690   0.000
-``rtr_port``  func   typ     7,692   0        +56.366     +56.366     +17.382  +17.382  0.000
-``rtr_port``  shift  slow    7,692   0        +1,285.374  +1,285.374  +28.431  +28.431  0.000
-``rtr_port``  shift  fast    7,692   0        +1,333.926  +1,333.926  +5.690   +5.690   0.000
-``rtr_port``  shift  typ     7,692   0        +1,316.366  +1,316.366  +17.382  +17.382  0.000
-``hutchel``   func   slow    13,594  1,045    +43.563     +43.563     +26.669  +26.669  0.000
-``hutchel``   func   fast    13,594  1,045    +334.978    +334.978    +8.631   +8.631   0.000
-``hutchel``   func   typ     13,594  1,045    +278.242    +278.242    +18.143  +18.143  0.000
-``hutchel``   shift  slow    13,594  1,045    +1,247.338  +1,247.338  +26.669  +26.669  0.000
-``hutchel``   shift  fast    13,594  1,045    +1,246.958  +1,246.958  +8.631   +8.631   0.000
-``hutchel``   shift  typ     13,594  1,045    +1,246.166  +1,246.166  +18.143  +18.143  0.000
+``rtr_port``  func   slow    7,687   1        +5.620      +5.620      +24.396  +24.396  0.000
+``rtr_port``  func   fast    7,687   1        +63.133     +63.133     +1.830   +1.830   0.000
+``rtr_port``  func   typ     7,687   1        +46.022     +46.022     +15.745  +15.745  0.000
+``rtr_port``  shift  slow    7,687   1        +1,273.384  +1,273.384  +24.396  +24.396  0.000
+``rtr_port``  shift  fast    7,687   1        +1,323.133  +1,323.133  +1.830   +1.830   0.000
+``rtr_port``  shift  typ     7,687   1        +1,306.023  +1,306.023  +15.745  +15.745  0.000
+``hutchel``   func   slow    13,594  1,045    +39.217     +39.217     +25.693  +25.693  0.000
+``hutchel``   func   fast    13,594  1,045    +321.674    +321.674    +10.373  +10.373  0.000
+``hutchel``   func   typ     13,594  1,045    +259.305    +259.305    +17.475  +17.475  0.000
+``hutchel``   shift  slow    13,594  1,045    +1,246.388  +1,246.388  +25.693  +25.693  0.000
+``hutchel``   shift  fast    13,594  1,045    +1,246.538  +1,246.538  +10.373  +10.373  0.000
+``hutchel``   shift  typ     13,594  1,045    +1,245.671  +1,245.671  +17.475  +17.475  0.000
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
 
 The slacks are in ps, first from the constraints and then from the delivered
 SDC, and apart is the largest difference at one endpoint. ``hutchel`` stands
-for ``hutchel_rtr``. The untimed endpoints of the top have no slack in either
-run. They are the 1,024 weight-bus feedthrough outputs of the four copies,
-whose paths the partition's Liberty carries as arcs through the copy, the
-write clock pins of the twelve register files and the nine unread AXI
-inputs. These figures come from the router's timing of
-the routed database with its own extraction, not from sign-off's, so they are
-not the sign-off slacks of the README.
+for ``hutchel_rtr``. The table is the SDC check's report on the views of p13
+and t14. The untimed endpoints have no slack in either run. The top's are the
+1,024 weight-bus feedthrough outputs of the four copies, whose paths the
+partition's Liberty carries as arcs through the copy, the write clock pins of
+the twelve register files and the nine unread AXI inputs. The partition's is
+the ``SN`` output of the full adder ``_13535_``, which drives no net. These
+figures come from the router's timing of the routed database with its own
+extraction, not from sign-off's, so they are not the sign-off slacks of the
+README.
 
 Each check has a bad input in ``tests/cases``, and
 ``make check-handoff-cases`` runs them on copies of the hand-off's files. A
@@ -523,11 +530,11 @@ What is not checked
 * Nothing checks the shift mode's timing through the views beyond their
   arcs, which the ``func`` session writes with the test controls free.
 * The SDC check times each file in the router that wrote it. A stock
-  OpenROAD (26Q2) read ``rtr_port_func_slow.sdc`` once by hand, on the
-  partition's ``6_final.def`` and ``6_final.spef``, with no warning, and gave
-  setup +12.345 ps and hold +28.418 ps against +12.390 and +28.431 ps in the
-  router. No other timer has read the files, and ``make handoff`` does not
-  repeat that run.
+  OpenROAD (26Q2) read p12's ``rtr_port_func_slow.sdc`` once by hand, on
+  p12's ``6_final.def`` and ``6_final.spef``, with no warning, and gave setup
+  +12.345 ps and hold +28.418 ps against +12.390 and +28.431 ps in the router.
+  Neither it nor any other timer has read the files of p13 and t14, and
+  ``make handoff`` does not repeat that run.
 * The SDC check compares worst slacks by endpoint. A changed port delay goes
   unseen where the port's paths are the worst at no endpoint, before or after
   the change.

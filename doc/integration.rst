@@ -17,15 +17,16 @@ table (Runs):
 ======  ===========  ==================================================
 run     level        what these notes take from it
 ======  ===========  ==================================================
-t13     top          final layout and DEF (pins, grid, outline), flat
+t14     top          final layout and DEF (pins, grid, outline), flat
                      timing of both levels, clock trees, scan shift,
                      hand-off views
-t13s    top          whole sign-off of t13's layout (clocks, power, drop,
+t14s    top          whole sign-off of t14's layout (clocks, power, drop,
                      slack)
-p12     partition    whole sign-off of ``rtr_port`` with the top's feed
+p13     partition    final layout under t14, hand-off views
+p13s    partition    whole sign-off of p13 with the top's feed
 ======  ===========  ==================================================
 
-The outline of t13 is 253.26 x 124.2 um. It holds the four copies of the
+The outline of t14 is 253.26 x 124.2 um. It holds the four copies of the
 partition, 90.612 x 59.94 um each, two on either side of a 63.396 um spine,
 with a 4.32 um channel between the two copies of a side and a 3.24 um strip of
 port buffers between each copy and the west or east edge.
@@ -36,15 +37,15 @@ Pins
 The Hutchel-RTR pin order lists every pin edge by edge, each edge read
 clockwise (the north edge from its north-west corner, the east edge from its
 north-east corner, the south edge from its south-east corner and the west edge
-from its south-west corner). Its section Edges gives these counts for t13:
+from its south-west corner). Its section Edges gives these counts for t14:
 
 =====  ===========  ==========================  ===============================
 edge   signal pins  layers                      supply pins
 =====  ===========  ==========================  ===============================
 north  224          131 on M5, 93 on M7         144 on M7 and 1 on M8
-east   1,092        828 on M4, 264 on M6        none
+east   1,092        853 on M4, 239 on M6        none
 south  290          170 on M5, 120 on M7        136 on M7
-west   1,092        828 on M4, 264 on M6        none
+west   1,092        853 on M4, 239 on M6        none
 =====  ===========  ==========================  ===============================
 
 The 70 M9 straps (35 VDD, 35 VSS) cross the outline from the south edge to the
@@ -52,15 +53,17 @@ north edge and are pins too. The supply pins on the edges are described under
 Power.
 
 The west and east edge pins lie straight across the 3.24 um strips from the
-partition pins that they serve, on the same layers. Each group runs in index
-order from mid-height outward, and in each link the ``rx`` group is nearer
-mid-height than the ``tx`` group. Where the M4 and M6 slots meet at the end of
-a group a few pins change places (``west_tx_flit[0]`` sits between
-``west_tx_flit[5]`` and ``west_tx_flit[4]``), so the tile's pin script must
+partition pins that they serve, on the same layers. Each ``rx`` group and
+each half of the bus runs in index order from mid-height outward, and each
+``tx`` group in the reverse order (see the specification, section Link bit
+order). In each link the ``rx`` group is nearer mid-height than the ``tx``
+group. The link groups keep that order pin for pin in t14, but where the M4
+and M6 slots meet inside the bus a few bus pins change places (``wbus_in[6]``
+sits between ``wbus_in[1]`` and ``wbus_in[2]``), so the tile's pin script must
 read the order from the table and not from the rule.
 
 ===========  ==================================================================
-edge         groups in the table's order (t13)
+edge         groups in the table's order (t14)
 ===========  ==================================================================
 north        from x 95.05 um: ``scan_in``, ``scan_en``, ``test_mode``, the
              AXI4-Lite write-address, write-data and read-address channels
@@ -87,7 +90,7 @@ Clocks
 tile's clock unit, with its rising edges on every other ``core_clk`` rising
 edge. Either phase of the division works. Both pins are on the north edge near
 its middle, ``core_clk`` on M5 at x 130.668 um and ``axi_clk`` on M7 at
-x 130.960 um (t13).
+x 130.960 um (t14).
 
 Our constraints declare ``axi_clk`` as generated from ``core_clk`` with no
 offset, and time the paths between the two as synchronous. Any offset at our
@@ -100,27 +103,29 @@ Inside the block each clock has its own tree:
 
 * ``core_clk`` runs from its pin down the spine's centre line to the spine's
   sinks and to one clock pin on the inner edge of each copy. Each copy has its
-  own tree behind that pin, 190.4 ps at the slow corner (p12).
+  own tree behind that pin, 195.4 ps at the slow corner (p13s).
 * ``axi_clk`` feeds only the AXI engine at the spine's north end. Clock
-  buffers at its root bring its mean arrival to that of ``core_clk``, because
-  the tree builder balances each clock alone.
+  buffers at its root bring its mean arrival near that of ``core_clk``,
+  because the tree builder balances each clock alone. In t14s it arrives
+  15.7 ps before ``core_clk`` at the slow corner and 11.0 ps before it at the
+  fast corner.
 
 =============================  ========  ========  ========  =====
 figure                         slow      typical   fast      run
 =============================  ========  ========  ========  =====
-``core_clk``, mean arrival     337.4 ps  247.9 ps  198.6 ps  t13s
+``core_clk``, mean arrival     299.7 ps  220.2 ps  175.3 ps  t14s
 at the registers
-``axi_clk``, mean arrival      334.4 ps  246.1 ps  193.5 ps  t13s
-clock skew                     15.3 ps                       t13s
-skew at port registers         4.9 ps    5.7 ps    6.3 ps    t13s
-(``core_clk``, 1,345 of them)
-clock slew                               33.2 ps             t13s
-copies' registers against the  -2.2 to             +2.6 to   t13
-spine's mean                   -0.4 ps             +4.4 ps
+``axi_clk``, mean arrival      284.0 ps  208.9 ps  164.3 ps  t14s
+clock skew                     17.1 ps                       t14s
+skew at port registers         5.8 ps    5.5 ps    5.7 ps    t14s
+(``core_clk``, 1,346 of them)
+clock slew                               31.3 ps             t14s
+copies' registers against the  -12.7 to            -0.8 to   t14
+spine's mean                   -10.0 ps            +1.9 ps
 =============================  ========  ========  ========  =====
 
 To the tile the block is one sink of each clock, with an insertion delay of
-about 337 ps (``core_clk``) and 334 ps (``axi_clk``) at the slow corner. Every
+about 300 ps (``core_clk``) and 284 ps (``axi_clk``) at the slow corner. Every
 port budget below counts from the mean arrival at our registers, so the tile's
 own registers on our ports must be balanced to our clock pin plus that
 latency. Neighbouring routers have the same latency and must be balanced to
@@ -138,7 +143,7 @@ Resets
   width. Each is synchronized inside the block, so they need no ordering and
   either can be applied alone.
 * Both pins are on the north edge beside the clocks (M5, x 131.436 and
-  131.628 um in t13). The wire from each pin to its synchronizer's clear is
+  131.628 um in t14). The wire from each pin to its synchronizer's clear is
   bounded to 1,250 ps, and its removal is not checked, since the synchronizer
   resolves a release at any time.
 * Both resets must be asserted while the clocks start. After
@@ -218,12 +223,12 @@ pin.
      - 1,250 ps to the synchronizers
      - 1,250 ps to the synchronizers
 
-Sign-off of t13's layout meets every budget in both modes (t13s). In ``func``
-setup is +56.0 ps at the slow corner and hold +8.2 ps at the fast corner. In
-``shift`` setup is +4,484.2 ps and hold +8.2 ps. The resets' paths to their
-synchronizers keep +1,246.2 ps in both modes. Flat timing of t13 with the
-partition of p12 holds every partition pin to its budget as well, with
-setup +41.1 ps at the slow corner and hold +8.6 ps at the fast one.
+Sign-off of t14's layout meets every budget in both modes (t14s). In ``func``
+setup is +54.1 ps at the slow corner and hold +10.1 ps at the fast corner. In
+``shift`` setup is +4,505.9 ps and hold +10.1 ps. The resets' paths to their
+synchronizers keep at least +1,245.5 ps in both modes. Flat timing of t14 with
+the partition of p13 holds every partition pin to its budget as well, with
+setup +33.2 ps at the slow corner and hold +8.9 ps at the fast one.
 
 A path from one router to the next has 1,250 - 40 = 1,210 ps. Each router
 keeps 1,210 - 680 = 530 ps inside for its half, so the tile's wire between the
@@ -242,7 +247,7 @@ orientation. The north and south links are on the west and east edges
 to the opposite edge of its neighbour:
 
 ===========  ===============================  ==================================  =================================
-our link     our pins (t13)                   the neighbour's pins (t13)          route
+our link     our pins (t14)                   the neighbour's pins (t14)          route
 ===========  ===============================  ==================================  =================================
 north        west edge, y 89.29 to 124.04     ``south_*`` of the tile above, on   out of our west edge, north into
                                               its east edge, y 0.16 to 34.91      the next tile and one router
@@ -336,22 +341,22 @@ bits                   in, west edge     through                             out
                                          ``u_port_south``
 =====================  ================  ==================================  ================
 
-The heights are those of t13. Bit 0 and bit 256 are nearest mid-height on
+The heights are those of t14. Bit 0 and bit 256 are nearest mid-height on
 both edges, and every bit leaves within 0.5 um of the height at which it
-enters (0.47 um at most, bit 231), so a bus that runs on eastward keeps its
-order. The copies carry the bus as unregistered, buffered feedthroughs, and
-the stages are the only registers on it. Each ``wbus_in`` pin drives a
-``BUFx4_ASAP7_75t_R`` port buffer beside it. Each side has 560 ps outside our
-pins. Inside, flat timing of t13 reads 633.0 ps before the west copies'
-``ft_outer_in`` pins and 608.5 ps after the east copies' ``ft_outer_out``
-pins, against the 640 ps of the partition budgets, so both strips keep within
-their 80 ps.
+enters (0.47 um at most, bits 83 and 231), so a bus that runs on eastward
+keeps its order. The copies carry the bus as unregistered, buffered
+feedthroughs, and the stages are the only registers on it. Each ``wbus_in``
+pin drives a ``BUFx4_ASAP7_75t_R`` port buffer beside it. Each side has
+560 ps outside our pins. Inside, flat timing of t14 with p13 reads 637.3 ps
+before the west copies' ``ft_outer_in`` pins and 618.9 ps after the east
+copies' ``ft_outer_out`` pins, against the 640 ps of the partition budgets,
+so both strips keep within their 80 ps.
 
 Power
 -----
 
 The block has two supply nets, ``VDD`` and ``VSS``, each a pin with several
-shapes (t13):
+shapes (t14):
 
 =====  =====================================================  =============================
 layer  shapes                                                 use
@@ -373,58 +378,58 @@ Only the M9 straps are supply pins in the abstract (see the Hutchel-RTR
 hand-off views, section Abstract of the top). Sign-off takes each supply as
 ideal on every one of its 35 M9 pin shapes, and on nothing else, so the drop
 figures assume that the tile holds every M9 strap at the rail along its whole
-length (t13s). The partition's drop assumes the feed that the top gives it, at
-363 points a rail where the top's M7 straps reach its M6 straps (p12).
+length (t14s). The partition's drop assumes the feed that the top gives it, at
+363 points a rail where the top's M7 straps reach its M6 straps (p13s).
 
 ==========================  ===============  ===============  =====
 figure                      value            limit            run
 ==========================  ===============  ===============  =====
-power on the workload,      306.2 mW         none             t13s
+power on the workload,      307.0 mW         none             t14s
 typical corner
-of which each copy          60.2 mW          none             p12
-static drop, top            1.90% (13.3 mV)  2%               t13s
-static drop, partition      0.899%           1%               p12
-                            (6.30 mV)
+of which each copy          60.2 mW          none             p13s
+static drop, top            1.90% (13.3 mV)  2%               t14s
+static drop, partition      0.858%           1%               p13s
+                            (6.01 mV)
 ==========================  ===============  ===============  =====
 
 Each register file is taken at its Liberty power on the workload, about
 4.4 mW a macro, with nothing added (see the specification, section IR drop).
 The macro's timing and power views are typical only, so the power and the
 drop are estimates. The top's worst point is on ``VSS`` in ``u_port_west``
-(x 49.6, y 28.6 um), and ``VDD`` reads 1.82% (12.7 mV). With the partition's
-own drop the block keeps each rail within the specification's 3%, at 2.80% on
-``VSS`` and 2.61% on ``VDD``. The tile's own drop up to our M9 straps comes on
-top. Run t13s ends in SIGNOFF FAIL only because the pending list still holds
-the top's drop as a known miss, and sign-off asks for that row to be removed.
+(x 49.6, y 28.6 um), and ``VDD`` reads 1.82% (12.8 mV) in ``u_port_south``.
+With the partition's own drop (0.820% on ``VDD`` in p13s) the block keeps
+each rail within the specification's 3%, at 2.76% on ``VSS`` and 2.64% on
+``VDD``. The tile's own drop up to our M9 straps comes on top.
+Both t14s and p13s end in SIGNOFF PASS.
 
 Layers and keep-outs
 --------------------
 
 Signals route on M1 to M7 and the grid uses M8 and M9. ``make targets``
-finds signal wire up to M7 and supply up to M9 in t13's DEF, and sign-off
+finds signal wire up to M7 and supply up to M9 in t14's DEF, and sign-off
 found no net above M7, no supply above M9 and signal wire on M2 to M7 only
-(t13s).
+(t14s).
 
-* The whole outline (0, 0 to 253.26, 124.2 um in t13) is a keep-out for the
+* The whole outline (0, 0 to 253.26, 124.2 um in t14) is a keep-out for the
   tile's cells and wires on M1 to M9. No tile wire can cross the block, so
   the links, the bus and the local port reach it only at its edges.
 * The M9 straps reach 0.009 um beyond the north and south edges (y -0.009 to
-  124.209 um in t13). The tile must leave that free or join it to its own
+  124.209 um in t14). The tile must leave that free or join it to its own
   straps of the same net.
 * On the north and south edges only the spine's width carries signal pins
-  (x 95.05 to 157.84 um in t13). The rest of those edges holds the M7 supply
+  (x 95.05 to 157.84 um in t14). The rest of those edges holds the M7 supply
   pins, and on the north edge six VSS shapes on M7 stand among the signal
   pins and the M8 strap's edge runs along the whole edge. The tile's signal
   wires must keep clear of all of them.
 * The mid-height band on the west and east edges has no pins (y 53.92 to
-  70.28 um on the west edge and 53.91 to 70.29 um on the east edge in t13).
+  70.28 um on the west edge and 53.91 to 70.29 um on the east edge in t14).
 
 Scan and test
 -------------
 
 Every functional flop but the two synchronizer flops of each reset is in a
 chain. The chains are stitched by synthesis and shift through the routed
-netlist of t13 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
+netlist of t14 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
 
 ==========  =================================  =========  ============  =========
 chains      registers                          clock      flops each    ports
@@ -448,7 +453,7 @@ What the tile provides
 
 * ``core_clk`` and ``axi_clk`` at our north-edge pins, aligned within 10 ps,
   with its own registers on our ports balanced to our insertion delay (about
-  337 ps for ``core_clk`` at the slow corner, t13s).
+  300 ps for ``core_clk`` at the slow corner, t14s).
 * ``core_rst_n`` and ``axi_rst_n``, asserted while the clocks start.
 * Both supplies on every M9 strap, over its whole length.
 * A channel beside the west and east edges for the link and bus wires, with
@@ -468,9 +473,8 @@ Hand-off views
 ``make handoff`` builds the views below into the build area from the routed
 databases of both levels and checks them. The Hutchel-RTR hand-off views
 document gives each file, where it comes from and what was checked on it. The
-views of t13 and p12 pass both checks (LIBERTY CHECK PASS, HANDOFF FILES
-PASS), and the plain SDC written from r2's databases, the same layouts, passes
-the SDC check (SDC CHECK PASS).
+views of t14 and p13 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
+PASS, SDC CHECK PASS).
 
 ===================  ==========================================================
 view                 content

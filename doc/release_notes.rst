@@ -1,6 +1,87 @@
 Hutchel-RTR release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes the link pins so that the tiles can be stepped without
+mirroring, and corrects the hand-off. The RTL is unchanged from release 1.0.
+Both levels were routed again and signed off, and the release run repeated
+the sign-off under the release bars from a clean checkout.
+
+================  ==========================================================
+item              value
+================  ==========================================================
+release commit    1e1eb6d (design, constraints and flow; later commits change
+                  documents only)
+release run       r3, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+                  handoff`` from a clean checkout (runs/release_1_1.rst)
+deciding runs     p13s and t14s at eac8f22, the same layouts and figures
+RTL               frozen at 58054c1, last changed at 9c79130
+outline           unchanged: 253.26 x 124.2 um, 52.0% over all levels
+================  ==========================================================
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* Link pin order. The partition's transmit pins run in the reverse bit order
+  of its receive pins, and the top's link ports follow the partition's pins in
+  order. Every bundle now meets an identical neighbour with no crossing pair,
+  so the tile needs neither mirrored tiles nor a reversal in its channel
+  (specification, section Link bit order; run record "Link bit order for
+  identical tiles").
+* Plain SDC. The hand-off holds SDC for each level, mode and corner, written by
+  the router from the constraints on the routed database, with every clock,
+  reference pin and delay as a number. The hand-off check times each file alone
+  and holds every endpoint within 0.5 ps of the level's own constraints.
+* GDS. The top's GDS defines each cell once. Release 1.0's merge held the
+  shapes of 222 cells twice. The hand-off files check now fails on a repeated
+  shape.
+* Bench. Run ``test=errors`` ends with a stream of single-bit errors that
+  takes every link's corrected counter past 16,384, which catches the
+  partition's mutant of bit 14. Six surviving mutants are listed, with why no
+  test reaches them, in the specification's section Verification.
+* ``make signoff`` passes ``SIGNOFF_FLAGS`` to the sign-off command, such as
+  ``--release``.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ====================  ====================
+item                                1.0 (p12, t13s, r2)   1.1 (p13s, t14s, r3)
+==================================  ====================  ====================
+crossing pairs a link, identical    10,411 to 10,420 of   0
+neighbour                           10,440
+partition setup, hold               +14.2 ps, +3.9 ps     +6.8 ps, +0.5 ps
+top setup, hold (``func``)          +56.0 ps, +8.2 ps     +54.1 ps, +10.1 ps
+flat timing setup, hold             +41.1 ps, +8.6 ps     +33.2 ps, +8.9 ps
+loop registers' skew (30 ps)        9.7 ps                20.2 ps
+drop, partition and top             0.899%, 1.90%         0.858%, 1.90%
+power, copy and top                 60.2 mW, 306.2 mW     60.2 mW, 307.0 mW
+cells routed, all levels            93,513                95,515
+SLVT share                          11.6%                 12.1%
+wire, partition and top             166,413 um, 390,980   164,196 um, 401,476
+                                    um                    um
+mutants, partition                  30 of 30, 17 of 20    30 of 30, 18 of 20
+mutants, top                        28 of 30, 18 of 20    28 of 30, 18 of 20
+cells repeated in the top's GDS     222                   0
+==================================  ====================  ====================
+
+Every figure through the register files rests on their typical-only timing
+view, and power and drop take them at their Liberty power, so those figures
+are estimates. The partition's hold slack of +0.5 ps is on a grant to a
+register file's read enable, timed against the budget's earliest grant. Flat
+timing, with the top's real grant delays, finds no hold path under +8.9 ps.
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. These are open outside the sign-off:
+
+* Six mutants survive (``rtr_port`` 95 and 101, ``hutchel_rtr`` 1, 3, 94 and
+  109). None is proved equivalent, so they stay counted as misses.
+* One RC set serves every corner, so each level has one SPEF.
+
 Release 1.0
 -----------
 
@@ -22,7 +103,7 @@ outline           253.26 x 124.2 um (2.04:1, 31,455 um2), 52.0% over all
 ================  ==========================================================
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels pass the sign-off command, and the project's own scripts pass.
 
@@ -51,7 +132,7 @@ but failed ``make targets``, which had no bench logs in a clean checkout;
 ``make signoff`` now runs the bench first.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes these into ``build/handoff`` from the routed
 databases of the release run. The Hutchel-RTR hand-off views document lists
@@ -73,7 +154,7 @@ pin order        the top's pins by edge and the links' bit order
 ===============  =====================================================
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty. These are open outside the sign-off:
 

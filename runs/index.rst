@@ -384,3 +384,25 @@ each run is the file named in the last column.
      - 0
      - 4,012 + 1,226 and four partitions
      - link_bit_order.rst
+   * - p13s
+     - rtr_port
+     - eac8f22
+     - whole sign-off of p13 with the top's feed, SIGNOFF PASS (27 checks, figures recorded)
+     - +6.8
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 2,410 + 1,226
+     - release_1_1.rst
+   * - t14s
+     - hutchel_rtr
+     - eac8f22
+     - whole sign-off of t14, SIGNOFF PASS (29 checks, figures recorded), every script passes
+     - +54.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,011 + 1,226 and four partitions
+     - release_1_1.rst
