@@ -406,3 +406,14 @@ each run is the file named in the last column.
      - 0
      - 4,011 + 1,226 and four partitions
      - release_1_1.rst
+   * - r3
+     - both
+     - 1e1eb6d
+     - make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout, SIGNOFF PASS at both levels and every script, release 1.1
+     - +6.8 and +54.1
+     - 0
+     - +0.5 and +10.1
+     - 0
+     - 0
+     - as p13 and t14
+     - release_1_1.rst
