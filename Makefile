@@ -18,6 +18,7 @@ blackboxes_hutchel_rtr := rtr_port
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/eco.mk
 
 # STAGES
 # A stage runs when its result is older than the stage before it or than its hash file. The hash
@@ -306,6 +307,81 @@ signoff-run-%:
 	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.txt 2>&1; \
 	status=$$?; tail -n 40 $(SIGNOFF_OUT)/$*.txt; \
 	tail -n 1 $(SIGNOFF_OUT)/$*.txt | grep -q '^SIGNOFF PASS' && [ $$status -eq 0 ]
+
+# RELEASE 1.2 SOURCES
+# The link-event register is an ECO on the routed top of release 1.1, whose RTL and benches stay as
+# they are. The patches in eco/ are applied to a copy of the sources, the models and the benches,
+# which builds and runs as the project does. The copy is made again whenever a patch or a copied
+# file changes. The design description for sign-off names the copied files from the project's root.
+ECO_TREE := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_copied := $(wildcard rtl/*.sv tb/* model/*.sv sim/*.sv) design.json
+
+$(ECO_TREE)/design.json: $(ECO_PATCHES) $(eco_copied)
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@cp -r rtl tb model sim design.json $(ECO_TREE)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -d $(ECO_TREE) -p1 < $$patch || { rm -rf $(ECO_TREE); exit 1; }; \
+	done
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_TREE)"
+
+eco_sources = $(addprefix $(ECO_TREE)/,$(call json_files,design.json))
+
+# Synthesis of the patched top, which sign-off proves the ECO's netlist against
+build/hutchel_rtr_eco/stamps/synth.sha256: FORCE $(ECO_TREE)/design.json
+	$(call update_hash,$@,{ sha256sum $(eco_sources) $(call constraints,hutchel_rtr) tools/synth.tcl tools/flow.mk tools/eco.mk; \
+	  echo SYNTH_EFFORT=$(SYNTH_EFFORT); } | sha256sum)
+
+build/hutchel_rtr_eco/synth/netlist.v: build/hutchel_rtr_eco/stamps/synth.sha256
+	@mkdir -p build/hutchel_rtr_eco/synth
+	$(call run_stage,hutchel_rtr_eco,synth,$(call eco_synth_command,hutchel_rtr,$(eco_sources), \
+	  $(call constraints,hutchel_rtr),$(blackboxes_hutchel_rtr),hutchel_rtr_eco))
+
+# ECO STAGE
+# A scripted stage on the routed top of release 1.1 adds the new registers and their logic, places
+# them with every start cell locked, routes the nets it touched, fills and connects the supplies.
+# Its results stand beside the start's, and the GDS is merged as the flow's final stage does.
+ECO_RESULTS := build/hutchel_rtr/results/eco
+ECO_START := build/hutchel_rtr/results/base
+ECO_WINDOW := 12
+eco_scripts := flow/scripts/eco_link_event.tcl flow/scripts/global_route.tcl flow/scripts/upper_metal_rc.tcl tools/eco.mk
+
+build/hutchel_rtr/stamps/eco.sha256: FORCE
+	$(call update_hash,$@,{ sha256sum $(eco_scripts); echo ECO_WINDOW=$(ECO_WINDOW); \
+	  $(call settings,hutchel_rtr,route); } | sha256sum)
+
+$(ECO_RESULTS)/6_final.odb: build/hutchel_rtr/stamps/eco.sha256 $(call result,hutchel_rtr,final)
+	@mkdir -p $(ECO_RESULTS) build/hutchel_rtr/logs/eco
+	$(call run_stage,hutchel_rtr,eco,$(call eco_stage_command,$(ECO_START),$(ECO_RESULTS),build/hutchel_rtr/logs/eco))
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(CURDIR)/$(partition_results)/6_final.gds
+	$(call run_stage,hutchel_rtr,eco gds,$(call layout_make,hutchel_rtr) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+	  LOG_DIR=$(CURDIR)/build/hutchel_rtr/logs/eco OBJECTS_DIR=$(CURDIR)/build/hutchel_rtr/objects_eco do-gds \
+	  > build/hutchel_rtr/logs/eco/gds_merge.log 2>&1 || { tail -20 build/hutchel_rtr/logs/eco/gds_merge.log; false; })
+	$(call run_stage,hutchel_rtr,eco gds cells,python3 flow/scripts/gds_shared_cells.py \
+	  --merged $(ECO_RESULTS)/6_1_merged.gds --partition $(CURDIR)/$(partition_results)/6_final.gds \
+	  --cell rtr_port --out $@ > build/hutchel_rtr/logs/eco/gds.log 2>&1 || { cat build/hutchel_rtr/logs/eco/gds.log; rm -f $@; false; })
+
+.PHONY: eco-hutchel_rtr
+eco-hutchel_rtr: $(ECO_RESULTS)/6_final.gds build/hutchel_rtr_eco/synth/netlist.v
+
+build/eco/hutchel_rtr.json: $(ECO_TREE)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; d["model"] = sys.argv[2] + "/" + d["model"]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(ECO_TREE) $@
+
+.PHONY: eco-sources eco-bench eco-xcheck eco-bench-cases
+eco-sources: build/eco/hutchel_rtr.json
+
+eco-bench: eco-sources
+	$(ECO_TREE)/tb/run.sh bench
+
+eco-xcheck: eco-sources
+	$(ECO_TREE)/tb/run.sh xcheck
+
+eco-bench-cases: eco-sources
+	$(ECO_TREE)/tb/run.sh cases
 
 # OTHER CHECKS
 .PHONY: model bench mesh xcheck bench-cases

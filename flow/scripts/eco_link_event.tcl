@@ -1,0 +1,456 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set start $::env(ECO_START)
+set out $::env(ECO_RESULTS)
+file mkdir $out
+
+read_db $start/6_final.odb
+read_sdc $start/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] upper_metal_rc.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc report_slack {stage} {
+  foreach corner $::env(CORNERS) {
+    utl::report "ECO slack $stage, $corner corner"
+    report_checks -path_delay max -corner $corner -format slack_only -digits 1
+    report_checks -path_delay min -corner $corner -format slack_only -digits 1
+  }
+}
+
+# SLACK BEFORE
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $start/6_final.spef
+}
+report_slack before
+
+# Routing layers and capacities as in the flow. The router follows every edit from here on and
+# routes the nets that they touch at the end.
+source [file join [file dirname [info script]] global_route.tcl]
+global_route -start_incremental
+
+# CELLS OF RELEASE 1.1
+# Registers keep their RTL names with the mapped cell's suffix after a dollar sign, and the
+# database escapes their brackets. Each one is found by its name up to that sign, without the
+# escapes, and must exist exactly once.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^([^$]+)\$} [$inst getName] -> register]} {
+    dict lappend registers [string map {\\ {}} $register] $inst
+  }
+}
+
+# A new register's name as synthesis of the patched RTL gives it
+proc register_name {name suffix} {
+  return "[string map {[ \\[ ] \\]} $name]\$$suffix"
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name] || [llength [dict get $::registers $name]] != 1} {
+    utl::error FLW 901 "ECO: register $name is missing or not unique"
+  }
+  return [lindex [dict get $::registers $name] 0]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 902 "ECO: [$inst getName]/$pin has no net"
+  }
+  return $net
+}
+
+# Every flop is a scan flop with only an inverted output, so QN carries the complement.
+proc inverted {register} {
+  return [pin_net [register $register] QN]
+}
+
+proc partition_pin_net {inst_name pin} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 903 "ECO: partition $inst_name is missing"
+  }
+  return [pin_net $inst $pin]
+}
+
+set rdata {}
+for {set bit 0} {$bit < 5} {incr bit} {
+  lappend rdata [register "u_config.rdata_q\[$bit\]"]
+}
+set error_flop [register u_config.error_q]
+set reset_flop [register {u_spine_reset_pipe.chain[1]}]
+
+# Down flags of the five output ports, as LINK reads them
+set flag_pins {}
+foreach port {north east south west} {
+  lappend flag_pins [partition_pin_net u_port_$port sa_out_down]
+}
+lappend flag_pins [inverted u_local.u_output.down]
+
+# The spine's registered copy of the flags, one cycle later
+set flag_before_n {}
+for {set port 0} {$port < 5} {incr port} {
+  lappend flag_before_n [inverted "u_local.down_q\[$port\]"]
+}
+
+# The spine's reset, active low, is the last register of its pipe. The true level is taken from
+# the buffer of its tree that stands nearest the configuration block.
+set reset_n_inverted [pin_net $reset_flop QN]
+
+proc center {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+set site [center [concat $rdata [list $error_flop]]]
+
+proc distance {inst point} {
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) \
+    + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+}
+
+set reset_n ""
+set nearest ""
+set frontier {}
+foreach iterm [$reset_n_inverted getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set inst [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set net [pin_net $inst Y]
+  set gap [distance $inst $site]
+  if {$nearest eq "" || $gap < $nearest} {
+    set nearest $gap
+    set reset_n $net
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+      lappend frontier $load
+    }
+  }
+}
+if {$reset_n eq ""} {
+  utl::error FLW 904 "ECO: no true-level copy of the spine reset"
+}
+utl::report "ECO: spine reset taken from [$reset_n getName], [expr {$nearest / $dbu}] um from the block"
+
+set active_n [inverted u_config.active_q]
+set write_n [inverted u_axi_slave.write_q]
+set strobe_n [inverted {u_axi_slave.wstrb_q[0]}]
+
+# NEW CELLS
+# Instance and net names of the new logic start with eco_, registers take the names that synthesis
+# of the patched RTL gives them.
+set new_insts {}
+set new_nets {}
+set touched_nets {}
+
+proc cell {name master connections} {
+  set lib_cell [$::db findMaster $master]
+  if {$lib_cell eq "NULL"} {
+    utl::error FLW 905 "ECO: no cell $master"
+  }
+  set inst [odb::dbInst_create $::block $lib_cell $name]
+  lappend ::new_insts $inst
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+    if {[lsearch -exact $::new_nets $net] < 0} {
+      lappend ::touched_nets $net
+    }
+  }
+  return $inst
+}
+
+proc net {name} {
+  set net [odb::dbNet_create $::block $name]
+  lappend ::new_nets $net
+  return $net
+}
+
+# Address decode of word 5 from each address register, selected by the transfer's direction
+proc word_5 {prefix} {
+  set bits {}
+  for {set bit 0} {$bit < 10} {incr bit} {
+    lappend bits [inverted "u_axi_slave.${prefix}_address_q\[$bit\]"]
+  }
+  set low_set [net eco_${prefix}_bits_0_2]
+  cell eco_${prefix}_bits_0_2_nor NOR2x1_ASAP7_75t_R [list A [lindex $bits 0] B [lindex $bits 2] Y $low_set]
+  set high_clear [net eco_${prefix}_bits_5_9]
+  cell eco_${prefix}_bits_5_9_and AND5x1_ASAP7_75t_R [list A [lindex $bits 5] B [lindex $bits 6] \
+    C [lindex $bits 7] D [lindex $bits 8] E [lindex $bits 9] Y $high_clear]
+  set low_clear [net eco_${prefix}_bits_1_3_4]
+  cell eco_${prefix}_bits_1_3_4_and AND4x1_ASAP7_75t_R [list A [lindex $bits 1] B [lindex $bits 3] \
+    C [lindex $bits 4] D $low_set Y $low_clear]
+  set match [net eco_${prefix}_word_5]
+  cell eco_${prefix}_word_5_and AND2x2_ASAP7_75t_R [list A $high_clear B $low_clear Y $match]
+  return $match
+}
+
+set write [net eco_write]
+cell eco_write_inv INVx1_ASAP7_75t_R [list A $write_n Y $write]
+set select [net eco_select_event]
+cell eco_select_event_mux AO22x1_ASAP7_75t_R [list A1 [word_5 aw] A2 $write B1 [word_5 ar] B2 $write_n Y $select]
+
+set active [net eco_active]
+cell eco_active_inv INVx1_ASAP7_75t_R [list A $active_n Y $active]
+
+# Read of the register in the access cycle, and the write that clears
+set read_event [net eco_read_event]
+cell eco_read_event_and AND4x1_ASAP7_75t_R [list A $reset_n B $active C $write_n D $select Y $read_event]
+set strobe [net eco_strobe_0]
+cell eco_strobe_0_inv INVx1_ASAP7_75t_R [list A $strobe_n Y $strobe]
+set write_event [net eco_write_event]
+cell eco_write_event_and AND5x1_ASAP7_75t_R [list A $reset_n B $active C $write D $select E $strobe Y $write_event]
+set write_event_n [net eco_write_event_n]
+cell eco_write_event_inv INVx1_ASAP7_75t_R [list A $write_event Y $write_event_n]
+
+# Cycles since reset: one more bit set each cycle, rises recorded once the last is set
+set settle_n {}
+set settle_d $reset_n
+for {set stage 0} {$stage < 4} {incr stage} {
+  set q_n [net eco_settle_q_n_$stage]
+  set suffix [expr {$stage == 0 ? "_DFF_P_" : "_SDFF_PP0_"}]
+  set flop [cell [register_name "u_config.settle_q\[$stage\]" $suffix] SDFHx1_ASAP7_75t_R [list D $settle_d QN $q_n]]
+  lappend settle_n $q_n
+  if {$stage < 3} {
+    set settle_d [net eco_settle_d_[expr {$stage + 1}]]
+    cell eco_settle_d_[expr {$stage + 1}]_nor NOR2x1_ASAP7_75t_R [list A $reset_n_inverted B $q_n Y $settle_d]
+  }
+}
+set recording [net eco_recording]
+cell eco_recording_inv INVx1_ASAP7_75t_R [list A [lindex $settle_n 3] Y $recording]
+
+# Event and clear registers, one pair a port
+set data_flops {}
+for {set port 0} {$port < 5} {incr port} {
+  set flag [lindex $flag_pins $port]
+  if {$port == 4} {
+    set flag_true [net eco_local_down]
+    cell eco_local_down_inv INVx1_ASAP7_75t_R [list A $flag Y $flag_true]
+    set flag $flag_true
+  }
+
+  set clear_d [net eco_event_clear_d_$port]
+  set data_n [inverted "u_axi_slave.wdata_q\[$port\]"]
+  cell eco_event_clear_d_${port}_nor NOR2x1_ASAP7_75t_R [list A $write_event_n B $data_n Y $clear_d]
+  set clear_n [net eco_event_clear_q_n_$port]
+  cell [register_name "u_config.event_clear_q\[$port\]" _SDFF_PP0_] SDFHx1_ASAP7_75t_R [list D $clear_d QN $clear_n]
+
+  set event_n [net eco_event_q_n_$port]
+  set event [net eco_event_q_$port]
+  cell eco_event_q_${port}_inv INVx1_ASAP7_75t_R [list A $event_n Y $event]
+  set kept [net eco_event_kept_$port]
+  cell eco_event_kept_${port}_and AND2x2_ASAP7_75t_R [list A $event B $clear_n Y $kept]
+  set rise [net eco_event_rise_$port]
+  cell eco_event_rise_${port}_and AND3x1_ASAP7_75t_R [list A $flag B [lindex $flag_before_n $port] \
+    C $recording Y $rise]
+  set event_d [net eco_event_d_$port]
+  cell eco_event_d_${port}_oa OA21x2_ASAP7_75t_R [list A1 $rise A2 $kept B $reset_n Y $event_d]
+  cell [register_name "u_config.event_q\[$port\]" _SDFF_PP0_] SDFHx1_ASAP7_75t_R [list D $event_d QN $event_n]
+  lappend data_flops $port $event
+}
+
+# PATCH AT THE RESPONSE REGISTERS
+# Word 5 is unmapped in release 1.1, so a read there loads 0 and an error. The old logic stays at
+# each D pin, the event bits are ORed into read data bits 0 to 4, and the error is cleared.
+proc patch_d {flop name master connections} {
+  set d [$flop findITerm D]
+  set old [$d getNet]
+  $d disconnect
+  lappend ::touched_nets $old
+  set patched [net $name]
+  cell ${name}_gate $master [concat [string map [list @OLD $old] $connections] [list Y $patched]]
+  $d connect $patched
+}
+
+foreach {port event} $data_flops {
+  patch_d [lindex $rdata $port] eco_rdata_d_$port AO21x1_ASAP7_75t_R \
+    [list A1 $read_event A2 $event B @OLD]
+}
+set error_clear [net eco_error_clear_n]
+cell eco_error_clear_nand NAND2x1_ASAP7_75t_R [list A $active B $select Y $error_clear]
+patch_d $error_flop eco_error_d AND2x2_ASAP7_75t_R [list A @OLD B $error_clear]
+
+utl::report "ECO: [llength $new_insts] cells and [llength $new_nets] nets added"
+
+# PLACEMENT
+# Every start cell is locked. The fillers near the block give way, the new cells are legalized
+# from the block's centre, and the gaps are filled again.
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+set half [expr {round($::env(ECO_WINDOW) * $dbu / 2)}]
+set window [list [expr {[lindex $site 0] - $half}] [expr {[lindex $site 1] - $half}] \
+  [expr {[lindex $site 0] + $half}] [expr {[lindex $site 1] + $half}]]
+set statuses [dict create]
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $is_new $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match FILLER_* $name] && [$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 2] \
+      && [$box yMax] > [lindex $window 1] && [$box yMin] < [lindex $window 3]} {
+    odb::dbInst_destroy $inst
+    incr fillers_removed
+    continue
+  }
+  dict set statuses $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+utl::report "ECO: $fillers_removed fillers removed in a window of $::env(ECO_WINDOW) um"
+
+foreach inst $new_insts {
+  $inst setLocation [lindex $site 0] [lindex $site 1]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+set farthest 0
+foreach inst $new_insts {
+  set farthest [expr {max($farthest, [distance $inst $site])}]
+}
+utl::report "ECO: new cells placed up to [expr {double($farthest) / $dbu}] um from the block's centre"
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+
+# CLOCK AND SCAN
+# Each new register takes the clock leaf of the nearest register of the block. The new registers
+# join the chain that enters the error register, in order of their place along the row.
+set block_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_config.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] \
+      && ![dict exists $is_new [$inst getName]]} {
+    lappend block_flops $inst
+  }
+}
+set new_flops {}
+foreach inst $new_insts {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend new_flops $inst
+  }
+}
+foreach flop $new_flops {
+  set nearest ""
+  foreach other $block_flops {
+    set gap [distance $other [center [list $flop]]]
+    if {$nearest eq "" || $gap < $nearest} {
+      set nearest $gap
+      set clock [pin_net $other CLK]
+    }
+  }
+  [$flop findITerm CLK] connect $clock
+  lappend touched_nets $clock
+  [$flop findITerm SE] connect [pin_net $error_flop SE]
+}
+lappend touched_nets [pin_net $error_flop SE]
+
+proc by_place {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {[$box_a xMin] != [$box_b xMin] ? [$box_a xMin] - [$box_b xMin] : [$box_a yMin] - [$box_b yMin]}]
+}
+set scan_in [pin_net $error_flop SI]
+lappend touched_nets $scan_in
+[$error_flop findITerm SI] disconnect
+foreach flop [lsort -command by_place $new_flops] {
+  [$flop findITerm SI] connect $scan_in
+  set scan_in [pin_net $flop QN]
+}
+[$error_flop findITerm SI] connect $scan_in
+utl::report "ECO: [llength $new_flops] registers added to the chain ahead of [$error_flop getName]"
+
+# ROUTING
+# Wires of the touched nets are removed, so that the router draws each of them anew.
+set rerouted {}
+foreach net [concat $touched_nets $new_nets] {
+  if {[lsearch -exact $rerouted $net] >= 0} {
+    continue
+  }
+  lappend rerouted $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO: [llength $rerouted] nets to route"
+global_route -end_incremental
+detailed_route -output_drc $out/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+set violations 0
+if {[file exists $out/eco_route_drc.rpt]} {
+  set report [open $out/eco_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+utl::report "ECO: $violations routing violations"
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULTS
+# The database, DEF, netlist and parasitics, with the start's constraints.
+orfs_write_db $out/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $out/6_final.def
+write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
+file copy -force $start/6_final.sdc $out/6_final.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/6_final.spef
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_slack after
+foreach net $new_nets {
+  if {[regexp {^eco_(rdata|error|event|event_clear|settle)_d} [$net getName]]} {
+    foreach corner $::env(CORNERS) {
+      report_checks -through [get_nets [$net getName]] -path_delay min_max -corner $corner -format end -digits 1
+    }
+  }
+}
+
+set figures [open $out/eco_figures.txt w]
+puts $figures "cells added [llength $new_insts]"
+puts $figures "nets added [llength $new_nets]"
+puts $figures "nets routed [llength $rerouted]"
+puts $figures "fillers removed $fillers_removed"
+puts $figures "routing violations $violations"
+close $figures
+set cells [open $out/eco_cells.txt w]
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  puts $cells [format "%-34s %-22s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+close $cells
+if {$violations > 0} {
+  utl::error FLW 906 "ECO: $violations routing violations left"
+}
+utl::report "ECO: done"
