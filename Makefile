@@ -224,6 +224,16 @@ $(top_gds): build/hutchel_rtr/stamps/final.sha256 $(call result,hutchel_rtr,rout
 .PHONY: abstract-rtr_port flat-timing
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef
 
+# RELEASED LEVELS
+# The project's checks after sign-off, the pictures and the hand-off read the layouts of the release:
+# the partition as routed, and the top after the ECO of release 1.2, with the patched sources and
+# benches that it implements.
+released_results_rtr_port := build/rtr_port/results/base
+released_results_hutchel_rtr := build/hutchel_rtr/results/eco
+released_synth_hutchel_rtr := build/hutchel_rtr_eco/synth/netlist.v
+released_tree := build/eco/src
+released_sources_hutchel_rtr = $(addprefix $(released_tree)/,$(call json_files,design.json))
+
 # PROJECT CHECKS
 include flow/checks/flat.mk flow/checks/scan.mk flow/checks/targets.mk
 include flow/checks/pins.mk
@@ -244,10 +254,10 @@ partition-feed: $(call result,hutchel_rtr,final)
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture_resolution_hutchel_rtr := 0.25
 picture_resolution_rtr_port := 0.15
-doc_result = $(CURDIR)/build/$(1)/results/base/6_final.$(2)
+doc_result = $(CURDIR)/$(released_results_$(1))/6_final.$(2)
 
 $(foreach level,$(DESIGNS),$(call doc_result,$(level),def) $(call doc_result,$(level),gds)):
-	@echo "$@ is missing: run the final stage of its level first"; false
+	@echo "$@ is missing: build the released layout of its level first"; false
 
 define doc_picture_rules
 doc/images/$(1)_routed.png: $(call doc_result,$(1),def)
@@ -270,18 +280,21 @@ doc-pictures: $(foreach level,$(DESIGNS),doc/images/$(level)_routed.png doc/imag
 
 # SIGN-OFF
 # Every level from its netlist to GDS and through the sign-off command, then the project's own
-# scripts. The partition goes first, since the top reads its routed views; the top's layout is built
-# while the partition's sign-off runs, and the top's sign-off follows, since it reads the partition's
-# report. Each level is built by a make of its own, so that the top finds the partition's routed
-# views when its floorplan starts. The bench runs ahead of the targets, which read its logs. Every
-# step runs even when one fails, with its log in build/signoff/STEP.log, and the run fails if any did.
-# SIGNOFF_FLAGS goes to the sign-off command at both levels: --release for a release run, --record
-# to write the figures that the next runs are held to.
+# scripts. The partition goes first, since the top reads its routed views; the top's layout and its
+# ECO are built while the partition's sign-off runs, and the sign-off of the top and of the ECO
+# follow side by side, since both read the partition's report. Each level is built by a make of its
+# own, so that the top finds the partition's routed views when its floorplan starts. The benches run
+# ahead of the targets, which read the ECO bench's logs. Every step runs even when one fails, with
+# its log in build/signoff/STEP.log, and the run fails if any did. SIGNOFF_FLAGS goes to every
+# sign-off run: --release for a release run, --record to write the figures that the next runs are
+# held to.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS_rtr_port := 6
 SIGNOFF_THREADS_hutchel_rtr := 8
-SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr bench targets check-pin-order xcheck
+SIGNOFF_THREADS_hutchel_rtr_eco := 7
+SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr bench eco-bench targets check-pin-order \
+  xcheck eco-xcheck
 
 .PHONY: signoff signoff-layout-rtr_port signoff-layout-hutchel_rtr signoff-run-%
 signoff:
@@ -293,14 +306,15 @@ signoff:
 	}; \
 	run_step signoff-layout-rtr_port; \
 	run_step signoff-run-rtr_port & run_step signoff-layout-hutchel_rtr; wait; \
-	for step in signoff-run-hutchel_rtr $(SIGNOFF_SCRIPTS); do run_step $$step; done; \
+	run_step signoff-run-hutchel_rtr & run_step signoff-run-hutchel_rtr_eco; wait; \
+	for step in $(SIGNOFF_SCRIPTS); do run_step $$step; done; \
 	echo "== sign-off summary"; cat $(SIGNOFF_OUT)/summary.txt; ! grep -q FAIL $(SIGNOFF_OUT)/summary.txt
 
 signoff-layout-rtr_port:
 	$(MAKE) --no-print-directory final-rtr_port views-rtr_port
 
 signoff-layout-hutchel_rtr:
-	$(MAKE) --no-print-directory final-hutchel_rtr
+	$(MAKE) --no-print-directory final-hutchel_rtr eco-hutchel_rtr eco-sources
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -365,6 +379,19 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(CURDIR)/$(partition_res
 .PHONY: eco-hutchel_rtr
 eco-hutchel_rtr: $(ECO_RESULTS)/6_final.gds build/hutchel_rtr_eco/synth/netlist.v
 
+# The new cells highlighted over the placement round them. The layout is named by its full path, so
+# that the picture never runs the ECO.
+$(CURDIR)/$(ECO_RESULTS)/eco_cells.txt:
+	@echo "$@ is missing: run make eco-hutchel_rtr first"; false
+
+doc/images/hutchel_rtr_eco_area.png: $(CURDIR)/$(ECO_RESULTS)/eco_cells.txt flow/scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(call picture_lefs,hutchel_rtr)" DEF_FILE=$(ECO_RESULTS)/6_final.def \
+	  ECO_CELLS=$< PICTURE_CELLS='eco_* u_config.event_* u_config.settle_*' PICTURE_MARGIN=6 \
+	  PICTURE_RESOLUTION=0.03 PICTURE=$@ openroad -gui -no_init -no_splash -exit flow/scripts/eco_picture.tcl \
+	  > build/hutchel_rtr/logs/eco/picture.log 2>&1 || { tail -20 build/hutchel_rtr/logs/eco/picture.log; false; }
+
+doc-pictures: doc/images/hutchel_rtr_eco_area.png
+
 build/eco/hutchel_rtr.json: $(ECO_TREE)/design.json
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
@@ -381,6 +408,8 @@ eco-xcheck: eco-sources
 	$(ECO_TREE)/tb/run.sh xcheck
 
 eco-bench-cases: eco-sources
+	@rm -rf $(ECO_TREE)/tests && mkdir -p $(ECO_TREE)/tests/cases
+	cp tests/cases/eco_bench.* tests/cases/eco_xcheck.* $(ECO_TREE)/tests/cases/
 	$(ECO_TREE)/tb/run.sh cases
 
 # OTHER CHECKS
@@ -405,13 +434,15 @@ bench-cases:
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, so that one failure hides no other. A step whose
 # input an earlier step did not make fails with it. Outputs and logs of the run go to build/ci.
-# From RTL freeze on, coverage and mutants run at both levels.
+# From RTL freeze on, coverage and mutants run at both levels. The ECO of release 1.2 runs its lock,
+# design and bench groups on the patched copy.
 CI_SIGNOFF_CHECKS_hutchel_rtr := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CHECKS_rtr_port := lock,design,bench,coverage,mutants
+CI_SIGNOFF_CHECKS_hutchel_rtr_eco := lock,design,bench
 CI_THREADS := 8
 CI_OUT := build/ci
 # The benches' bad inputs take about 15 minutes of builds, so make bench-cases runs outside CI.
-CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
+CI_STEPS := signoff-rtr_port signoff-hutchel_rtr signoff-hutchel_rtr_eco flow-rtr_port equivalence-rtr_port early-rtr_port \
   early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck
 
 .PHONY: ci check-cases ci-mesh ci-xcheck
@@ -436,6 +467,9 @@ ci:
 # $(1) arguments, $(2) output file
 signoff_verdict = signoff run $(1) > $(2) 2>&1; status=$$?; cat $(2); \
   tail -n 1 $(2) | grep -Eq '^SIGNOFF (PASS|PARTIAL)' && [ $$status -eq 0 ]
+
+# The ECO's configuration reads the patched copy of the sources and benches.
+ci-signoff-hutchel_rtr_eco: eco-sources
 
 ci-signoff-%:
 	@mkdir -p $(CI_OUT)/signoff

@@ -6,11 +6,11 @@ include tools/flat.mk
 # named by their full path, so that a flat run never starts a layout stage.
 flat_folder := build/hutchel_rtr/flat
 FLAT_PARTITION_SDC ?= $(call constraints,rtr_port)
-flat_result = $(CURDIR)/build/$(1)/results/base/6_final.$(2)
+flat_result = $(CURDIR)/$(released_results_$(1))/6_final.$(2)
 flat_netlists := $(flat_folder)/rtr_port.v $(flat_folder)/hutchel_rtr.v
 
 $(call flat_result,rtr_port,odb) $(call flat_result,hutchel_rtr,odb):
-	@echo "FAIL views: $@ is missing: run make final-$(notdir $(patsubst %/results/base/6_final.odb,%,$@)) first"; false
+	@echo "FAIL views: $@ is missing: build the released layout first (make final-rtr_port, make eco-hutchel_rtr)"; false
 
 $(flat_folder)/%.v: $(call flat_result,%,odb) flow/scripts/top_flat_views.tcl
 	@mkdir -p $(flat_folder)

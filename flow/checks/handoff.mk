@@ -8,7 +8,7 @@ HANDOFF := build/handoff
 HANDOFF_SETTINGS := flow/checks/handoff.toml
 handoff_work := $(HANDOFF)/work
 handoff_reports := $(HANDOFF)/check
-handoff_result = $(CURDIR)/build/$(1)/results/base/$(2)
+handoff_result = $(CURDIR)/$(released_results_$(1))/$(2)
 handoff_setting = $(shell python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb"))[sys.argv[2]]; \
   print(" ".join(value) if isinstance(value, list) else value)' $(HANDOFF_SETTINGS) $(1))
 handoff_corners := $(call handoff_setting,corners)

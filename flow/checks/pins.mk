@@ -2,7 +2,7 @@
 # The committed pin-order table of the top is written from the top's final DEF and the run table.
 # PIN_ORDER_RUN names the run that wrote the DEF, and without it the run of the committed table is
 # kept. The DEF is named by its path only, so that neither target ever runs a layout stage.
-PIN_ORDER_DEF := build/hutchel_rtr/results/base/6_final.def
+PIN_ORDER_DEF := $(released_results_hutchel_rtr)/6_final.def
 PIN_ORDER_TABLE := doc/pin_order.rst
 PIN_ORDER_RUN ?=
 

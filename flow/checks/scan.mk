@@ -5,7 +5,7 @@
 # the partition's gates inside each copy.
 scan_models = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
   sim/fakeregfile_32x46.sv
-scan_netlist = build/$(1)/results/base/6_final.v
+scan_netlist = $(released_results_$(1))/6_final.v
 
 scan_partitions_rtr_port :=
 scan_partitions_hutchel_rtr := $(call scan_netlist,rtr_port)

@@ -5,7 +5,7 @@ include tools/checks.mk
 # bench's logs (make bench) and in flat timing's clock arrivals (make flat-timing). Outputs go to
 # build/targets.
 TARGETS_OUT := build/targets
-targets_results = build/$(1)/results/base
+targets_results = $(released_results_$(1))
 targets_blocks_rtr_port :=
 targets_blocks_hutchel_rtr = $(PARTITION_VIEWS)/rtr_port
 
@@ -27,7 +27,8 @@ endef
 $(foreach level,rtr_port hutchel_rtr,$(eval $(call targets_clock_rule,$(level))))
 
 # The bench's logs are read as they are, and must be newer than everything that the bench reads.
-targets_bench_inputs = $(call sources,hutchel_rtr) $(wildcard tb/*.sv sim/*.sv model/*.sv) tb/run.sh
+targets_bench_inputs = $(released_sources_hutchel_rtr) $(wildcard $(released_tree)/tb/*.sv $(released_tree)/sim/*.sv \
+  $(released_tree)/model/*.sv) $(released_tree)/tb/run.sh
 
 # Flat timing writes the clock arrivals of the loop's registers (make flat-timing).
 targets_loop_clocks := build/hutchel_rtr/flat/loop_clocks.txt
@@ -37,10 +38,10 @@ targets_check = python3 flow/checks/targets.py --settings flow/checks/targets.to
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(synth_lefs) \
   --top-def $(call targets_results,hutchel_rtr)/6_final.def \
   --partition-def $(call targets_results,rtr_port)/6_final.def \
-  --top-netlist $(call result_synth,hutchel_rtr) --partition-netlist $(call result_synth,rtr_port) \
+  --top-netlist $(released_synth_hutchel_rtr) --partition-netlist $(call result_synth,rtr_port) \
   --top-clocks $(TARGETS_OUT)/hutchel_rtr_clocks.txt --partition-clocks $(TARGETS_OUT)/rtr_port_clocks.txt \
   --top-limits signoff/hutchel_rtr.limits.toml --partition-limits signoff/rtr_port.limits.toml \
-  --bench build/bench --bench-inputs $(targets_bench_inputs) --loop-clocks $(targets_loop_clocks) $(1)
+  --bench $(released_tree)/build/bench --bench-inputs $(targets_bench_inputs) --loop-clocks $(targets_loop_clocks) $(1)
 
 targets_inputs := $(TARGETS_OUT)/rtr_port_clocks.txt $(TARGETS_OUT)/hutchel_rtr_clocks.txt
 
@@ -75,7 +76,7 @@ targets_case_by_name = $(strip \
   $(if $(filter %.top.def.sed,$(1)),$(call targets_case,$(1),$(call targets_results,hutchel_rtr)/6_final.def,--top-def,file), \
   $(if $(filter %.partition.def.sed,$(1)),$(call targets_case,$(1),$(call targets_results,rtr_port)/6_final.def,--partition-def,file), \
   $(if $(filter %.top.clocks.sed,$(1)),$(call targets_case,$(1),$(TARGETS_OUT)/hutchel_rtr_clocks.txt,--top-clocks,file), \
-  $(if $(filter %.bench.sed,$(1)),$(call targets_case,$(1),build/bench/test=workload.log,--bench,folder), \
+  $(if $(filter %.bench.sed,$(1)),$(call targets_case,$(1),$(released_tree)/build/bench/test=workload.log,--bench,folder), \
   $(if $(filter %.loop.sed,$(1)),$(call targets_case,$(1),$(targets_loop_clocks),--loop-clocks,file), \
   echo "NOT CAUGHT $(1), it names no input that the check reads"; exit 1))))))
 

@@ -90,12 +90,6 @@ foreach port {north east south west} {
 }
 lappend flag_pins [inverted u_local.u_output.down]
 
-# The spine's registered copy of the flags, one cycle later
-set flag_before_n {}
-for {set port 0} {$port < 5} {incr port} {
-  lappend flag_before_n [inverted "u_local.down_q\[$port\]"]
-}
-
 # The spine's reset, active low, is the last register of its pipe. The true level is taken from
 # the buffer of its tree that stands nearest the configuration block.
 set reset_n_inverted [pin_net $reset_flop QN]
@@ -244,6 +238,15 @@ for {set port 0} {$port < 5} {incr port} {
     set flag $flag_true
   }
 
+  # The flag of the cycle before is a register of its own, as in the RTL. The local port keeps
+  # the same value in u_local.down_q, but sign-off proves the netlist against the RTL register by
+  # register, and a shared copy has no partner there.
+  set before_d [net eco_down_before_d_$port]
+  cell eco_down_before_d_${port}_and AND2x2_ASAP7_75t_R [list A $reset_n B $flag Y $before_d]
+  set before_n [net eco_down_before_q_n_$port]
+  cell [register_name "u_config.down_before_q\[$port\]" _SDFF_PP0_] SDFHx1_ASAP7_75t_R \
+    [list D $before_d QN $before_n]
+
   set clear_d [net eco_event_clear_d_$port]
   set data_n [inverted "u_axi_slave.wdata_q\[$port\]"]
   cell eco_event_clear_d_${port}_nor NOR2x1_ASAP7_75t_R [list A $write_event_n B $data_n Y $clear_d]
@@ -256,8 +259,7 @@ for {set port 0} {$port < 5} {incr port} {
   set kept [net eco_event_kept_$port]
   cell eco_event_kept_${port}_and AND2x2_ASAP7_75t_R [list A $event B $clear_n Y $kept]
   set rise [net eco_event_rise_$port]
-  cell eco_event_rise_${port}_and AND3x1_ASAP7_75t_R [list A $flag B [lindex $flag_before_n $port] \
-    C $recording Y $rise]
+  cell eco_event_rise_${port}_and AND3x1_ASAP7_75t_R [list A $flag B $before_n C $recording Y $rise]
   set event_d [net eco_event_d_$port]
   cell eco_event_d_${port}_oa OA21x2_ASAP7_75t_R [list A1 $rise A2 $kept B $reset_n Y $event_d]
   cell [register_name "u_config.event_q\[$port\]" _SDFF_PP0_] SDFHx1_ASAP7_75t_R [list D $event_d QN $event_n]
@@ -331,15 +333,35 @@ dict for {name status} $statuses {
 }
 
 # CLOCK AND SCAN
-# Each new register takes the clock leaf of the nearest register of the block. The new registers
-# join the chain that enters the error register, in order of their place along the row.
+# Each new register takes the clock leaf of the nearest register of the block that no clock gate
+# drives, since the table registers of the block sit behind gates. The new registers join the chain
+# that enters the error register, in order of their place along the row.
+proc ungated {net} {
+  for {set hop 0} {$hop < 64} {incr hop} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 0
+    }
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+  return 0
+}
+
 set block_flops {}
 foreach inst [$block getInsts] {
   if {[string match u_config.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] \
-      && ![dict exists $is_new [$inst getName]]} {
+      && ![dict exists $is_new [$inst getName]] && [ungated [pin_net $inst CLK]]} {
     lappend block_flops $inst
   }
 }
+utl::report "ECO: [llength $block_flops] registers of the block on ungated clock leaves"
 set new_flops {}
 foreach inst $new_insts {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -377,21 +399,26 @@ foreach flop [lsort -command by_place $new_flops] {
 utl::report "ECO: [llength $new_flops] registers added to the chain ahead of [$error_flop getName]"
 
 # ROUTING
-# Wires of the touched nets are removed, so that the router draws each of them anew.
+# The router keeps what is left of the touched nets' wires and adds what their new pins need.
 set rerouted {}
 foreach net [concat $touched_nets $new_nets] {
-  if {[lsearch -exact $rerouted $net] >= 0} {
-    continue
-  }
-  lappend rerouted $net
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[lsearch -exact $rerouted $net] < 0} {
+    lappend rerouted $net
   }
 }
 utl::report "ECO: [llength $rerouted] nets to route"
 global_route -end_incremental
-detailed_route -output_drc $out/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+# Nets of the start give way last, so that the router routes the new wires round them.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+    if {[lsearch -exact $rerouted $net] < 0} {
+      lappend held [$net getName]
+    }
+  }
+}
+utl::report "ECO: [llength $held] nets of the start held"
+detailed_route -first_nets $held -output_drc $out/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
 set violations 0
@@ -429,7 +456,7 @@ foreach corner $::env(CORNERS) {
 }
 report_slack after
 foreach net $new_nets {
-  if {[regexp {^eco_(rdata|error|event|event_clear|settle)_d} [$net getName]]} {
+  if {[regexp {^eco_(rdata|error|event|event_clear|settle|down_before)_d} [$net getName]]} {
     foreach corner $::env(CORNERS) {
       report_checks -through [get_nets [$net getName]] -path_delay min_max -corner $corner -format end -digits 1
     }
