@@ -507,6 +507,12 @@ Every field except those of ``INFO`` is 0 after a core reset. *i* runs from 0 to
      - RO
      - ``[4:0]``
      - bit *p* is 1 while output port *p* sees a link reset
+   * - ``0x014``
+     - ``LINK_EVENT``
+     - RW1C
+     - ``[4:0]``
+     - bit *p* is set when ``LINK`` bit *p* rises, and cleared by writing 1
+       to it (from release 1.2; unmapped in 1.1)
    * - ``0x100`` + 4\ *i*
      - ``REPAIR_X[i]``
      - RW
@@ -548,6 +554,23 @@ shadow copies together, one core cycle after the write. A ``CTRL`` clear takes
 effect one core cycle after the write, and wins over every count in the same
 cycle.
 
+The core performs an access in cycle *h* + 3, where *h* is the edge at which
+the transaction's last handshake completed (or at which the write response that
+it waited for was accepted). ``LINK_EVENT`` bit *p* is set at the end of every
+core cycle in which ``LINK`` bit *p* reads 1 after reading 0 in the cycle
+before, and stays set until it is cleared. A write with ``wstrb[0]`` high
+clears each bit written as 1 at the end of cycle *h* + 4, one core cycle after
+the write. A rise in that cycle leaves the bit set, and a rise in an earlier
+cycle is cleared with it. Bits written as 0 keep their value, and a write with
+``wstrb[0]`` low changes nothing. A rise between a read and the clear that
+follows it merges into the bit that was read and is cleared with it, so
+software reads ``LINK_EVENT``, clears the bits it found, and then reads
+``LINK`` to see which links are still down.
+
+The rule for a write and a read held together applies to ``LINK_EVENT`` too. The
+clear is done first, and the read returns the bits left after it together with
+every rise recorded before the read is performed.
+
 Resets
 ------
 
@@ -585,7 +608,20 @@ Core reset alone
 * Every output credit count starts at 0, so *p*\ ``_tx_valid`` stays 0 until
   the neighbour returns credits.
 * ``AWREADY``, ``WREADY`` and ``ARREADY`` return at the first ``axi_clk`` edge
-  after core edge 5, and an access then returns the reset values.
+  after core edge 5, and an access then returns the reset values. The first
+  access is taken at edge 8 or 9 and performed in cycle 11 or 12.
+* ``LINK_EVENT`` is 0 from edge 4, and records rises from cycle 9 after the
+  release. The output's credit input holds its reset value up to cycle 5, so
+  a neighbour that was in reset with the router and still shows the code in
+  cycle 6 raises its ``LINK`` bit in cycle 8 and sets no event bit. While that
+  neighbour stays in reset, only ``LINK`` shows it. A code that starts on the
+  pins in cycle *c* of 6 or later is a new reset of the neighbour, and its bit
+  reads 1 from cycle *c* + 4. The first access reads ``LINK_EVENT`` as 0, except that it
+  can already show a code that started in cycles 6 to 8. A code that starts in
+  cycle 5 raises ``LINK`` in cycle 8 and is not recorded.
+* A write to ``LINK_EVENT`` in flight when the core domain enters reset ends
+  with SLVERR and clears nothing. This holds for a write whose data is
+  accepted after the release too, when bits have been recorded since.
 * Until software writes ``COORD``, ``ROUTE`` and the tables again, every head
   for another tile is discarded and counted.
 
@@ -597,7 +633,8 @@ AXI reset alone
   with no response. From ``axi_clk`` edge 4 the slave is cleared and
   ``BRESP``, ``RRESP`` and ``RDATA`` are 0.
 * A write that had reached the core is still performed. Configuration,
-  counters, the flit ports and the weight bus are not affected.
+  counters, ``LINK_EVENT``, the flit ports and the weight bus are not
+  affected, and ``LINK_EVENT`` records rises during the AXI reset.
 * After ``axi_rst_n`` rises, the slave keeps its reset values up to and
   including edge 5, so cycle 5 is the first cycle after the reset. It samples
   the core's reset state at edge 6, and the ready outputs are first 1 in

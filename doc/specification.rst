@@ -548,7 +548,11 @@ Ordering where requests meet
        write returns the new value
    * - AW and AR accepted on the same edge
      - the write is done first, and the read returns the written value if both
-       name one register
+       name one register. For ``LINK_EVENT`` it returns the bits left after the
+       clear and every rise recorded since
+   * - a down-flag rise and a ``LINK_EVENT`` clear of its bit in one cycle
+     - the rise wins and the bit stays set. A rise in an earlier cycle, one
+       after software read the bit included, is cleared with it
    * - a core reset during an AXI transaction
      - the transaction ends with SLVERR and read data 0 (see the interface
        document, section Resets)
@@ -575,6 +579,16 @@ at that edge, with ``cfg_tbl_we`` high for one cycle, and the master copy and
 all five shadow copies are written together at the next one. The clear bit of
 ``CTRL`` gives a one-cycle ``cfg_stat_clear`` pulse in the cycle after the
 write. Registers, fields and responses are listed in the interface document.
+
+``LINK_EVENT`` keeps one bit per output port, set by a rise of the port's down
+flag (``sa_out_down``, the signal that ``LINK`` reads). The configuration block
+keeps a copy of the five flags from the cycle before and sets a bit at the end
+of a cycle in which the flag is 1 and its copy is 0. A write of 1 loads a clear
+mask at the edge that ends the access cycle, and the mask acts at the next
+edge, as the ``CTRL`` clear does. Unlike the ``CTRL`` clear it loses to a rise
+in the same cycle, because software clears only what it has read and a rise in
+that cycle cannot have been read yet. A four-bit shift register that fills
+with ones after the reset holds the recording off up to cycle 8 (see Resets).
 
 Resets
 ------
@@ -616,6 +630,44 @@ flop.
 * An AXI reset alone clears the AXI engine. A transaction in flight is
   abandoned with no response. A request that has already been raised is always
   performed by the core, and configuration and traffic are not affected.
+
+``LINK_EVENT`` must not report the neighbours that were in reset with the
+router, since their link resets follow from the shared reset. The output
+registers ``tx_credit`` at the pins and takes the link down at the
+end of cycle *c* + 2 for a code that starts on the pins in cycle *c* (see
+Sender side), so the flag reads 1 from cycle *c* + 3. After a core reset the
+credit input register holds its reset value up to and including edge 5 and
+takes the pins first at edge 6, so the earliest code it sees is the one on the
+pins in cycle 5 (the interface document gives the code as seen from cycle 5).
+
+* A neighbour released at the same edge as the router drives the code for the
+  last time in cycle 5 (interface document, section Resets). The register
+  holds it for one cycle only, which is a resync, and the flag stays 0.
+* A neighbour released one edge later drives the code in cycles 5 and 6, and
+  the flag rises in cycle 8. A neighbour released later still gives the same
+  cycle 8, since the code is seen from cycle 6 either way.
+* A release inside a synchronizer flop's setup window adds one edge, so a
+  neighbour released at the same edge can also raise the flag in cycle 8.
+
+The latest rise for a neighbour released 0 or 1 edges after the router is
+therefore in cycle 8, and rises are recorded from cycle 9. A rise in cycle 9
+or later needs a code that starts on the pins in cycle 6 or later, which only a
+new reset of the neighbour gives. The table gives the flag's cycles as
+simulated, and run ``test=link_event`` checks ``LINK`` and ``LINK_EVENT`` in
+each case.
+
+===================================  ======================  ==============
+neighbour's code on ``tx_credit``    down flag (``LINK``)    ``LINK_EVENT``
+===================================  ======================  ==============
+up to cycle 5 (released together)    stays 0                 0
+up to cycle 6 (one edge later)       1 in cycle 8            0
+up to cycle 11 (six edges later)     1 in cycles 8 to 13     0
+from cycle 5                         1 from cycle 8          0
+from cycle 6                         1 from cycle 9          1 from cycle 10
+===================================  ======================  ==============
+
+An AXI reset alone does not touch ``LINK_EVENT``, which goes on recording
+while the engine is in reset.
 
 The cycle-by-cycle view at the ports is given in the interface document,
 section Resets.
@@ -1040,10 +1092,12 @@ Verification
 The bench drives the five links and the AXI port from neighbour models and
 checks every flit, credit pulse, counter and register read against the
 reference model. Its runs must stay within 40 s together, since sign-off's
-netlist simulations and mutants repeat them. Run ``test=errors`` ends with a
-stream that flips one wire in every flit, each input at full rate on an output
-of its own, until every input has more than 16,400 corrected flits. Bit 14 of
-the corrected counters is set nowhere else.
+netlist simulations and mutants repeat them. Run ``test=link_event`` starts
+neighbour codes on the cycle around each ``LINK_EVENT`` clear and around core
+resets, and checks the register against the model's rule for the flag's rise.
+Run ``test=errors`` ends with a stream that flips one wire in every flit, each
+input at full rate on an output of its own, until every input has more than
+16,400 corrected flits. Bit 14 of the corrected counters is set nowhere else.
 
 Sign-off draws mutants at both levels. The mutants below survive every run.
 Each was applied by hand to a copy of the RTL and simulated, and by reading
@@ -1106,6 +1160,10 @@ Known limitations
   link are closed with fillers, and every router that the fillers pass counts
   them as uncorrectable and resyncs once.
 * After a core reset the configuration is 0 and must be written again.
+* A neighbour reset whose code reaches the pins in cycle 5 after a core reset
+  of the router is not recorded in ``LINK_EVENT``, since it cannot be told
+  from a neighbour that was released with the router. ``LINK`` shows it while
+  it lasts.
 * LBDR does not cover every fault pattern. Software must choose routing bits
   that give connected, deadlock-free escape routes, and heads without a legal
   output are discarded and counted.
