@@ -32,7 +32,7 @@ layout, and it stops with a message when one of them is missing.
    * - ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` of ``hutchel_rtr``
      - ``make final-hutchel_rtr``
 
-We built the hand-off from the routed databases of runs t14 and p13 (commit
+The hand-off was built from the routed databases of runs t14 and p13 (commit
 eac8f22, the layouts of 7a2243e), on which flat timing reads setup +33.2 ps
 and hold +8.9 ps. ``make handoff`` on them ran every step below and took
 171 s, each session on four threads:
@@ -49,7 +49,11 @@ files check                                     18 s
 SDC check                                       4 s
 ==============================================  ========
 
-The SDC steps added 81 s to the target.
+The SDC steps added 81 s to the target. The reading of the delivered SDC in
+OpenSTA adds twelve sessions of 26 to 52 s (455 s in all, most of it spent
+reading the Liberty), and the files check takes 30 to 46 s with the rule on
+cells defined twice (both on the ECO'd top of release 1.2 and p13, with other
+runs beside them).
 
 Views of the top
 ----------------
@@ -414,7 +418,16 @@ in the partition). It finds the same ports with the same directions in the
 netlist, the abstract and the three Liberty files of each level, the top's
 netlist instantiating ``rtr_port`` four times, each SPEF naming its design,
 and the assembled GDS as described above. A cell below ``rtr_port`` that holds
-a shape more often than the partition's GDS fails the check.
+a shape more often than the partition's GDS fails the check, and so does any
+cell of either GDS that another cell of another name repeats whole, with the
+same shapes on every layer, each as often, and the same cells at the same
+points. Library cells that repeat or share some shapes stay apart, and the
+register file's empty cell is left out. The partition of release 1.2 is that of
+1.1, so its thirteen files (GDS, abstract, netlist, SPEF, three Liberty views
+and six SDC files) must have the SHA-256 digests listed in
+``flow/checks/handoff_rtr_port_1_1.sha256``. ``flow/checks/handoff_reference.sh``
+wrote that list from a clean checkout of release 1.1's commit 1e1eb6d, built
+by make. A file that differs, is missing or is not listed fails the check.
 
 The SDC check (``flow/checks/sdc_check.py``) compares each delivered SDC with
 the constraints it was written from. The session that writes a file also
@@ -429,6 +442,38 @@ It also fails a file that runs anything but SDC commands and the object
 queries in their brackets, takes a variable, names a path or another design,
 or creates no clock. A missing or unreadable table, a session that fails and
 a table of another level, mode or corner fail it too.
+
+OpenSTA (``sta`` 3.1.0) reads every delivered file a second time, with the
+level's ``6_final.v``, its SPEF and the Liberty of the corner (at the top with
+the partition's view of that corner), in ``flow/scripts/handoff_sdc_sta.tcl``.
+A warning while it reads the file stops the session and fails the check. Its
+worst setup and hold slack at each level, mode and corner must be met and no
+more than the same 0.5 ps below the router's from the constraints. Its
+endpoint slacks are compared with the router's too, and the endpoints that
+differ by more than 0.5 ps are listed as ``DIFFERS`` with their count and the
+largest difference, without failing the check, since they follow from how the
+two timers work:
+
+* At ports whose delay is referred to a register's clock pin, OpenSTA takes
+  that pin's clock at the same arrival on both sides of the path (late for
+  setup, early for hold), while the router's figures are lower by about the
+  spread between the pin's early and late arrival. On
+  ``ft_outer_out[47]`` of the partition at the slow corner OpenSTA reads
+  75.8 ps of setup slack against the router's 39.6 ps, and its reference pin's
+  clock arrives at 177.1 ps early and 213.1 ps late. This is the largest
+  difference in ``func``: up to 36.2 ps in the partition and 33.8 ps at the
+  top, always with more slack in OpenSTA.
+* 55 endpoints of the partition and 48 of the top are timed in one reader
+  alone in ``func``, such as the full adders' carry outputs.
+* In ``shift`` OpenSTA times 1,526 endpoints of the partition and 3,195 of the
+  top that the router does not, or the reverse, and reads up to 192 ps more
+  hold slack at registers' D pins. This was not traced further.
+
+On the views of the ECO'd top and p13 every file reads without a warning, and
+OpenSTA's worst slacks lie between 0.073 ps below the router's (the top's
+setup in ``func`` at the slow corner, 23.300 ps against 23.373 ps) and
+24.5 ps above them (the top's setup in ``func`` at the typical corner).
+The table of both readings is ``build/handoff/check/sdc.txt``.
 
 The delivered files reproduce the constraints to the 6 decimals they are
 written with, and on the databases of p13 and t14 every endpoint agreed
@@ -487,6 +532,19 @@ case is caught only by a failure that the hand-off as built does not show.
        merge wrote them
      - caught: 220 cells repeat shapes (26,940 shapes more than in
        ``rtr_port.gds``)
+   * - ``handoff.unchanged.abstract_comment.rtr_port.lef.sed``
+     - a comment line added to the partition's abstract
+     - caught: 1 of 13 files differs from release 1.1's digests
+   * - ``handoff.unchanged.first_point_moved.rtr_port.gds.py``
+     - the first point of the first shape in the partition's GDS moved by one
+       database unit
+     - caught: 1 of 13 files differs from release 1.1's digests, which leave
+       only the GDS's dates out
+   * - ``handoff.gds.top_library_cell_twice.hutchel_rtr.gds.py``
+     - the standard cell that the top alone places most often
+       (``TIELOx1_ASAP7_75t_L``) copied under another name, and every other
+       placement of it taking the copy
+     - caught: 1 cell defined again under another name
    * - ``handoff.plain.helper_sourced.rtr_port_func_slow.sdc.sed``
      - ``source /opt/signoff/sdc.tcl`` after ``current_design``, which
        changes no slack
@@ -510,13 +568,29 @@ case is caught only by a failure that the hand-off as built does not show.
      - the closing bracket of ``create_clock`` taken out, so that the timer
        cannot read the file
      - caught: the session stops and leaves no table
+   * - ``handoff.read.delay_on_missing_port.rtr_port_func_typ.sdc.sed``
+     - a minimum output delay on ``stat_corrected[16]``, a port that the
+       partition lacks
+     - caught in OpenSTA alone: its session stops on the warning and leaves
+       no table, while the router drops the line with a warning and agrees
+   * - ``handoff.worst.period_1230.hutchel_rtr_func_slow.sdc.sed``
+     - the clock period taken 20 ps below 1.25 ns
+     - caught in OpenSTA by its worst slack: setup 3.300 ps against the
+       router's 23.373 ps from the constraints; the router fails the same
+       file on its endpoints' slack
 
 A ``.sed`` case is a sed script. A ``.py`` case reads the file and writes the
 edited copy, for a GDS or for an edit that must find its values in the file
 as built, so that it holds on the next layout too. The results above are from
-the views that ``make handoff`` wrote from the databases of p13 and t14. The
-case ``stat_output_dropped`` names a port, which stays, and the others find
-what they edit. No hand-off check runs in CI, since CI builds no routed
+the views that ``make handoff`` wrote from the databases of p13 and the ECO'd
+top of release 1.2 (``make check-handoff-cases``, 14 cases, none missed). An
+output delay dropped from the file (``stat_output_dropped``) is seen by the
+router's reading alone, since OpenSTA's count of ports without delays stays at
+0 for it. The
+cases ``stat_output_dropped`` and ``delay_on_missing_port`` name a port, which
+stays, and the others find what they edit. Every SDC case is read by the
+router and by OpenSTA, and the rows above give the router's result unless
+they say otherwise. No hand-off check runs in CI, since CI builds no routed
 database.
 
 What is not checked
@@ -529,12 +603,12 @@ What is not checked
 * The arcs are compared at one point of slew and load, not over their tables.
 * Nothing checks the shift mode's timing through the views beyond their
   arcs, which the ``func`` session writes with the test controls free.
-* The SDC check times each file in the router that wrote it. A stock
-  OpenROAD (26Q2) read p12's ``rtr_port_func_slow.sdc`` once by hand, on
-  p12's ``6_final.def`` and ``6_final.spef``, with no warning, and gave setup
-  +12.345 ps and hold +28.418 ps against +12.390 and +28.431 ps in the router.
-  Neither it nor any other timer has read the files of p13 and t14, and
-  ``make handoff`` does not repeat that run.
+* The SDC check times each file in the router that wrote it and in OpenSTA.
+  A stock OpenROAD (26Q2) read p12's ``rtr_port_func_slow.sdc`` once by hand,
+  on p12's ``6_final.def`` and ``6_final.spef``, with no warning, and gave
+  setup +12.345 ps and hold +28.418 ps against +12.390 and +28.431 ps in the
+  router. No other timer has read the files of p13 and t14, and ``make
+  handoff`` does not repeat that run.
 * The SDC check compares worst slacks by endpoint. A changed port delay goes
   unseen where the port's paths are the worst at no endpoint, before or after
   the change.

@@ -120,12 +120,17 @@ liberty_check = python3 flow/checks/liberty_check.py --settings $(HANDOFF_SETTIN
     $(or $(2),$(HANDOFF)/$(word 1,$(subst :, ,$(pair)))/$(subst :,_,$(pair)).lib) \
     $(handoff_reports)/$(subst :,_,$(pair)).tsv)
 
+# The partition of release 1.2 is that of 1.1, so its files must have the digests that
+# flow/checks/handoff_reference.sh wrote from a clean checkout of 1.1's release commit.
+HANDOFF_UNCHANGED := rtr_port:flow/checks/handoff_rtr_port_1_1.sha256
+
 # $(1) options, $(2) report
 handoff_files_check = python3 flow/checks/handoff_files.py --settings $(HANDOFF_SETTINGS) --handoff $(HANDOFF) \
   --supply-layer rtr_port $(call handoff_pin_layer,rtr_port) \
-  --supply-layer hutchel_rtr $(call handoff_pin_layer,hutchel_rtr) $(1) --report $(2)
+  --supply-layer hutchel_rtr $(call handoff_pin_layer,hutchel_rtr) \
+  $(foreach pair,$(HANDOFF_UNCHANGED),--unchanged $(subst :, ,$(pair))) $(1) --report $(2)
 
-check-handoff: $(HANDOFF_FILES) $(handoff_tables)
+check-handoff: $(HANDOFF_FILES) $(handoff_tables) $(foreach pair,$(HANDOFF_UNCHANGED),$(lastword $(subst :, ,$(pair))))
 	@status=0; \
 	$(call handoff_step,Liberty check,$(call liberty_check,$(handoff_pairs),,$(handoff_reports)/liberty.txt)) \
 	  || status=1; \

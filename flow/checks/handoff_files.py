@@ -2,6 +2,7 @@
 import argparse
 import collections
 import filecmp
+import hashlib
 import re
 import sys
 import tomllib
@@ -145,6 +146,101 @@ def surplus(counts, reference):
     return sum(sum((shapes - reference.get(layer, none)).values()) for layer, shapes in counts.items())
 
 
+# A cell is defined twice when another cell holds exactly its shapes on every layer, each as often,
+# and places the same content at the same points. Library cells that repeat a shape or share shapes
+# with another cell stay apart, and empty cells, which stand for abstract macros, are left out.
+def cell_content(layout, cell, digests):
+    lines = []
+    for index in layout.layer_indexes():
+        shapes = sorted(str(shape) for shape in cell.shapes(index).each())
+        if shapes:
+            info = layout.get_info(index)
+            lines.append(f"{info.layer}/{info.datatype} " + " ".join(shapes))
+    lines += sorted(f"place {digests[instance.cell_index]} {instance.cplx_trans} {instance.na} {instance.nb} "
+                    f"{instance.a} {instance.b}" for instance in cell.each_inst())
+    return "\n".join(lines)
+
+
+def cells_twice(layout):
+    digests = {}
+    alike = collections.defaultdict(list)
+    for index in layout.each_cell_bottom_up():
+        cell = layout.cell(index)
+        digests[index] = hashlib.sha256(cell_content(layout, cell, digests).encode()).hexdigest()
+        if not cell.is_empty():
+            alike[digests[index]].append(index)
+    twice = []
+    for indexes in alike.values():
+        while len(indexes) > 1:
+            first = layout.cell(indexes[0])
+            content = cell_content(layout, first, digests)
+            same = [index for index in indexes[1:] if cell_content(layout, layout.cell(index), digests) == content]
+            if same:
+                twice.append([first.name] + [layout.cell(index).name for index in same])
+            indexes = [index for index in indexes[1:] if index not in same]
+    return sorted(twice)
+
+
+# DIGESTS
+# A GDS stores the time it was written in each library and structure header, so its digest leaves
+# those twelve date fields out and takes every other byte. Other files are taken whole.
+def gds_digest(path):
+    digest = hashlib.sha256()
+    data = Path(path).read_bytes()
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        kind = data[position + 2]
+        if length < 4 or position + length > len(data):
+            raise ValueError(f"{path}: GDS record at byte {position} runs past the file")
+        digest.update(data[position:position + 4])
+        if kind not in (0x01, 0x05):  # BGNLIB and BGNSTR hold the dates
+            digest.update(data[position + 4:position + length])
+        position += length
+        if kind == 0x04:  # ENDLIB
+            break
+    if position == 0 or data[position - length + 2] != 0x04:
+        raise ValueError(f"{path}: no ENDLIB record")
+    return digest.hexdigest()
+
+
+def file_digest(path):
+    path = Path(path)
+    return gds_digest(path) if path.suffix == ".gds" else hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+# RELEASED FILES
+# A level delivered unchanged from an earlier release: each file of the digest list must have its
+# digest (file_digest), and every file of the level in the hand-off must be named in the list.
+def check_unchanged(level, digests_path, path_of, folder, problems):
+    digests = {}
+    for number, line in enumerate(Path(digests_path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"([0-9a-f]{64})  (\S+)", line)
+        if not match:
+            raise ValueError(f"{digests_path}:{number}: '{line[:60]}' not read")
+        digests[match.group(2)] = match.group(1)
+    if not digests:
+        raise ValueError(f"{digests_path} names no file")
+    name = Path(digests_path).name
+    unnamed = sorted(path.name for path in (folder / level).iterdir() if path.is_file() and path.name not in digests)
+    if unnamed:
+        problems.fail("unchanged", f"{level}/{unnamed[0]} and {len(unnamed) - 1} more files are not in {name}")
+    changed = []
+    for file, digest in sorted(digests.items()):
+        path = path_of(level, file)
+        if not path.is_file():
+            problems.fail("unchanged", f"{level}/{file} of {name} is missing")
+        elif file_digest(path) != digest:
+            changed.append(file)
+    if changed:
+        problems.fail("unchanged", f"{level}: {len(changed)} of {len(digests)} files differ from {name}, "
+                                   f"such as {changed[0]}")
+    elif not unnamed:
+        problems.say(f"{level:<12} {len(digests)} files as in {name}")
+
+
 def boundary(layout, cell, layer):
     index = layout.find_layer(*layer)
     if index is None or cell.shapes(index).is_empty():
@@ -167,6 +263,13 @@ def check_gds(settings, levels, path_of, lefs, problems):
             problems.fail("gds", f"{path.name} has the top cells {tops}, not {level} alone")
             continue
         layouts[level] = layout
+        twice = cells_twice(layout)
+        if twice:
+            again = sum(len(names) - 1 for names in twice)
+            problems.fail("gds", f"{path.name} defines {again} {'cell' if again == 1 else 'cells'} again under "
+                                 f"another name, such as {' and '.join(twice[0])}")
+        else:
+            problems.say(f"{level:<12} GDS defines each of its {layout.cells()} cells once")
         box = boundary(layout, layout.top_cell(), tuple(settings["gds"]["boundary"]))
         if box is None:
             problems.fail("gds", f"{path.name} has no boundary on {settings['gds']['boundary']}")
@@ -228,12 +331,19 @@ def check_gds(settings, levels, path_of, lefs, problems):
 
 
 def main():
+    # flow/checks/handoff_reference.sh writes the digests of a release with this script's own rule.
+    if len(sys.argv) > 2 and sys.argv[1] == "--digest":
+        for path in sys.argv[2:]:
+            print(f"{file_digest(path)}  {Path(path).name}")
+        return 0
     parser = argparse.ArgumentParser(description="Files, abstracts, ports and GDS of the hand-off")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--handoff", required=True, help="folder of the hand-off")
     parser.add_argument("--supply-layer", nargs=2, action="append", required=True, metavar=("LEVEL", "LAYER"))
     parser.add_argument("--swap", nargs=2, action="append", default=[], metavar=("FILE", "COPY"),
                         help="read COPY in place of the hand-off's FILE")
+    parser.add_argument("--unchanged", nargs=2, action="append", default=[], metavar=("LEVEL", "DIGESTS"),
+                        help="a level whose files must have the digests of an earlier release")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -306,6 +416,8 @@ def main():
                            shallow=False):
             problems.fail("spef", f"{top}/{partition}.spef is not the partition's parasitics")
 
+        for level, digests in arguments.unchanged:
+            check_unchanged(level, digests, path_of, folder, problems)
         check_gds(settings, levels, path_of, lefs, problems)
     except (OSError, ValueError, KeyError, StopIteration) as error:
         problems.fail("read", f"{type(error).__name__}: {error}")

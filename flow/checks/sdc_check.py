@@ -108,8 +108,12 @@ def worst(slacks, side):
     return min(pair[side] for pair in slacks.values() if math.isfinite(pair[side]))
 
 
-def compare(level, mode, corner, sdc, reference, delivered, tolerance):
-    run = f"{level} {mode} {corner}"
+def timed(slacks):
+    return {endpoint for endpoint, pair in slacks.items() if any(math.isfinite(value) for value in pair)}
+
+
+def compare(run, sdc, reference, delivered, tolerance, open_timer=False):
+    level, mode, corner = run.split()[:3]
     want_missing, want = slack_table(reference, level, mode, corner)
     have_missing, have = slack_table(delivered, level, mode, corner)
     failures = []
@@ -118,14 +122,23 @@ def compare(level, mode, corner, sdc, reference, delivered, tolerance):
         if want_missing[kind] != have_missing[kind]:
             failures.append(f"FAIL delays: {run}: {have_missing[kind]} {kind} ports lack a delay in "
                             f"{Path(sdc).name}, {want_missing[kind]} in the constraints")
-    only = sorted(set(want) ^ set(have))
+    # OpenSTA also lists the pins that case analysis holds constant (the flops' SE) and the unclocked
+    # pins of the register files, without a slack, so only endpoints with a slack are matched there.
+    # The second timer's endpoint slacks are compared and reported, but not held to the tolerance: its
+    # worst setup and hold slack must be no lower than the router's by more than the tolerance, and met.
+    # The differences of the endpoints come from how the two timers work, and doc/handoff.rst gives
+    # them with their causes.
+    notes = []
+    apart_kind = "DIFFERS" if open_timer else "FAIL"
+    only = sorted(timed(want) ^ timed(have) if open_timer else set(want) ^ set(have))
     if only:
-        failures.append(f"FAIL endpoints: {run}: {len(only)} endpoints are timed in one run alone, such as {only[0]}")
+        (notes if open_timer else failures).append(
+            f"{apart_kind} endpoints: {run}: {len(only)} endpoints are timed in one run alone, such as {only[0]}")
 
     # An endpoint that one run times and the other leaves untimed counts as apart without limit.
     apart = (0.0, "-")
     over = {"setup": [], "hold": []}
-    for endpoint in sorted(set(want) & set(have)):
+    for endpoint in sorted(timed(want) & timed(have) if open_timer else set(want) & set(have)):
         for side, kind in enumerate(("setup", "hold")):
             expected, found = want[endpoint][side], have[endpoint][side]
             if math.isinf(expected) or math.isinf(found):
@@ -140,13 +153,20 @@ def compare(level, mode, corner, sdc, reference, delivered, tolerance):
     for kind, misses in over.items():
         if misses:
             _, endpoint, expected, found = max(misses)
-            failures.append(f"FAIL slack: {run}: {kind} of {len(misses)} endpoints more than {tolerance:g} ps "
-                            f"apart, the largest at {endpoint}: constraints {expected:.3f} ps, SDC {found:.3f} ps")
+            (notes if open_timer else failures).append(
+                f"{apart_kind} slack: {run}: {kind} of {len(misses)} endpoints more than {tolerance:g} ps "
+                f"apart, the largest at {endpoint}: constraints {expected:.3f} ps, SDC {found:.3f} ps")
+    if open_timer:
+        for side, kind in enumerate(("setup", "hold")):
+            expected, found = worst(want, side), worst(have, side)
+            if found < 0 or found < expected - tolerance:
+                failures.append(f"FAIL worst: {run}: worst {kind} slack {found:.3f} ps, the router's from the "
+                                f"constraints {expected:.3f} ps")
 
-    timed = sum(1 for pair in have.values() if any(math.isfinite(value) for value in pair))
-    row = (f"{timed:>6} {len(have) - timed:>7} {worst(want, 0):>9.3f} {worst(have, 0):>9.3f} "
+    count = len(timed(have))
+    row = (f"{count:>6} {len(have) - count:>7} {worst(want, 0):>9.3f} {worst(have, 0):>9.3f} "
            f"{worst(want, 1):>9.3f} {worst(have, 1):>9.3f} {apart[0]:>+8.3f}")
-    return row, failures
+    return row, failures, notes
 
 
 def main():
@@ -155,32 +175,54 @@ def main():
     parser.add_argument("--check", nargs=6, action="append", required=True,
                         metavar=("LEVEL", "MODE", "CORNER", "SDC", "REFERENCE", "DELIVERED"),
                         help="a delivered SDC, the endpoint slacks from the constraints and those from the SDC")
+    parser.add_argument("--opensta", nargs=4, action="append", default=[],
+                        metavar=("LEVEL", "MODE", "CORNER", "TABLE"),
+                        help="the endpoint slacks of a delivered SDC read in OpenSTA")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     tolerance = tomllib.loads(Path(arguments.settings).read_text())["sdc"]["tolerance_ps"]
-    report = [f"Each delivered SDC timed alone against the constraints it was written from; an endpoint whose "
-              f"setup or hold slack is more than {tolerance:g} ps apart fails. Worst slacks in ps from the "
-              f"constraints, then from the SDC; apart is the largest difference at one endpoint.",
+    report = [f"Each delivered SDC timed alone, in the router and in OpenSTA, against the constraints it was "
+              f"written from as the router times them. In the router an endpoint whose setup or hold slack "
+              f"is more than {tolerance:g} ps apart fails. In OpenSTA a worst setup or hold slack below 0 or "
+              f"more than {tolerance:g} ps below the router's fails, and endpoints that differ are listed as "
+              f"DIFFERS. Worst slacks in ps from the constraints, then from the SDC; apart is the largest "
+              f"difference at one endpoint.",
               "",
-              f"{'level':<12} {'mode':<6} {'corner':<6} {'timed':>6} {'untimed':>7} {'setup':>9} {'SDC':>9} "
-              f"{'hold':>9} {'SDC':>9} {'apart':>8}  verdict"]
-    failures = []
+              f"{'level':<12} {'mode':<6} {'corner':<6} {'reader':<8} {'timed':>6} {'untimed':>7} {'setup':>9} "
+              f"{'SDC':>9} {'hold':>9} {'SDC':>9} {'apart':>8}  verdict"]
+    second = {tuple(run[:3]): run[3] for run in arguments.opensta}
+    unmatched = set(second) - {tuple(run[:3]) for run in arguments.check}
+    failures = [f"FAIL read: {' '.join(run)}: an OpenSTA table without a delivered SDC" for run in sorted(unmatched)]
+    notes = []
     for level, mode, corner, sdc, reference, delivered in arguments.check:
-        found = []
+        readings = [("router", delivered), ("OpenSTA", second.get((level, mode, corner)))]
         try:
-            found += plain_failures(sdc, level)
-            row, more = compare(level, mode, corner, sdc, reference, delivered, tolerance)
-            found += more
-        except (Unreadable, OSError, ValueError) as error:
-            row = f"{'not read':>6}"
-            found.append(f"FAIL read: {level} {mode} {corner}: {error}")
-        report.append(f"{level:<12} {mode:<6} {corner:<6} {row}  {'FAIL' if found else 'agree'}")
-        failures += found
+            plain = plain_failures(sdc, level)
+        except OSError as error:
+            plain = [f"FAIL read: {level} {mode} {corner}: {error}"]
+        failures += plain
+        for reader, table in readings:
+            run = f"{level} {mode} {corner}" + (" in OpenSTA" if reader == "OpenSTA" else "")
+            found = list(plain)
+            more_notes = []
+            try:
+                if table is None:
+                    raise Unreadable("no OpenSTA table is given")
+                row, more, more_notes = compare(run, sdc, reference, table, tolerance,
+                                                open_timer=reader == "OpenSTA")
+                found += more
+            except (Unreadable, OSError, ValueError) as error:
+                row = f"{'not read':>6}"
+                found.append(f"FAIL read: {run}: {error}")
+            verdict = "FAIL" if found else "differs" if more_notes else "agree"
+            report.append(f"{level:<12} {mode:<6} {corner:<6} {reader:<8} {row}  {verdict}")
+            failures += found[len(plain):]
+            notes += more_notes
 
     verdict = f"SDC CHECK {'FAIL' if failures else 'PASS'}"
-    Path(arguments.report).write_text("\n".join(report + [""] + failures + [verdict]) + "\n")
-    print("\n".join(report + [""] + failures[:100] + [verdict]))
+    Path(arguments.report).write_text("\n".join(report + [""] + failures + notes + [verdict]) + "\n")
+    print("\n".join(report + [""] + failures[:100] + notes[:100] + [verdict]))
     return 1 if failures else 0
 
 
