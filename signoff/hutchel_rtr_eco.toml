@@ -17,10 +17,10 @@ except = ["u_config.event_q*", "u_config.event_clear_q*", "u_config.settle_q*", 
 reason = "the registers of the link-event register are new sinks of the clock tree"
 
 # Estimates made before the first run: 14 registers and about 50 gates, no cell of the start removed
-# or moved, and 200 nets rerouted. The registered flags of the cycle before took 10 more cells. The
-# first run rerouted 611 nets, since the router moves neighbours' wires to make room for the new
-# ones, which the estimate left out. With the start's nets giving way last, 402 remain, and the bound
-# on nets stands above that.
+# or moved, and 200 nets rerouted. Each goal stands at its estimate. The registered flags of the cycle
+# before took 10 cells more than the estimate, within the bound. The nets rerouted exceed theirs:
+# the router moves neighbours' wires to make room for the new ones, which the estimate left out, and
+# the miss is listed in signoff/pending with its figure.
 [[goal]]
 figure = "cells_added"
 max = 80
@@ -35,4 +35,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 200

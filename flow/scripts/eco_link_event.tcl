@@ -83,7 +83,8 @@ for {set bit 0} {$bit < 5} {incr bit} {
 set error_flop [register u_config.error_q]
 set reset_flop [register {u_spine_reset_pipe.chain[1]}]
 
-# Down flags of the five output ports, as LINK reads them
+# Down flags of the five output ports, as LINK reads them. The local port's flag is inverted here,
+# and its true level is found once the block's place is known.
 set flag_pins {}
 foreach port {north east south west} {
   lappend flag_pins [partition_pin_net u_port_$port sa_out_down]
@@ -112,35 +113,44 @@ proc distance {inst point} {
     + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
 }
 
-set reset_n ""
-set nearest ""
-set frontier {}
-foreach iterm [$reset_n_inverted getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-    lappend frontier $inst
-  }
-}
-while {[llength $frontier] > 0} {
-  set inst [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  set net [pin_net $inst Y]
-  set gap [distance $inst $site]
-  if {$nearest eq "" || $gap < $nearest} {
-    set nearest $gap
-    set reset_n $net
-  }
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
-      lappend frontier $load
+# The true level of a register's output: the net after an inverter on its inverted output, or after
+# a buffer below that inverter, whichever is driven nearest the given point.
+proc nearest_true_copy {inverted point} {
+  set found ""
+  set nearest ""
+  set frontier {}
+  foreach iterm [$inverted getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+      lappend frontier $inst
     }
   }
+  while {[llength $frontier] > 0} {
+    set inst [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set net [pin_net $inst Y]
+    set gap [distance $inst $point]
+    if {$nearest eq "" || $gap < $nearest} {
+      set nearest $gap
+      set found $net
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend frontier $load
+      }
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 904 "ECO: no true-level copy of [$inverted getName]"
+  }
+  utl::report "ECO: true level of [$inverted getName] taken from [$found getName],\
+ [expr {$nearest / $::dbu}] um from the block"
+  return $found
 }
-if {$reset_n eq ""} {
-  utl::error FLW 904 "ECO: no true-level copy of the spine reset"
-}
-utl::report "ECO: spine reset taken from [$reset_n getName], [expr {$nearest / $dbu}] um from the block"
+
+set reset_n [nearest_true_copy $reset_n_inverted $site]
+lset flag_pins 4 [nearest_true_copy [lindex $flag_pins 4] $site]
 
 set active_n [inverted u_config.active_q]
 set write_n [inverted u_axi_slave.write_q]
@@ -174,6 +184,14 @@ proc net {name} {
   lappend ::new_nets $net
   return $net
 }
+
+# The new logic takes the spine's reset through a buffer and an inverter of its own, so that the
+# reset tree of the start gains one load, not sixteen, and its paths keep their delay.
+set reset_tap $reset_n
+set reset_n [net eco_reset_n]
+cell eco_reset_buf BUFx2_ASAP7_75t_R [list A $reset_tap Y $reset_n]
+set reset_n_local_inverted [net eco_reset_n_inv]
+cell eco_reset_inv INVx1_ASAP7_75t_R [list A $reset_n Y $reset_n_local_inverted]
 
 # Address decode of word 5 from each address register, selected by the transfer's direction
 proc word_5 {prefix} {
@@ -222,7 +240,7 @@ for {set stage 0} {$stage < 4} {incr stage} {
   lappend settle_n $q_n
   if {$stage < 3} {
     set settle_d [net eco_settle_d_[expr {$stage + 1}]]
-    cell eco_settle_d_[expr {$stage + 1}]_nor NOR2x1_ASAP7_75t_R [list A $reset_n_inverted B $q_n Y $settle_d]
+    cell eco_settle_d_[expr {$stage + 1}]_nor NOR2x1_ASAP7_75t_R [list A $reset_n_local_inverted B $q_n Y $settle_d]
   }
 }
 set recording [net eco_recording]
@@ -232,11 +250,6 @@ cell eco_recording_inv INVx1_ASAP7_75t_R [list A [lindex $settle_n 3] Y $recordi
 set data_flops {}
 for {set port 0} {$port < 5} {incr port} {
   set flag [lindex $flag_pins $port]
-  if {$port == 4} {
-    set flag_true [net eco_local_down]
-    cell eco_local_down_inv INVx1_ASAP7_75t_R [list A $flag Y $flag_true]
-    set flag $flag_true
-  }
 
   # The flag of the cycle before is a register of its own, as in the RTL. The local port keeps
   # the same value in u_local.down_q, but sign-off proves the netlist against the RTL register by
