@@ -12,9 +12,13 @@ flat_netlists := $(flat_folder)/rtr_port.v $(flat_folder)/hutchel_rtr.v
 $(call flat_result,rtr_port,odb) $(call flat_result,hutchel_rtr,odb):
 	@echo "FAIL views: $@ is missing: build the released layout first (make final-rtr_port, make eco-hutchel_rtr)"; false
 
-$(flat_folder)/%.v: $(call flat_result,%,odb) flow/scripts/top_flat_views.tcl
+# One rule a level, since each level's released results stand in a folder of their own.
+define flat_netlist_rule
+$(flat_folder)/$(1).v: $(call flat_result,$(1),odb) flow/scripts/top_flat_views.tcl
 	@mkdir -p $(flat_folder)
-	$(call run_stage,hutchel_rtr,$* netlist,$(call flat_views_command,$<,$(flat_folder),$*))
+	$$(call run_stage,hutchel_rtr,$(1) netlist,$$(call flat_views_command,$$<,$(flat_folder),$(1)))
+endef
+$(foreach level,rtr_port hutchel_rtr,$(eval $(call flat_netlist_rule,$(level))))
 
 # $(1) partition SDC, $(2) report, $(3) top level's parasitics
 flat_check = $(call flat_timing_command,$(flat_netlists),$(3),$(call flat_result,rtr_port,spef),$(1),$(2))
