@@ -4,7 +4,9 @@ Hutchel-RTR design review
 The plan was reviewed before design work by working concrete cases through
 it, and its faults are listed below as R1 to R14. A second review of the
 reset and error handling found S1 to S4, and S5 covers the link partners after
-a short reset. Every finding is fixed as the specification now states it.
+a short reset. The review of release 1.2's link-event register, an ECO on the
+routed top of release 1.1, found E1 to E4. Every finding is fixed as the
+specification now states it.
 Bench runs are runs of the top-level testbench, selected by ``+test=``.
 
 .. list-table::
@@ -199,3 +201,57 @@ Bench runs are runs of the top-level testbench, selected by ``+test=``.
        resync request, so the link stays up and no packet is cut. A partner
        reset of one cycle is not specified (a partner's code lasts at least
        two cycles) and is not run.
+   * - E1
+     - Every output's down flag leaves a core reset at 0, so a neighbour
+       released one edge after the router still shows the code on
+       ``tx_credit`` in cycle 6, the flag rises in cycle 8 and a
+       ``LINK_EVENT`` bit would be set in cycle 9. The first read after a
+       reset would then return a bit where the interface promises reset
+       values.
+     - serious
+     - Rises are recorded from cycle 9 after the router's core reset, held
+       off by a four-bit shift register that fills with ones. A neighbour
+       released at the same edge or later sets no bit, and one held in reset
+       longer shows in ``LINK`` (specification, section Resets).
+     - bench run test=link_event on the patched sources: neighbour codes up
+       to cycles 5, 6 and 11 of the router's reset (released 0, 1 and 6
+       edges after it), codes that start in cycles 5 and 6, and the first
+       access after each reset, reading ``LINK`` or ``LINK_EVENT``. The bad
+       inputs that record from cycle 8 or 10 are caught.
+   * - E2
+     - Copying the cones of the changed read-data and error registers would
+       add some hundreds of cells through the table multiplexers and the
+       counter readback, and leave the old logic live beside the copy.
+     - serious
+     - The ECO patches the D pins of ``rdata_q[4:0]`` and ``error_q`` with
+       one gate each (and two for ``error_q``), keeping the logic of 1.1 and
+       gating the new term in, and builds only the new registers' cones. The
+       spine's reset reaches them through a buffer and an inverter of their
+       own, so that the start's reset tree gains one load.
+     - the ECO's goal on cells added (at most 80) and the equivalence check
+       of its sign-off against the patched RTL's synthesis
+   * - E3
+     - Removing gates that become dead would remove start cells, which the
+       frozen placement counts.
+     - serious
+     - The D-pin patch removes and moves no start cell. The new flops are
+       listed under ``except`` in the frozen clock tree, with their reason.
+     - the ECO sign-off's ``frozen`` check and its goals on cells removed
+       and moved (0 each)
+   * - E4
+     - A rise between firmware's read and the clear is merged into the bit
+       and cleared with it. The registered clear adds five flops to the
+       first estimate. Reusing the spine's registered down flags as the
+       flags of the cycle before was planned, but the equivalence of the RTL
+       with the patched netlist matches registers one by one and finds no
+       partner for a shared one. The same-edge rule for a write and a read
+       needed restating for a write-1-to-clear register.
+     - minor
+     - The interface document states the merge and the order read, clear,
+       then read ``LINK``. The configuration block keeps its own copy of the
+       five flags (five flops), and the specification states the write and
+       read rule for ``LINK_EVENT``. The partition's views are compared
+       whole by the top's ``levels`` check and by the hand-off.
+     - bench run test=link_event (the rise between read and clear, the write
+       and read at one edge), the ECO sign-off's ``equiv`` and ``rtl``
+       checks, ``make handoff``
