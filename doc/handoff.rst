@@ -32,9 +32,11 @@ layout, and it stops with a message when one of them is missing.
    * - ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` of ``hutchel_rtr``
      - ``make final-hutchel_rtr``
 
-The hand-off was built from the routed databases of runs t14 and p13 (commit
-eac8f22, the layouts of 7a2243e), on which flat timing reads setup +33.2 ps
-and hold +8.9 ps. ``make handoff`` on them ran every step below and took
+Release 1.2's hand-off is built from p13 and the ECO'd top (run record
+"Release 1.2: link-event register as an ECO"); the figures of this document
+are those of release 1.1 unless they name 1.2. The hand-off of 1.1 was built
+from the routed databases of runs t14 and p13 (commit eac8f22, the layouts of
+7a2243e), on which flat timing reads setup +33.2 ps and hold +8.9 ps. ``make handoff`` on them ran every step below and took
 171 s, each session on four threads:
 
 ==============================================  ========
@@ -50,10 +52,10 @@ SDC check                                       4 s
 ==============================================  ========
 
 The SDC steps added 81 s to the target. The reading of the delivered SDC in
-OpenSTA adds twelve sessions of 26 to 52 s (455 s in all, most of it spent
-reading the Liberty), and the files check takes 30 to 46 s with the rule on
-cells defined twice (both on the ECO'd top of release 1.2 and p13, with other
-runs beside them).
+OpenSTA adds twelve sessions of 24 to 54 s (470 s in all, most of it spent
+reading the Liberty), and the files check takes 49 s with the rules on cells
+defined twice and on the partition's digests (release run r4 of 1.2, with the
+ECO'd top). ``make handoff`` took 11 minutes in r4.
 
 Views of the top
 ----------------
@@ -461,7 +463,7 @@ two timers work:
   ``ft_outer_out[47]`` of the partition at the slow corner OpenSTA reads
   75.8 ps of setup slack against the router's 39.6 ps, and its reference pin's
   clock arrives at 177.1 ps early and 213.1 ps late. This is the largest
-  difference in ``func``: up to 36.2 ps in the partition and 33.8 ps at the
+  difference in ``func``: up to 36.2 ps in the partition and 33.6 ps at the
   top, always with more slack in OpenSTA.
 * 55 endpoints of the partition and 48 of the top are timed in one reader
   alone in ``func``, such as the full adders' carry outputs.
@@ -469,11 +471,16 @@ two timers work:
   top that the router does not, or the reverse, and reads up to 192 ps more
   hold slack at registers' D pins. This was not traced further.
 
-On the views of the ECO'd top and p13 every file reads without a warning, and
-OpenSTA's worst slacks lie between 0.073 ps below the router's (the top's
-setup in ``func`` at the slow corner, 23.300 ps against 23.373 ps) and
-24.5 ps above them (the top's setup in ``func`` at the typical corner).
-The table of both readings is ``build/handoff/check/sdc.txt``.
+On the views of release 1.2 (p13 and the ECO'd top of e1s, rebuilt in the
+release run r4) every file reads without a warning, and OpenSTA's worst slacks
+lie between 0.037 ps below the router's (the top's setup in ``shift`` at the
+slow corner, 1,246.375 ps against 1,246.412 ps) and 23.1 ps above them (the
+top's setup in ``func`` at the typical corner, 281.735 ps against 258.612 ps).
+At the top's slow corner in ``func`` OpenSTA reads setup +41.0 ps and hold
++27.7 ps against the router's +39.2 and +27.7 ps. The largest endpoint
+differences are 36.2 ps in the partition and 33.6 ps at the top in ``func``,
+and 192.4 ps of hold in ``shift``. The table of both readings is
+``build/handoff/check/sdc.txt``.
 
 The delivered files reproduce the constraints to the 6 decimals they are
 written with, and on the databases of p13 and t14 every endpoint agreed
@@ -575,15 +582,15 @@ case is caught only by a failure that the hand-off as built does not show.
        no table, while the router drops the line with a warning and agrees
    * - ``handoff.worst.period_1230.hutchel_rtr_func_slow.sdc.sed``
      - the clock period taken 20 ps below 1.25 ns
-     - caught in OpenSTA by its worst slack: setup 3.300 ps against the
-       router's 23.373 ps from the constraints; the router fails the same
-       file on its endpoints' slack
+     - caught in OpenSTA by its worst slack: setup 21.041 ps against the
+       router's 39.201 ps from the constraints (r4); the router fails the
+       same file on its endpoints' slack
 
 A ``.sed`` case is a sed script. A ``.py`` case reads the file and writes the
 edited copy, for a GDS or for an edit that must find its values in the file
 as built, so that it holds on the next layout too. The results above are from
 the views that ``make handoff`` wrote from the databases of p13 and the ECO'd
-top of release 1.2 (``make check-handoff-cases``, 14 cases, none missed). An
+top of release 1.2 (``make check-handoff-cases`` on the hand-off of r4, 14 cases, none missed). An
 output delay dropped from the file (``stat_output_dropped``) is seen by the
 router's reading alone, since OpenSTA's count of ports without delays stays at
 0 for it. The

@@ -26,6 +26,17 @@ p13     partition    final layout under t14, hand-off views
 p13s    partition    whole sign-off of p13 with the top's feed
 ======  ===========  ==================================================
 
+Release 1.2 delivers t14 with the ECO that adds the register ``LINK_EVENT``
+(run e1s, hand-off built in the release run r4). Its sign-off's frozen check
+holds the ports, pins, pin order, outline, placement and clock tree to t14's,
+with only the 19 new flops added to the clock tree, so every pin, layer,
+outline and grid figure below holds for 1.2, and the partition's views are
+those of 1.1 file for file. On the ECO'd top flat timing reads setup +37.1 ps
+and hold +8.9 ps at the same budgets, the top draws 307.0 mW on the workload,
+and the chain that enters ``u_config.error_q`` holds 231 flops (run record
+"Release 1.2: link-event register as an ECO"). Software sees the new register
+at ``0x014`` (interface document, section Registers).
+
 The outline of t14 is 253.26 x 124.2 um. It holds the four copies of the
 partition, 90.612 x 59.94 um each, two on either side of a 63.396 um spine,
 with a 4.32 um channel between the two copies of a side and a 3.24 um strip of

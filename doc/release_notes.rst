@@ -1,6 +1,103 @@
 Hutchel-RTR release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``LINK_EVENT``, which keeps a record of every
+link reset that firmware may miss between two polls of ``LINK``. It is made
+as an ECO on the routed top of release 1.1: the partition ``rtr_port``, its
+RTL, layout and views are unchanged, and make still rebuilds 1.1's databases
+from the committed files.
+
+================  ==========================================================
+item              value
+================  ==========================================================
+release commit    6b4cda0 (design, constraints and flow; later commits change
+                  documents only)
+release run       r4, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+                  handoff`` from a clean checkout (runs/release_1_2.rst):
+                  SIGNOFF PASS for ``rtr_port`` and 1.1's top, SIGNOFF FAIL
+                  for the ECO'd top on one open goal, every script and the
+                  hand-off pass
+deciding runs     p13s (partition, unchanged), t14s (top of 1.1, the ECO's
+                  start) and e1s (the ECO'd top)
+RTL               1.1's, frozen at 58054c1, with the patches in ``eco/``
+outline           unchanged: 253.26 x 124.2 um, 52.0% over all levels
+================  ==========================================================
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``LINK_EVENT`` at ``0x014``, RW1C, bits ``[4:0]``: bit *p* is set when
+  output port *p*'s down flag rises, and cleared by a write of 1. A rise in
+  the cycle of the clear wins. Rises are recorded from cycle 9 after a core
+  reset, so that neighbours released with the router set no bit. An AXI reset
+  keeps the bits, a core reset clears them (interface document, sections
+  Registers and Resets; specification, section Resets). In 1.1 the address was
+  unmapped and gave SLVERR; it now gives OKAY.
+* The ECO on the routed top adds 77 cells (19 flops, 58 gates), removes and
+  moves none, and leaves every start cell in place. The new flops join the
+  top's chain ahead of ``u_config.error_q`` (run record "Release 1.2:
+  link-event register as an ECO").
+* Bench: run ``test=link_event`` and the four-state check of ``LINK_EVENT``,
+  on a patched copy of the sources; 20 bad inputs of the new checks are
+  caught.
+* Hand-off: every delivered SDC is read a second time in OpenSTA, whose worst
+  slacks must be met and within 0.5 ps of the router's; the files check finds
+  a cell defined twice anywhere in a delivered GDS, and compares the
+  partition's thirteen files with release 1.1's digests.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ====================  ====================
+item                                1.1 (t14s, r3)        1.2 (e1s, r4)
+==================================  ====================  ====================
+top setup, slow corner (``func``)   +54.1 ps              +54.1 ps
+top setup, typical, fast corner     +283.2 ps, +340.5 ps  +282.0 ps, +339.3 ps
+top hold, fast corner               +10.1 ps              +10.1 ps
+flat timing setup, hold             +33.2 ps, +8.9 ps     +37.1 ps, +8.9 ps
+loop registers' skew (30 ps)        20.2 ps               20.2 ps
+top power on the workload           307.0 mW              307.0 mW
+top drop                            1.90%                 1.90%
+cells at the top, placed            28,411                28,488 (77 added, 0
+                                                          removed, 0 moved)
+registers at the top                4,974                 4,993
+top wire                            401,476 um            403,063 um
+nets rerouted by the ECO            \-                    473 (estimate 200)
+SLVT share, all levels              12.1%                 12.1%
+coverage, top, lines and branches   96.4%, 96.1%          96.4%, 96.2%
+mutants, top                        28 of 30, 18 of 20    28 of 30, 18 of 20
+partition                           p13s: +6.8 ps,        unchanged: the same
+                                    +0.5 ps, 60.2 mW      thirteen files
+==================================  ====================  ====================
+
+Every figure through the register files rests on their typical-only timing
+view, and power and drop take them at their Liberty power, so those figures
+are estimates, as in 1.1.
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+* ``signoff/pending`` holds one row: the ECO rerouted 473 nets (77 new, 45
+  with changed connections, 351 neighbours moved by the router) against the
+  estimate of 200 made before its first run, which left out the neighbours.
+  The ECO'd top therefore passes every check of its sign-off but this goal,
+  and is not signed off under the release bars.
+* OpenSTA's reading of the delivered SDC meets the router's worst slacks
+  within 0.04 ps below and 23.1 ps above, but single endpoints differ by up
+  to 36.2 ps in ``func`` and 192.4 ps in ``shift``; the ``shift`` differences
+  were not traced (hand-off notes, section SDC check).
+* For the next release of the base: a minimum input delay for ``local_*``,
+  ``scan_in`` and ``s_axi_*`` agreed with the tile's integration, which would
+  remove most of the top's hold buffers on those inputs (run record
+  "Release 1.2: link-event register as an ECO", section Buffers of the top in
+  release 1.1).
+* Six mutants survive, as in 1.1 (the ECO'd top draws the same four at the
+  top). None is proved equivalent.
+* One RC set serves every corner, so each level has one SPEF.
+
 Release 1.1
 -----------
 

@@ -417,3 +417,25 @@ each run is the file named in the last column.
      - 0
      - as p13 and t14
      - release_1_1.rst
+   * - e1s
+     - hutchel_rtr (ECO)
+     - 38ad6df
+     - ECO of release 1.2 on the routed top of 1.1 (77 cells added, none removed or moved, 473 nets rerouted), whole sign-off with --record: SIGNOFF OPEN, every check passes but the goal on nets rerouted (estimate 200)
+     - +54.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,023 + 1,226 and four partitions
+     - release_1_2.rst
+   * - r4
+     - both and ECO
+     - 6b4cda0
+     - make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout, release 1.2: SIGNOFF PASS for rtr_port and 1.1's top, SIGNOFF FAIL for the ECO'd top on its open goal (nets rerouted), every script and the hand-off pass
+     - +6.8, +54.1 and +54.1
+     - 0
+     - +0.5, +10.1 and +10.1
+     - 0
+     - 0
+     - as p13, t14 and e1s
+     - release_1_2.rst
