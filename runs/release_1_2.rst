@@ -62,8 +62,8 @@ Every object is found by name in the database. The stage:
 * routes incrementally, with the start's nets routed first, then places fillers,
   connects supplies, and writes the database, DEF, netlist, SPEF and GDS.
 
-The stage takes about 70 s on eight threads, and its log ends with ``ECO:
-done``, which make checks.
+The stage takes about 65 s on eight threads and the GDS merge 30 s, and the
+stage's log ends with ``ECO: done``, which make checks.
 
 .. image:: ../doc/images/hutchel_rtr_eco_area.png
    :width: 500
@@ -88,12 +88,14 @@ routing violations        0           0
 ========================  ==========  ========================================
 
 The estimate left out the neighbours' wires that the router moves to make
-room for the new ones near the configuration block. Its first run rerouted
-611 nets. Routing the start's nets first brought this to 402 with 75 cells;
-the reset buffer and inverter (see below) took it to 473. The goal stands at
-the estimate, and the miss is listed in ``signoff/pending``.
+room for the new ones near the configuration block. Trials of the stage
+before the start's nets were routed first rerouted about 611 nets. A sign-off
+trial with them routed first and 75 cells counted 462 (75 new, 45 changed,
+342 neighbours), and the reset buffer and inverter (see below) took it to
+473. The goal stands at the estimate, and the miss is listed in
+``signoff/pending``.
 
-The ECO's own logic adds 11.6 um2 of cell area (4,011.5 to 4,023.1 um2).
+The ECO adds 11.8 um2 of cell area to the top's own (4,011.5 to 4,023.2 um2).
 
 Slack before and after
 ----------------------
@@ -112,7 +114,8 @@ last register of the reset pipe three. In the router's own timing of the
 hand-off session (slow corner, ``func``), the paths through the reset tree lost
 up to 147.5 ps, ``u_switch_alloc.g_output[1].u_arbiter.priority_q[4]`` fell
 from 169.4 ps to 23.4 ps, and 1,129 endpoints lost more than 5 ps, although
-sign-off's slack moved by 0.03 ps and every check passed. With the buffer and
+sign-off's worst slack moved by 0.03 ps and its timing and electrical checks
+passed. With the buffer and
 inverter of its own the same paths lose up to 38.4 ps (the first new
 register's scan input on the pipe's last register, 15 ps, and the buffer's pin
 and wire on ``_11942_``, 17 ps) and keep at least 131 ps; 1,108 endpoints lose
