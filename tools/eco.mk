@@ -13,3 +13,8 @@ eco_stage_command = ECO_START=$(CURDIR)/$(1) ECO_RESULTS=$(CURDIR)/$(2) ECO_WIND
   LOG_DIR=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=eco > $(3)/eco.out 2>&1; \
   grep -q '^\[INFO FLW-0000\] ECO: done\|^ECO: done' $(3)/eco.log && ! grep -q '^\[ERROR' $(3)/eco.log \
   || { tail -30 $(3)/eco.log; false; }
+
+# Routing guides of a database, a line a box
+# $(1) database, $(2) table
+eco_guides_command = GUIDES_DB=$(1) GUIDES_TABLE=$(2) $(LAYOUT_EXE) -threads 1 -no_init -no_splash -exit \
+  flow/scripts/net_guides.tcl > $(2:.txt=.log) 2>&1 || { tail -20 $(2:.txt=.log); false; }
