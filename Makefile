@@ -353,11 +353,12 @@ build/hutchel_rtr_eco/synth/netlist.v: build/hutchel_rtr_eco/stamps/synth.sha256
 
 # ECO STAGE
 # A scripted stage on the routed top of release 1.1 adds the new registers and their logic, places
-# them with every start cell locked, routes the nets it touched, fills and connects the supplies.
+# them with every start cell locked on the free sites of a 24 um window that the fewest start wires
+# cross, routes the nets it touched with the other start wires held, fills and connects the supplies.
 # Its results stand beside the start's, and the GDS is merged as the flow's final stage does.
 ECO_RESULTS := build/hutchel_rtr/results/eco
 ECO_START := build/hutchel_rtr/results/base
-ECO_WINDOW := 12
+ECO_WINDOW := 24
 eco_scripts := flow/scripts/eco_link_event.tcl flow/scripts/global_route.tcl flow/scripts/upper_metal_rc.tcl tools/eco.mk
 
 build/hutchel_rtr/stamps/eco.sha256: FORCE
@@ -386,11 +387,43 @@ $(CURDIR)/$(ECO_RESULTS)/eco_cells.txt:
 
 doc/images/hutchel_rtr_eco_area.png: $(CURDIR)/$(ECO_RESULTS)/eco_cells.txt flow/scripts/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(call picture_lefs,hutchel_rtr)" DEF_FILE=$(ECO_RESULTS)/6_final.def \
-	  ECO_CELLS=$< PICTURE_CELLS='eco_* u_config.event_* u_config.settle_*' PICTURE_MARGIN=6 \
+	  ECO_CELLS=$< PICTURE_CELLS='eco_* u_config.event_* u_config.settle_* u_config.down_before_*' PICTURE_MARGIN=6 \
 	  PICTURE_RESOLUTION=0.03 PICTURE=$@ openroad -gui -no_init -no_splash -exit flow/scripts/eco_picture.tcl \
 	  > build/hutchel_rtr/logs/eco/picture.log 2>&1 || { tail -20 build/hutchel_rtr/logs/eco/picture.log; false; }
 
 doc-pictures: doc/images/hutchel_rtr_eco_area.png
+
+# REROUTED NETS
+# The start nets whose wires the ECO changed, sorted by cause from both DEFs and both databases'
+# guides, and a picture of the wire that changed round the block.
+ECO_REPORTS := build/hutchel_rtr/reports/eco
+eco_reroute_inputs := $(ECO_START)/6_final.def $(ECO_RESULTS)/6_final.def
+
+$(ECO_REPORTS)/start_guides.txt: $(ECO_START)/6_final.odb flow/scripts/net_guides.tcl
+	@mkdir -p $(ECO_REPORTS)
+	@$(call eco_guides_command,$<,$@)
+
+$(ECO_REPORTS)/eco_guides.txt: $(ECO_RESULTS)/6_final.odb flow/scripts/net_guides.tcl
+	@mkdir -p $(ECO_REPORTS)
+	@$(call eco_guides_command,$<,$@)
+
+$(ECO_REPORTS)/reroutes.txt: $(eco_reroute_inputs) $(ECO_REPORTS)/start_guides.txt $(ECO_REPORTS)/eco_guides.txt \
+    flow/scripts/eco_reroutes.py
+	python3 flow/scripts/eco_reroutes.py --start $(word 1,$^) --eco $(word 2,$^) --lef $(synth_lefs) \
+	  --start-guides $(word 3,$^) --eco-guides $(word 4,$^) --out $(ECO_REPORTS)/reroutes.tsv > $@.part
+	@mv $@.part $@; cat $@
+
+.PHONY: eco-reroutes
+eco-reroutes: $(ECO_REPORTS)/reroutes.txt
+
+# The area round the configuration block, clipped at the die's north edge
+ECO_PICTURE_AREA := 112 98 148 124.2
+doc/images/hutchel_rtr_eco_reroutes.png: $(CURDIR)/$(ECO_RESULTS)/eco_cells.txt flow/scripts/eco_reroute_picture.py \
+    flow/scripts/eco_reroutes.py
+	$(PICTURE_PYTHON) flow/scripts/eco_reroute_picture.py --start $(ECO_START)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	  --lef $(synth_lefs) --area $(ECO_PICTURE_AREA) --out $@
+
+doc-pictures: doc/images/hutchel_rtr_eco_reroutes.png
 
 build/eco/hutchel_rtr.json: $(ECO_TREE)/design.json
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \

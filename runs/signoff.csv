@@ -27,14 +27,14 @@ hutchel_rtr-eco,die_area_um2,31454.9
 hutchel_rtr-eco,die_aspect_ratio,2.03913
 hutchel_rtr-eco,excepted_endpoints,16
 hutchel_rtr-eco,exceptions,8
-hutchel_rtr-eco,hold_slack_ns,0.010101
+hutchel_rtr-eco,hold_slack_ns,0.010102
 hutchel_rtr-eco,max_delays_ns,1.25
 hutchel_rtr-eco,period_ns,1.25
-hutchel_rtr-eco,power_mw,306.998
-hutchel_rtr-eco,setup_slack_ns,0.054141
+hutchel_rtr-eco,power_mw,307.005
+hutchel_rtr-eco,setup_slack_ns,0.053433
 hutchel_rtr-eco,synth_cells,18659
 hutchel_rtr-eco,timed_endpoints,27168
-hutchel_rtr-eco,wire_length_um,403063
+hutchel_rtr-eco,wire_length_um,402984
 rtr_port,bench_head_latency_cycles,5
 rtr_port,bench_throughput_pct,100
 rtr_port,bench_workload_end_ns,1618.1

@@ -303,8 +303,11 @@ patch_d $error_flop eco_error_d AND2x2_ASAP7_75t_R [list A @OLD B $error_clear]
 utl::report "ECO: [llength $new_insts] cells and [llength $new_nets] nets added"
 
 # PLACEMENT
-# Every start cell is locked. The fillers near the block give way, the new cells are legalized
-# from the block's centre, and the gaps are filled again.
+# Every start cell is locked and the fillers in the window give way. The detailed router holds the
+# start's wires, and a new pin under a held wire on M1 or M2 has no access. Each new cell therefore
+# takes the free sites that the fewest start nets cross on those layers and their vias, weighed
+# against its distance from the pins it connects to, and only the nets that still cross a new cell
+# are free to move.
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new [$inst getName] 1
@@ -312,6 +315,7 @@ foreach inst $new_insts {
 set half [expr {round($::env(ECO_WINDOW) * $dbu / 2)}]
 set window [list [expr {[lindex $site 0] - $half}] [expr {[lindex $site 1] - $half}] \
   [expr {[lindex $site 0] + $half}] [expr {[lindex $site 1] + $half}]]
+lassign $window window_x0 window_y0 window_x1 window_y1
 set statuses [dict create]
 set fillers_removed 0
 foreach inst [$block getInsts] {
@@ -320,8 +324,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[string match FILLER_* $name] && [$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 2] \
-      && [$box yMax] > [lindex $window 1] && [$box yMin] < [lindex $window 3]} {
+  if {[string match FILLER_* $name] && [$box xMax] > $window_x0 && [$box xMin] < $window_x1 \
+      && [$box yMax] > $window_y0 && [$box yMin] < $window_y1} {
     odb::dbInst_destroy $inst
     incr fillers_removed
     continue
@@ -331,16 +335,217 @@ foreach inst [$block getInsts] {
 }
 utl::report "ECO: $fillers_removed fillers removed in a window of $::env(ECO_WINDOW) um"
 
-foreach inst $new_insts {
-  $inst setLocation [lindex $site 0] [lindex $site 1]
-  $inst setPlacementStatus PLACED
+# Rows of the window
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $window_y0 || [$box yMax] > $window_y1} {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set first [expr {max(0, int(ceil(double($window_x0 - $origin) / $site_width)))}]
+  set last [expr {min([$row getSiteCount], int(floor(double($window_x1 - $origin) / $site_width)))}]
+  lappend rows [list [$box yMin] [$box yMax] $origin $first $last [$row getOrient]]
 }
-detailed_placement
+
+proc row_sites {row x0 x1} {
+  lassign $row y0 y1 origin first last
+  set from [expr {max($first, int(floor(double($x0 - $origin) / $::site_width)))}]
+  set to [expr {min($last - 1, int(ceil(double($x1 - $origin) / $::site_width)) - 1)}]
+  return [list $from $to]
+}
+
+# Free sites: not under a start cell, a fence or a blockage
+array set free {}
+for {set r 0} {$r < [llength $rows]} {incr r} {
+  lassign [lindex $rows $r] y0 y1 origin first last
+  for {set i $first} {$i < $last} {incr i} {
+    set free($r,$i) 1
+  }
+}
+proc take_box {x0 y0 x1 y1} {
+  for {set r 0} {$r < [llength $::rows]} {incr r} {
+    set row [lindex $::rows $r]
+    if {$y1 <= [lindex $row 0] || $y0 >= [lindex $row 1]} {
+      continue
+    }
+    lassign [row_sites $row $x0 $x1] from to
+    for {set i $from} {$i <= $to} {incr i} {
+      unset -nocomplain ::free($r,$i)
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > $window_x0 && [$box xMin] < $window_x1 && [$box yMax] > $window_y0 && [$box yMin] < $window_y1} {
+    take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+foreach region [$block getRegions] {
+  foreach boundary [$region getBoundaries] {
+    take_box [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Start nets over each site on the pin-access layers. The touched nets are routed again anyway.
+set rerouted_names [dict create]
+foreach net [concat $touched_nets $new_nets] {
+  dict set rerouted_names [$net getName] 1
+}
+set access_layers {M1 M2}
+set halo [expr {round(0.1 * $dbu)}]
+array set crossing {}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $rerouted_names [$net getName]]} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[[$shape getTechVia] getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni $access_layers || [$shape xMax] < $window_x0 || [$shape xMin] > $window_x1 \
+        || [$shape yMax] < $window_y0 || [$shape yMin] > $window_y1} {
+      continue
+    }
+    for {set r 0} {$r < [llength $rows]} {incr r} {
+      set row [lindex $rows $r]
+      if {[$shape yMax] < [lindex $row 0] || [$shape yMin] > [lindex $row 1]} {
+        continue
+      }
+      lassign [row_sites $row [expr {[$shape xMin] - $halo}] [expr {[$shape xMax] + $halo}]] from to
+      for {set i $from} {$i <= $to} {incr i} {
+        lappend crossing($r,$i) [$net getName]
+      }
+    }
+  }
+}
+
+# Pins of a cell's nets that stand already: start cells, partitions and new cells placed before
+set placed [dict create]
+proc anchors {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {$owner eq $inst || ([dict exists $::is_new [$owner getName]] && ![dict exists $::placed [$owner getName]])} {
+        continue
+      }
+      set box [$other getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  return $points
+}
+
+# A start net that a new cell frees costs as much as 5 um of wire.
+set crossing_cost 5.0
+set freed [dict create]
+set unplaced $new_insts
+while {[llength $unplaced] > 0} {
+  set inst ""
+  set most -1
+  foreach candidate $unplaced {
+    set count [expr {[llength [anchors $candidate]] / 2}]
+    if {$count > $most} {
+      set most $count
+      set inst $candidate
+    }
+  }
+  set unplaced [lsearch -all -inline -not -exact $unplaced $inst]
+  set points [anchors $inst]
+  set target_x [lindex $site 0]
+  set target_y [lindex $site 1]
+  if {[llength $points] > 0} {
+    set target_x 0
+    set target_y 0
+    foreach {x y} $points {
+      set target_x [expr {$target_x + $x}]
+      set target_y [expr {$target_y + $y}]
+    }
+    set target_x [expr {$target_x * 2 / [llength $points]}]
+    set target_y [expr {$target_y * 2 / [llength $points]}]
+  }
+
+  set width [expr {int(ceil(double([[$inst getMaster] getWidth]) / $site_width))}]
+  set height [[$inst getMaster] getHeight]
+  set options {}
+  for {set r 0} {$r < [llength $rows]} {incr r} {
+    lassign [lindex $rows $r] y0 y1 origin first last
+    set run 0
+    for {set i $first} {$i < $last} {incr i} {
+      set run [expr {[info exists free($r,$i)] ? $run + 1 : 0}]
+      if {$run >= $width} {
+        set left [expr {$i - $width + 1}]
+        set x [expr {$origin + $left * $site_width + $width * $site_width / 2}]
+        set gap [expr {double(abs($x - $target_x) + abs(($y0 + $y1) / 2 - $target_y)) / $dbu}]
+        lappend options [list $gap $r $left]
+      }
+    }
+  }
+  if {[llength $options] == 0} {
+    utl::error FLW 907 "ECO: no free sites for [$inst getName] in the window"
+  }
+  set best ""
+  set best_cost 0
+  foreach option [lsort -real -index 0 $options] {
+    lassign $option gap r left
+    if {$best ne "" && $gap >= $best_cost} {
+      break
+    }
+    set nets [dict create]
+    for {set i $left} {$i < $left + $width} {incr i} {
+      if {[info exists crossing($r,$i)]} {
+        foreach name $crossing($r,$i) {
+          if {![dict exists $freed $name]} {
+            dict set nets $name 1
+          }
+        }
+      }
+    }
+    set cost [expr {$gap + $crossing_cost * [dict size $nets]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [list $r $left [dict keys $nets]]
+      set best_cost $cost
+    }
+  }
+  lassign $best r left names
+  lassign [lindex $rows $r] y0 y1 origin first last orient
+  $inst setOrient $orient
+  $inst setLocation [expr {$origin + $left * $site_width}] $y0
+  $inst setPlacementStatus PLACED
+  dict set placed [$inst getName] 1
+  for {set i $left} {$i < $left + $width} {incr i} {
+    unset free($r,$i)
+  }
+  foreach name $names {
+    dict set freed $name 1
+  }
+}
+
 set farthest 0
 foreach inst $new_insts {
   set farthest [expr {max($farthest, [distance $inst $site])}]
 }
 utl::report "ECO: new cells placed up to [expr {double($farthest) / $dbu}] um from the block's centre"
+utl::report "ECO: [dict size $freed] start nets cross new cells on [join $access_layers { or }] and are free to move"
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
@@ -421,18 +626,22 @@ foreach net [concat $touched_nets $new_nets] {
 }
 utl::report "ECO: [llength $rerouted] nets to route"
 global_route -end_incremental
-# Nets of the start give way last, so that the router routes the new wires round them.
+# Every other net of the start is held as special wiring, which the router neither moves nor
+# reroutes, and is released after the route.
 set held {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK"} {
-    if {[lsearch -exact $rerouted $net] < 0} {
-      lappend held [$net getName]
-    }
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL" \
+      && [lsearch -exact $rerouted $net] < 0 && ![dict exists $freed [$net getName]]} {
+    $net setSpecial
+    lappend held $net
   }
 }
 utl::report "ECO: [llength $held] nets of the start held"
-detailed_route -first_nets $held -output_drc $out/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+detailed_route -output_drc $out/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
 
 set violations 0
 if {[file exists $out/eco_route_drc.rpt]} {
@@ -480,9 +689,14 @@ set figures [open $out/eco_figures.txt w]
 puts $figures "cells added [llength $new_insts]"
 puts $figures "nets added [llength $new_nets]"
 puts $figures "nets routed [llength $rerouted]"
+puts $figures "start nets free to move [dict size $freed]"
+puts $figures "start nets held [llength $held]"
 puts $figures "fillers removed $fillers_removed"
 puts $figures "routing violations $violations"
 close $figures
+set free_nets [open $out/eco_free_nets.txt w]
+puts $free_nets [join [lsort [dict keys $freed]] "\n"]
+close $free_nets
 set cells [open $out/eco_cells.txt w]
 foreach inst $new_insts {
   set box [$inst getBBox]
