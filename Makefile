@@ -418,7 +418,7 @@ eco-reroutes: $(ECO_REPORTS)/reroutes.txt
 
 # The area round the configuration block, clipped at the die's north edge
 ECO_PICTURE_AREA := 112 98 148 124.2
-doc/images/hutchel_rtr_eco_reroutes.png: $(CURDIR)/$(ECO_RESULTS)/eco_cells.txt flow/scripts/eco_reroute_picture.py \
+doc/images/hutchel_rtr_eco_reroutes.png: $(CURDIR)/$(ECO_RESULTS)/eco_cells.txt flow/scripts/eco_reroute_picture.py flow/scripts/gds_picture.py \
     flow/scripts/eco_reroutes.py
 	$(PICTURE_PYTHON) flow/scripts/eco_reroute_picture.py --start $(ECO_START)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
 	  --lef $(synth_lefs) --area $(ECO_PICTURE_AREA) --out $@

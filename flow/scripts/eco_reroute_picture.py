@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 from eco_reroutes import cell_sizes, geometry, read_def
+from gds_picture import show_layer
 
 # Drawing layers and colours, the last on top
 START_CELL = (1, "#d5dbe2", "#b8c2cc", 0, 0)
@@ -80,13 +81,7 @@ def main():
     index = view.show_layout(layout, False)
     view.clear_layers()
     for number, fill, frame, dither, width in (START_CELL, NEW_CELL, NEW_WIRE, REMOVED, ADDED):
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/0@{index + 1}"
-        node.fill_color = int(fill[1:], 16)
-        node.frame_color = int(frame[1:], 16)
-        node.dither_pattern = dither
-        node.width = width
-        view.insert_layer(view.end_layers(), node)
+        show_layer(view, f"{number}/0@{index + 1}", fill, frame, dither, width)
     view.max_hier()
     area = db.DBox(*args.area)
     view.zoom_box(area)

@@ -39,6 +39,16 @@ def macro_sizes(paths):
     return sizes
 
 
+def show_layer(view, source, fill, frame, dither, width):
+    node = lay.LayerPropertiesNode()
+    node.source = source
+    node.fill_color = int(fill[1:], 16)
+    node.frame_color = int(frame[1:], 16)
+    node.dither_pattern = dither
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -81,13 +91,7 @@ def main():
             (SLVT, "#e0782f", "#e0782f", 0, 0),
             (MACRO, "#2b3f8c", "#10183a", 0, 1),
             (DIE, "#ffffff", "#c0202a", 1, 2)):
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/{datatype}@{index + 1}"
-        node.fill_color = int(fill[1:], 16)
-        node.frame_color = int(frame[1:], 16)
-        node.dither_pattern = dither
-        node.width = width
-        view.insert_layer(view.end_layers(), node)
+        show_layer(view, f"{number}/{datatype}@{index + 1}", fill, frame, dither, width)
     view.max_hier()
 
     # A margin of 1% keeps the die's outline inside the picture.
