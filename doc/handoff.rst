@@ -32,9 +32,9 @@ layout, and it stops with a message when one of them is missing.
    * - ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` of ``hutchel_rtr``
      - ``make final-hutchel_rtr``
 
-Release 1.2's hand-off is built from p13 and the ECO'd top (run record
-"Release 1.2: link-event register as an ECO"); the figures of this document
-are those of release 1.1 unless they name 1.2. The hand-off of 1.1 was built
+Release 1.2.1's hand-off is built from p13 and the ECO'd top of e2 (run
+record "Release 1.2.1: rerouted nets and the shift SDC"); the figures of this
+document are those of release 1.1 unless they name a later release. The hand-off of 1.1 was built
 from the routed databases of runs t14 and p13 (commit eac8f22, the layouts of
 7a2243e), on which flat timing reads setup +33.2 ps and hold +8.9 ps. ``make handoff`` on them ran every step below and took
 171 s, each session on four threads:
@@ -220,8 +220,22 @@ with its reference register, and the resets' ``set_max_delay`` and
 or a path. The two header lines name the writing tool and the libraries by
 file name. The partition's files hold its budgets.
 
+In ``shift`` the constraints hold ``test_mode`` at 1, and with it the ``SE``
+pin of every clock gate (64 in the partition, 130 at the top). An ASAP7 clock
+gate has an unconditional ``CLK`` to ``GCLK`` arc and two conditional ones that
+carry the falling edge alone, and OpenSTA turns the unconditional arc off
+while a condition holds. A gate held open would then pass no rising edge
+there, and every register behind it would go untimed. The writing session
+therefore moves the constant from the port to its loads other than the gates'
+``SE`` pins (the copies' ``test_mode`` pins at the top, none in the partition)
+and turns off each gate's ``CLK`` to ``SE`` check with ``set_disable_timing``,
+as the constant did. It stops if any gate pin is still held at 1. The router
+times the rewritten file as it times the constraints, and the ``func`` files
+are not touched.
+
 The helper picks the reference register at the corner that is loaded, and it
-picks a different register at each corner (p13 and t14):
+picks a different register at each corner (p13 and the ECO'd top of release
+1.2.1):
 
 ===============  ===========  ===============================================
 level            clock        reference register (``.../CLK``), slow / fast /
@@ -230,15 +244,18 @@ level            clock        reference register (``.../CLK``), slow / fast /
 ``rtr_port``     core_clk     ``u_logic.g_vc[2].u_vc.u_queue.storage[208]``,
                               ``u_logic.g_vc[0].u_vc.u_queue.storage[28]``,
                               ``u_logic.u_translate.below_q[40]``
-``hutchel_rtr``  core_clk     ``u_config.g_entry[6].x_q[7]``,
-                              ``u_local.g_vc[0].u_vc.u_queue.storage[196]``,
-                              ``u_wbus_pipe.stage1_q[196]``
-``hutchel_rtr``  axi_clk      ``u_axi_slave.rdata_q[12]``,
-                              ``u_axi_slave.wdata_q[9]``,
+``hutchel_rtr``  core_clk     ``u_local.u_translate.g_dimension[1].``
+                              ``g_entry[9].threshold_q[3]``,
+                              ``u_local.g_vc[3].u_vc.u_queue.storage[273]``,
+                              ``u_local.g_vc[0].u_vc.u_queue.storage[105]``
+``hutchel_rtr``  axi_clk      ``u_axi_slave.wdata_q[25]``,
+                              ``u_axi_slave.rdata_q[11]``,
                               ``u_axi_slave.wdata_q[10]``
 ===============  ===========  ===============================================
 
-Both modes pick the same registers. One file for a mode does not serve all
+Both modes pick the same registers. The top's register at the slow corner
+stands behind a clock gate, which is one more reason for the rewrite of
+``test_mode`` above. One file for a mode does not serve all
 three corners: with the slow corner's register at the fast corner, the
 partition's worst ``func`` setup slack moved from +63.1 to +62.6 ps, its hold
 slack from +1.8 to +1.3 ps, and one endpoint by 7.9 ps (p13). The hand-off
@@ -424,12 +441,17 @@ a shape more often than the partition's GDS fails the check, and so does any
 cell of either GDS that another cell of another name repeats whole, with the
 same shapes on every layer, each as often, and the same cells at the same
 points. Library cells that repeat or share some shapes stay apart, and the
-register file's empty cell is left out. The partition of release 1.2 is that of
-1.1, so its thirteen files (GDS, abstract, netlist, SPEF, three Liberty views
-and six SDC files) must have the SHA-256 digests listed in
+register file's empty cell is left out. The partition of release 1.2.1 is that
+of 1.1, so its files must have the SHA-256 digests listed in
 ``flow/checks/handoff_rtr_port_1_1.sha256``. ``flow/checks/handoff_reference.sh``
-wrote that list from a clean checkout of release 1.1's commit 1e1eb6d, built
-by make. A file that differs, is missing or is not listed fails the check.
+wrote that list of thirteen files (GDS, abstract, netlist, SPEF, three Liberty
+views and six SDC files) from a clean checkout of release 1.1's commit
+1e1eb6d, built by make. A file that differs, is missing or is not listed fails
+the check. The three ``shift`` SDC files are written anew since 1.2.1 (see
+Plain SDC), and ``[[files.rewritten]]`` in ``flow/checks/handoff.toml`` lists
+them with that reason: their digests are not compared, and each must differ
+from 1.1's. An entry without a reason, or one whose pattern matches no file,
+fails the check.
 
 The SDC check (``flow/checks/sdc_check.py``) compares each delivered SDC with
 the constraints it was written from. The session that writes a file also
@@ -439,7 +461,8 @@ no tree flag and nothing sourced, and times the level at the same corner. Each
 session lists every endpoint's worst setup and hold slack and counts the input
 and output ports that ``check_setup`` finds without a delay. The check fails
 when any endpoint's setup or hold slack differs by more than 0.5 ps, when an
-endpoint is timed in one run and not in the other, or when the counts differ.
+endpoint has a slack in one run and not in the other, or when the counts
+differ.
 It also fails a file that runs anything but SDC commands and the object
 queries in their brackets, takes a variable, names a path or another design,
 or creates no clock. A missing or unreadable table, a session that fails and
@@ -450,37 +473,49 @@ level's ``6_final.v``, its SPEF and the Liberty of the corner (at the top with
 the partition's view of that corner), in ``flow/scripts/handoff_sdc_sta.tcl``.
 A warning while it reads the file stops the session and fails the check. Its
 worst setup and hold slack at each level, mode and corner must be met and no
-more than the same 0.5 ps below the router's from the constraints. Its
-endpoint slacks are compared with the router's too, and the endpoints that
-differ by more than 0.5 ps are listed as ``DIFFERS`` with their count and the
-largest difference, without failing the check, since they follow from how the
-two timers work:
+more than the same 0.5 ps below the router's from the constraints. An
+endpoint that one reader times and the other does not fails the check, in
+either mode, unless ``[[sdc.one_reader]]`` in ``flow/checks/handoff.toml``
+lists its class with the reader, a name pattern and the cause (reported as
+``LISTED``). Its endpoint slacks are compared with the router's too, and the
+endpoints that differ by more than 0.5 ps are listed as ``DIFFERS`` with their
+count and the largest difference, without failing the check:
 
-* At ports whose delay is referred to a register's clock pin, OpenSTA takes
-  that pin's clock at the same arrival on both sides of the path (late for
-  setup, early for hold), while the router's figures are lower by about the
-  spread between the pin's early and late arrival. On
+* ``tool:`` at ports whose delay is referred to a register's clock pin,
+  OpenSTA takes that pin's clock late for setup and early for hold, where the
+  capturing side's early and late arrival belong, so its slack there is higher
+  by about the spread between the pin's early and late arrival.
+  ``tests/cases/opensta/reference_pin_output`` shows it on two registers. On
   ``ft_outer_out[47]`` of the partition at the slow corner OpenSTA reads
   75.8 ps of setup slack against the router's 39.6 ps, and its reference pin's
   clock arrives at 177.1 ps early and 213.1 ps late. This is the largest
-  difference in ``func``: up to 36.2 ps in the partition and 33.6 ps at the
-  top, always with more slack in OpenSTA.
-* 55 endpoints of the partition and 48 of the top are timed in one reader
-  alone in ``func``, such as the full adders' carry outputs.
-* In ``shift`` OpenSTA times 1,526 endpoints of the partition and 3,195 of the
-  top that the router does not, or the reverse, and reads up to 192 ps more
-  hold slack at registers' D pins. This was not traced further.
+  difference: up to 36.2 ps in the partition and 38.4 ps at the top, always
+  with more slack in OpenSTA. It also sets the partition's worst setup slack
+  in OpenSTA 12.0 to 22.6 ps above the router's, in both modes.
+* At registers and the copies' pins OpenSTA differs by up to 24.6 ps of setup
+  and 22.7 ps of hold, since the router corrects a cell's delay when several
+  of its inputs switch together and OpenSTA does not.
+* The full adders' carry outputs (``CON``, 55 in the partition and 48 at the
+  top, in both modes) are timed by the router alone, which lists an output
+  pin that drives no net as an endpoint with the slack of the paths through
+  it. OpenSTA times those paths at their endpoints. This is the one listed
+  class.
 
-On the views of release 1.2 (p13 and the ECO'd top of e1s, rebuilt in the
-release run r4) every file reads without a warning, and OpenSTA's worst slacks
-lie between 0.037 ps below the router's (the top's setup in ``shift`` at the
-slow corner, 1,246.375 ps against 1,246.412 ps) and 23.1 ps above them (the
-top's setup in ``func`` at the typical corner, 281.735 ps against 258.612 ps).
-At the top's slow corner in ``func`` OpenSTA reads setup +41.0 ps and hold
-+27.7 ps against the router's +39.2 and +27.7 ps. The largest endpoint
-differences are 36.2 ps in the partition and 33.6 ps at the top in ``func``,
-and 192.4 ps of hold in ``shift``. The table of both readings is
-``build/handoff/check/sdc.txt``.
+``tests/cases/opensta/clock_gate_held`` shows OpenSTA's reading of a clock
+gate held open (``tool:``, worked round in the plain SDC as described there),
+and ``make check-opensta-cases`` runs both cases and fails once a fault no
+longer shows. Before the rewrite OpenSTA left 1,526 endpoints of the
+partition and 3,195 of the top untimed in ``shift``, all behind clock gates
+but the ``CON`` pins, and read up to 192 ps more hold slack at registers
+whose worst path starts behind a gate.
+
+On the views of release 1.2.1 (p13 and the ECO'd top of e2) every file reads
+without a warning. In ``shift`` both readers' worst slacks at the top agree
+within 0.04 ps, and the partition's hold within 0.02 ps. OpenSTA's worst
+slacks lie between 0.037 ps below the router's (the top's setup in ``shift``
+at the slow corner, 1,246.354 ps against 1,246.391 ps) and 24.5 ps above them
+(the top's setup in ``func`` at the typical corner, 284.128 ps against
+259.678 ps). The table of both readings is ``build/handoff/check/sdc.txt``.
 
 The delivered files reproduce the constraints to the 6 decimals they are
 written with, and on the databases of p13 and t14 every endpoint agreed
@@ -494,28 +529,30 @@ level         mode   corner  timed   untimed  setup       SDC         hold     S
 ``rtr_port``  func   slow    7,687   1        +5.620      +5.620      +24.396  +24.396  0.000
 ``rtr_port``  func   fast    7,687   1        +63.133     +63.133     +1.830   +1.830   0.000
 ``rtr_port``  func   typ     7,687   1        +46.022     +46.022     +15.745  +15.745  0.000
-``rtr_port``  shift  slow    7,687   1        +1,273.384  +1,273.384  +24.396  +24.396  0.000
-``rtr_port``  shift  fast    7,687   1        +1,323.133  +1,323.133  +1.830   +1.830   0.000
-``rtr_port``  shift  typ     7,687   1        +1,306.023  +1,306.023  +15.745  +15.745  0.000
-``hutchel``   func   slow    13,594  1,045    +39.217     +39.217     +25.693  +25.693  0.000
-``hutchel``   func   fast    13,594  1,045    +321.674    +321.674    +10.373  +10.373  0.000
-``hutchel``   func   typ     13,594  1,045    +259.305    +259.305    +17.475  +17.475  0.000
-``hutchel``   shift  slow    13,594  1,045    +1,246.388  +1,246.388  +25.693  +25.693  0.000
-``hutchel``   shift  fast    13,594  1,045    +1,246.538  +1,246.538  +10.373  +10.373  0.000
-``hutchel``   shift  typ     13,594  1,045    +1,245.671  +1,245.671  +17.475  +17.475  0.000
+``rtr_port``  shift  slow    7,687   65       +1,273.384  +1,273.384  +24.396  +24.396  0.000
+``rtr_port``  shift  fast    7,687   65       +1,323.133  +1,323.133  +1.830   +1.830   0.000
+``rtr_port``  shift  typ     7,687   65       +1,306.023  +1,306.023  +15.745  +15.745  0.000
+``hutchel``   func   slow    13,632  1,045    +38.516     +38.516     +29.950  +29.950  0.000
+``hutchel``   func   fast    13,632  1,045    +321.836    +321.836    +10.373  +10.373  0.000
+``hutchel``   func   typ     13,632  1,045    +259.678    +259.678    +17.465  +17.465  0.000
+``hutchel``   shift  slow    13,632  1,175    +1,246.391  +1,246.391  +29.950  +29.950  0.000
+``hutchel``   shift  fast    13,632  1,175    +1,246.538  +1,246.538  +10.373  +10.373  0.000
+``hutchel``   shift  typ     13,632  1,175    +1,245.672  +1,245.672  +17.465  +17.465  0.000
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
 
 The slacks are in ps, first from the constraints and then from the delivered
 SDC, and apart is the largest difference at one endpoint. ``hutchel`` stands
-for ``hutchel_rtr``. The table is the SDC check's report on the views of p13
-and t14. The untimed endpoints have no slack in either run. The top's are the
-1,024 weight-bus feedthrough outputs of the four copies, whose paths the
-partition's Liberty carries as arcs through the copy, the write clock pins of
-the twelve register files and the nine unread AXI inputs. The partition's is
-the ``SN`` output of the full adder ``_13535_``, which drives no net. These
-figures come from the router's timing of the routed database with its own
-extraction, not from sign-off's, so they are not the sign-off slacks of the
-README.
+for ``hutchel_rtr``. The table is the router's part of the SDC check's report
+on the views of p13 and the ECO'd top of e2. The untimed endpoints have no
+slack. The top's are the 1,024 weight-bus feedthrough outputs of the four
+copies, whose paths the partition's Liberty carries as arcs through the copy,
+the write clock pins of the twelve register files and the nine unread AXI
+inputs, and in ``shift`` also the clock gates' ``SE`` pins, whose checks the
+file turns off (130). The partition's is the ``SN`` output of the full adder
+``_13535_``, which drives no net, and in ``shift`` its 64 gates' ``SE`` pins.
+These figures come from the router's timing of the routed database with its
+own extraction, not from sign-off's, so they are not the sign-off slacks of
+the README.
 
 Each check has a bad input in ``tests/cases``, and
 ``make check-handoff-cases`` runs them on copies of the hand-off's files. A
@@ -541,11 +578,11 @@ case is caught only by a failure that the hand-off as built does not show.
        ``rtr_port.gds``)
    * - ``handoff.unchanged.abstract_comment.rtr_port.lef.sed``
      - a comment line added to the partition's abstract
-     - caught: 1 of 13 files differs from release 1.1's digests
+     - caught: 1 of 10 files differs from release 1.1's digests
    * - ``handoff.unchanged.first_point_moved.rtr_port.gds.py``
      - the first point of the first shape in the partition's GDS moved by one
        database unit
-     - caught: 1 of 13 files differs from release 1.1's digests, which leave
+     - caught: 1 of 10 files differs from release 1.1's digests, which leave
        only the GDS's dates out
    * - ``handoff.gds.top_library_cell_twice.hutchel_rtr.gds.py``
      - the standard cell that the top alone places most often
@@ -558,11 +595,16 @@ case is caught only by a failure that the hand-off as built does not show.
      - caught: line 7 names a path, and runs ``source``
    * - ``handoff.slack.period_1240.hutchel_rtr_func_slow.sdc.sed``
      - ``core_clk`` at 1240 ps instead of 1250 ps
-     - caught: setup of 13,590 endpoints apart, ``s_axi_rdata[3]`` 1028.3 ps
-       against 1008.3 ps
+     - caught: setup of 13,628 endpoints apart, ``s_axi_rdata[20]`` 1024.7 ps
+       against 1004.7 ps
    * - ``handoff.delays.stat_output_dropped.rtr_port_shift_fast.sdc.sed``
      - the maximum output delay of ``stat_corrected[0]`` taken out
      - caught: 1 output port without a delay against 0, and its setup untimed
+   * - ``handoff.endpoints.test_mode_held_at_gates.rtr_port_shift_slow.sdc.sed``
+     - ``test_mode`` held at 1 at the port again, as the constraints hold it,
+       so that every clock gate's ``SE`` pin is held
+     - caught in OpenSTA: 1,471 endpoints timed in the router alone in no
+       listed class
    * - ``handoff.slack.reference_pin_dropped.rtr_port_func_typ.sdc.sed``
      - every input delay without its reference register, so that it counts
        from the ideal clock edge
@@ -582,15 +624,16 @@ case is caught only by a failure that the hand-off as built does not show.
        no table, while the router drops the line with a warning and agrees
    * - ``handoff.worst.period_1230.hutchel_rtr_func_slow.sdc.sed``
      - the clock period taken 20 ps below 1.25 ns
-     - caught in OpenSTA by its worst slack: setup 21.041 ps against the
-       router's 39.201 ps from the constraints (r4); the router fails the
-       same file on its endpoints' slack
+     - caught in OpenSTA by its worst slack: setup 20.685 ps against the
+       router's 38.516 ps from the constraints; the router fails the same
+       file on its endpoints' slack
 
 A ``.sed`` case is a sed script. A ``.py`` case reads the file and writes the
 edited copy, for a GDS or for an edit that must find its values in the file
 as built, so that it holds on the next layout too. The results above are from
 the views that ``make handoff`` wrote from the databases of p13 and the ECO'd
-top of release 1.2 (``make check-handoff-cases`` on the hand-off of r4, 14 cases, none missed). An
+top of release 1.2.1 (``make check-handoff-cases`` on the hand-off of e2, 15
+cases, none missed). An
 output delay dropped from the file (``stat_output_dropped``) is seen by the
 router's reading alone, since OpenSTA's count of ports without delays stays at
 0 for it. The
@@ -610,6 +653,8 @@ What is not checked
 * The arcs are compared at one point of slew and load, not over their tables.
 * Nothing checks the shift mode's timing through the views beyond their
   arcs, which the ``func`` session writes with the test controls free.
+* ``make check-opensta-cases`` is not part of ``make handoff``, and runs
+  OpenSTA's two faults on their own few cells.
 * The SDC check times each file in the router that wrote it and in OpenSTA.
   A stock OpenROAD (26Q2) read p12's ``rtr_port_func_slow.sdc`` once by hand,
   on p12's ``6_final.def`` and ``6_final.spef``, with no warning, and gave

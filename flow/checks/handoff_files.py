@@ -2,6 +2,7 @@
 import argparse
 import collections
 import filecmp
+import fnmatch
 import hashlib
 import re
 import sys
@@ -211,8 +212,17 @@ def file_digest(path):
 
 # RELEASED FILES
 # A level delivered unchanged from an earlier release: each file of the digest list must have its
-# digest (file_digest), and every file of the level in the hand-off must be named in the list.
-def check_unchanged(level, digests_path, path_of, folder, problems):
+# digest (file_digest), and every file of the level in the hand-off must be named in the list. A file
+# that a later release writes anew is listed in the settings with its reason, and must then differ.
+def rewritten_files(settings, level):
+    entries = settings["files"].get("rewritten", [])
+    for number, entry in enumerate(entries, 1):
+        if set(entry) != {"level", "pattern", "reason"} or not str(entry["reason"]).strip():
+            raise ValueError(f"files.rewritten entry {number} needs a level, a pattern and a reason, and nothing else")
+    return [entry for entry in entries if entry["level"] == level]
+
+
+def check_unchanged(level, digests_path, path_of, folder, problems, rewritten):
     digests = {}
     for number, line in enumerate(Path(digests_path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -227,18 +237,31 @@ def check_unchanged(level, digests_path, path_of, folder, problems):
     unnamed = sorted(path.name for path in (folder / level).iterdir() if path.is_file() and path.name not in digests)
     if unnamed:
         problems.fail("unchanged", f"{level}/{unnamed[0]} and {len(unnamed) - 1} more files are not in {name}")
+    anew = {}
+    for entry in rewritten:
+        found = [file for file in digests if fnmatch.fnmatchcase(file, entry["pattern"])]
+        if not found:
+            problems.fail("unchanged", f"{level}: files.rewritten names {entry['pattern']}, which no file of {name} matches")
+        for file in found:
+            anew[file] = entry
     changed = []
     for file, digest in sorted(digests.items()):
         path = path_of(level, file)
         if not path.is_file():
             problems.fail("unchanged", f"{level}/{file} of {name} is missing")
-        elif file_digest(path) != digest:
+        elif file in anew and file_digest(path) == digest:
+            problems.fail("unchanged", f"{level}/{file} is listed as written anew, but has its digest in {name}")
+        elif file not in anew and file_digest(path) != digest:
             changed.append(file)
     if changed:
-        problems.fail("unchanged", f"{level}: {len(changed)} of {len(digests)} files differ from {name}, "
+        problems.fail("unchanged", f"{level}: {len(changed)} of {len(digests) - len(anew)} files differ from {name}, "
                                    f"such as {changed[0]}")
     elif not unnamed:
-        problems.say(f"{level:<12} {len(digests)} files as in {name}")
+        problems.say(f"{level:<12} {len(digests) - len(anew)} files as in {name}")
+    for entry in rewritten:
+        count = sum(1 for file in anew if anew[file] is entry)
+        if count:
+            problems.say(f"{level:<12} {count} files written anew ({entry['pattern']}): {entry['reason']}")
 
 
 def boundary(layout, cell, layer):
@@ -417,7 +440,7 @@ def main():
             problems.fail("spef", f"{top}/{partition}.spef is not the partition's parasitics")
 
         for level, digests in arguments.unchanged:
-            check_unchanged(level, digests, path_of, folder, problems)
+            check_unchanged(level, digests, path_of, folder, problems, rewritten_files(settings, level))
         check_gds(settings, levels, path_of, lefs, problems)
     except (OSError, ValueError, KeyError, StopIteration) as error:
         problems.fail("read", f"{type(error).__name__}: {error}")

@@ -110,3 +110,24 @@ handoff_sdc_case = log=$(handoff_case_folder)/$(1).log; baseline=$(handoff_repor
   else \
     echo "NOT CAUGHT $(1), see $$log"; exit 1; \
   fi
+
+# OPENSTA'S OWN FAULTS
+# Each tests/cases/opensta/NAME.tcl times a few ASAP7 cells in OpenSTA and exits 0 while the fault
+# that it names still shows. A case that no longer shows its fault fails, so that the plain SDC's
+# workaround or the difference listed for it can go.
+handoff_opensta_cases := $(wildcard tests/cases/opensta/*.tcl)
+
+.PHONY: check-opensta-cases
+check-opensta-cases:
+	@test -n "$(handoff_opensta_cases)" || { echo "no tests/cases/opensta/*.tcl to run"; false; }
+	@mkdir -p $(handoff_case_folder); gone=0; \
+	for case in $(handoff_opensta_cases); do \
+	  name=$$(basename $$case .tcl); log=$(handoff_case_folder)/opensta.$$name.log; \
+	  if LIB_NLDM=$(LIB_NLDM) timeout 300 $(HANDOFF_STA) -no_init -no_splash -exit $$case > $$log 2>&1; then \
+	    echo "shown $$name: $$(grep '^SHOWN' $$log | cut -d' ' -f2-)"; \
+	  else \
+	    echo "NOT SHOWN $$name, see $$log"; gone=$$((gone + 1)); \
+	  fi; \
+	done; \
+	echo "$(words $(handoff_opensta_cases)) OpenSTA faults, $$gone not shown"; \
+	[ $$gone -eq 0 ]

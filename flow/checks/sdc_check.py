@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -112,33 +113,67 @@ def timed(slacks):
     return {endpoint for endpoint, pair in slacks.items() if any(math.isfinite(value) for value in pair)}
 
 
-def compare(run, sdc, reference, delivered, tolerance, open_timer=False):
+# CLASSES TIMED IN ONE READER
+def endpoint_classes(settings):
+    classes = settings["sdc"].get("one_reader", [])
+    for number, entry in enumerate(classes, 1):
+        if entry.get("reader") not in ("router", "OpenSTA") or not entry.get("pattern") \
+                or not str(entry.get("reason", "")).strip() or set(entry) - {"reader", "pattern", "reason"}:
+            raise Unreadable(f"sdc.one_reader entry {number} needs a reader (router or OpenSTA), a pattern "
+                             f"and a reason, and nothing else")
+    return classes
+
+
+def one_reader(run, router_only, opensta_only, classes):
+    failures = []
+    notes = []
+    for reader, endpoints in (("router", router_only), ("OpenSTA", opensta_only)):
+        unlisted = set(endpoints)
+        for entry in classes:
+            if entry["reader"] != reader:
+                continue
+            found = {endpoint for endpoint in unlisted if fnmatch.fnmatchcase(endpoint, entry["pattern"])}
+            if found:
+                notes.append(f"LISTED endpoints: {run}: {len(found)} endpoints are timed in the {reader} alone "
+                             f"as {entry['pattern']}, such as {min(found)}: {entry['reason']}")
+            unlisted -= found
+        if unlisted:
+            failures.append(f"FAIL endpoints: {run}: {len(unlisted)} endpoints are timed in the {reader} alone "
+                            f"in no listed class, such as {min(unlisted)}")
+    return failures, notes
+
+
+def compare(run, sdc, reference, delivered, tolerance, classes=None):
     level, mode, corner = run.split()[:3]
     want_missing, want = slack_table(reference, level, mode, corner)
     have_missing, have = slack_table(delivered, level, mode, corner)
     failures = []
+    open_timer = classes is not None
 
     for kind in ("input", "output"):
         if want_missing[kind] != have_missing[kind]:
             failures.append(f"FAIL delays: {run}: {have_missing[kind]} {kind} ports lack a delay in "
                             f"{Path(sdc).name}, {want_missing[kind]} in the constraints")
-    # OpenSTA also lists the pins that case analysis holds constant (the flops' SE) and the unclocked
-    # pins of the register files, without a slack, so only endpoints with a slack are matched there.
-    # The second timer's endpoint slacks are compared and reported, but not held to the tolerance: its
-    # worst setup and hold slack must be no lower than the router's by more than the tolerance, and met.
-    # The differences of the endpoints come from how the two timers work, and doc/handoff.rst gives
-    # them with their causes.
+    # An endpoint without a slack counts as no endpoint. The written file turns off the clock gates'
+    # checks on a pin that the constraints hold, and the router then lists that pin without a slack.
+    # Endpoints that OpenSTA and the router time apart fail unless the settings list their class.
+    # OpenSTA's endpoint slacks are reported but not held to the tolerance: its worst setup and hold
+    # slack must be met and no lower than the router's by more than the tolerance.
     notes = []
     apart_kind = "DIFFERS" if open_timer else "FAIL"
-    only = sorted(timed(want) ^ timed(have) if open_timer else set(want) ^ set(have))
-    if only:
-        (notes if open_timer else failures).append(
-            f"{apart_kind} endpoints: {run}: {len(only)} endpoints are timed in one run alone, such as {only[0]}")
+    if open_timer:
+        more, notes = one_reader(run, timed(want) - timed(have), timed(have) - timed(want), classes)
+        failures += more
+    else:
+        only = sorted(timed(want) ^ timed(have))
+        if only:
+            failures.append(f"FAIL endpoints: {run}: {len(only)} endpoints are timed in one run alone, "
+                            f"such as {only[0]}")
 
     # An endpoint that one run times and the other leaves untimed counts as apart without limit.
     apart = (0.0, "-")
     over = {"setup": [], "hold": []}
-    for endpoint in sorted(timed(want) & timed(have) if open_timer else set(want) & set(have)):
+    for endpoint in sorted(timed(want) & timed(have)):
         for side, kind in enumerate(("setup", "hold")):
             expected, found = want[endpoint][side], have[endpoint][side]
             if math.isinf(expected) or math.isinf(found):
@@ -181,12 +216,20 @@ def main():
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    tolerance = tomllib.loads(Path(arguments.settings).read_text())["sdc"]["tolerance_ps"]
+    settings = tomllib.loads(Path(arguments.settings).read_text())
+    tolerance = settings["sdc"]["tolerance_ps"]
+    try:
+        classes = endpoint_classes(settings)
+    except Unreadable as error:
+        Path(arguments.report).write_text(f"FAIL settings: {error}\nSDC CHECK FAIL\n")
+        print(f"FAIL settings: {error}\nSDC CHECK FAIL")
+        return 1
     report = [f"Each delivered SDC timed alone, in the router and in OpenSTA, against the constraints it was "
               f"written from as the router times them. In the router an endpoint whose setup or hold slack "
               f"is more than {tolerance:g} ps apart fails. In OpenSTA a worst setup or hold slack below 0 or "
-              f"more than {tolerance:g} ps below the router's fails, and endpoints that differ are listed as "
-              f"DIFFERS. Worst slacks in ps from the constraints, then from the SDC; apart is the largest "
+              f"more than {tolerance:g} ps below the router's fails, an endpoint timed in one reader alone "
+              f"fails unless the settings list its class (LISTED), and endpoint slacks that differ are listed "
+              f"as DIFFERS. Worst slacks in ps from the constraints, then from the SDC; apart is the largest "
               f"difference at one endpoint.",
               "",
               f"{'level':<12} {'mode':<6} {'corner':<6} {'reader':<8} {'timed':>6} {'untimed':>7} {'setup':>9} "
@@ -210,7 +253,7 @@ def main():
                 if table is None:
                     raise Unreadable("no OpenSTA table is given")
                 row, more, more_notes = compare(run, sdc, reference, table, tolerance,
-                                                open_timer=reader == "OpenSTA")
+                                                classes if reader == "OpenSTA" else None)
                 found += more
             except (Unreadable, OSError, ValueError) as error:
                 row = f"{'not read':>6}"

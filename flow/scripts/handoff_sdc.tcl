@@ -50,8 +50,78 @@ foreach pin [sta::endpoints] {
 close $table
 file rename -force $::env(SDC_TABLE).part $::env(SDC_TABLE)
 
+# CLOCK GATES HELD OPEN
+# OpenSTA turns off a cell's unconditional arc while the condition of another arc between the same
+# pins holds, and the ASAP7 clock gates' conditional CLK to GCLK arcs carry the falling edge alone.
+# A gate with ENA or SE held at 1 then passes no rising edge in OpenSTA, and the registers behind it
+# go untimed. The written file therefore holds the port's constant on its other loads, and turns off
+# the gate's check on that pin, as the constant did.
+proc held_gate_pins {} {
+  set held {}
+  foreach gate [get_cells -filter is_clock_gate *] {
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+      if {![get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held $pin
+      }
+    }
+  }
+  return $held
+}
+
+proc driving_port {pin} {
+  while {true} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return [get_full_name [get_ports -of_objects $net]]
+    }
+    set cell [get_property $driver instance]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      puts "[get_full_name $pin] is held through [get_full_name $cell], which this script does not follow"
+      exit 1
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+proc loads {net} {
+  set found {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      lappend found {*}[loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 # PLAIN SDC
 if {$writing} {
+  foreach name [lsort -unique [lmap pin [held_gate_pins] {driving_port $pin}]] {
+    set port [get_ports $name]
+    set holds [lmap pin [loads [get_nets -of_objects $port]] {list $pin [sta::pin_sim_logic_value $pin]}]
+    unset_case_analysis $port
+    set gates 0
+    foreach hold $holds {
+      lassign $hold pin value
+      set cell [get_property $pin instance]
+      if {[get_property $cell is_clock_gate]} {
+        set clock [get_pins -of_objects $cell -filter "is_clock"]
+        set_disable_timing -from [get_property $clock name] -to [get_property $pin name] $cell
+        incr gates
+      } else {
+        set_case_analysis $value $pin
+      }
+    }
+    puts "$name: held at [expr {[llength $holds] - $gates}] other loads, check on $gates clock gate pins off"
+  }
+  foreach pin [held_gate_pins] {
+    puts "[get_full_name $pin] is still held at 1"
+    exit 1
+  }
+
   write_sdc -digits 6 $::env(SDC_WRITE).part
   file rename -force $::env(SDC_WRITE).part $::env(SDC_WRITE)
 }
