@@ -26,16 +26,18 @@ p13     partition    final layout under t14, hand-off views
 p13s    partition    whole sign-off of p13 with the top's feed
 ======  ===========  ==================================================
 
-Release 1.2 delivers t14 with the ECO that adds the register ``LINK_EVENT``
-(run e1s, hand-off built in the release run r4). Its sign-off's frozen check
+Release 1.2.1 delivers t14 with the ECO that adds the register ``LINK_EVENT``
+(run e2s, hand-off built in the release run r5). Its sign-off's frozen check
 holds the ports, pins, pin order, outline, placement and clock tree to t14's,
 with only the 19 new flops added to the clock tree, so every pin, layer,
-outline and grid figure below holds for 1.2, and the partition's views are
-those of 1.1 file for file. On the ECO'd top flat timing reads setup +37.1 ps
+outline and grid figure below holds for 1.2.1. The partition's views are those
+of 1.1 file for file, but for the three plain SDC files of ``shift``, whose
+test-mode constant now sits on the loads other than the clock gates (hand-off
+notes, section Plain SDC). On the ECO'd top flat timing reads setup +37.1 ps
 and hold +8.9 ps at the same budgets, the top draws 307.0 mW on the workload,
 and the chain that enters ``u_config.error_q`` holds 231 flops (run record
-"Release 1.2: link-event register as an ECO"). Software sees the new register
-at ``0x014`` (interface document, section Registers).
+"Release 1.2.1: rerouted nets and the shift SDC"). Software sees the new
+register at ``0x014`` (interface document, section Registers).
 
 The outline of t14 is 253.26 x 124.2 um. It holds the four copies of the
 partition, 90.612 x 59.94 um each, two on either side of a 63.396 um spine,
@@ -507,6 +509,13 @@ partition views      GDS, abstract, Liberty, netlist, parasitics and budgets
 pin order            the pin order table, generated from the top's final
                      DEF and held to it at sign-off
 ===================  ==========================================================
+
+In the ``shift`` files, ``test_mode``'s constant sits on its loads other than
+the clock gates' ``SE`` pins, whose checks are off, because OpenSTA passes no
+rising edge through an ASAP7 clock gate held open there. A timer that reads
+``-reference_pin`` as OpenSTA 3.1.0 does finds up to 38 ps more slack at the
+ports whose delay is referred to a register's clock pin than our router does
+(hand-off notes, section Checks).
 
 Timing through the register-file macros rests on a typical-only model, so
 every view's figures through them are estimates until a full set of corners is

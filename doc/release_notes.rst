@@ -1,6 +1,83 @@
 Hutchel-RTR release notes
 =========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 brings the ECO of release 1.2 within its goal on rerouted nets,
+so that the ECO'd top is signed off under the release bars, and makes the
+plain SDC of ``shift`` read alike in the router and in OpenSTA. The function,
+the patch in ``eco/``, the partition's layout and the top of 1.1 are those of
+1.2.
+
+================  ==========================================================
+item              value
+================  ==========================================================
+release commit    8e19866 (design, constraints and flow; later commits
+                  change documents only)
+release run       r5, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+                  handoff`` from a clean checkout beside the reference lock
+                  (runs/release_1_2_1.rst): SIGNOFF PASS for ``rtr_port``,
+                  1.1's top and the ECO'd top, every script and the hand-off
+                  pass
+deciding runs     p13s (partition), t14s (top of 1.1, the ECO's start) and
+                  e2s (the ECO'd top)
+RTL               1.1's, frozen at 58054c1, with the patches in ``eco/``
+outline           unchanged: 253.26 x 124.2 um, 52.0% over all levels
+================  ==========================================================
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* The ECO stage places each new cell on the free sites of a 24 um window
+  round the configuration block that the fewest start nets cross on M1 and
+  M2, weighed against its distance from its pins, and holds every other start
+  net while it routes. It reroutes 176 nets (77 new, 45 with changed
+  connections, 54 start nets moved) where 1.2 rerouted 473, against the goal
+  of 200. The new cells, registers and connections are those of 1.2.
+* In the plain SDC of ``shift``, ``test_mode`` is held at its loads other than
+  the clock gates' ``SE`` pins, whose checks are turned off, so that OpenSTA
+  times the registers behind the gates. The partition's three ``shift`` files
+  change with this. Its other ten files keep release 1.1's digests.
+* The hand-off's SDC check fails on an endpoint that one reader times alone,
+  unless its class is listed with its cause. Two faults of OpenSTA are shown
+  on a few cells in ``tests/cases/opensta``.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ====================  ====================
+item                                1.2 (e1s, r4)         1.2.1 (e2s, r5)
+==================================  ====================  ====================
+nets rerouted by the ECO (200)      473                   176
+cells added, removed, moved         77, 0, 0              77, 0, 0
+top setup, slow corner (``func``)   +54.1 ps              +53.4 ps
+top setup, typical, fast corner     +282.0 ps, +339.3 ps  +283.6 ps, +340.8 ps
+top hold, fast corner               +10.1 ps              +10.1 ps
+flat timing setup, hold             +37.1 ps, +8.9 ps     +37.1 ps, +8.9 ps
+loop registers' skew (30 ps)        20.2 ps               21.0 ps
+top power on the workload           307.0 mW              307.0 mW
+top drop                            1.90%                 1.90%
+top wire                            403,063 um            402,984 um
+ECO'd top under the release bars    SIGNOFF FAIL (goal)   SIGNOFF PASS (r5)
+shift, OpenSTA's endpoints apart    1,526 and 3,195       55 and 48 (listed)
+shift, OpenSTA's worst hold apart   up to 3.1 ps          up to 0.02 ps
+==================================  ====================  ====================
+
+Open items of 1.2.1
+~~~~~~~~~~~~~~~~~~~
+
+* ``tool:`` OpenSTA reads an output delay referred to a register's clock pin
+  with that pin's late arrival for setup and early arrival for hold. Its
+  slacks at such ports are up to 36.2 ps (partition) and 38.4 ps (top) above
+  the router's, and the partition's worst setup slack 12.0 to 22.6 ps above
+  (hand-off notes, section Checks).
+* For the next release of the base: a minimum input delay for ``local_*``,
+  ``scan_in`` and ``s_axi_*`` agreed with the tile's integration (run record
+  "Release 1.2: link-event register as an ECO").
+* Six mutants survive, as in 1.2. None is proved equivalent.
+* One RC set serves every corner, so each level has one SPEF.
+
 Release 1.2
 -----------
 

@@ -439,3 +439,25 @@ each run is the file named in the last column.
      - 0
      - as p13, t14 and e1s
      - release_1_2.rst
+   * - e2s
+     - hutchel_rtr (ECO)
+     - be30b8d
+     - second attempt at the ECO's rerouted nets: new cells on the free sites of a 24 um window that the fewest start wires cross, every other start net held in the route (77 cells added, none removed or moved, 176 nets rerouted), whole sign-off with --record: SIGNOFF PASS
+     - +53.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,023 + 1,226 and four partitions
+     - release_1_2_1.rst
+   * - r5
+     - both and ECO
+     - 8e19866
+     - make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout beside the reference lock, release 1.2.1: SIGNOFF PASS for rtr_port, 1.1's top and the ECO'd top, lock compared, every script and the hand-off pass
+     - +6.8, +54.1 and +53.4
+     - 0
+     - +0.5, +10.1 and +10.1
+     - 0
+     - 0
+     - as p13, t14 and e2s
+     - release_1_2_1.rst
