@@ -18,7 +18,6 @@ blackboxes_hutchel_rtr := rtr_port
 
 include tools/flow.mk
 include tools/sim.mk
-include tools/eco.mk
 
 # STAGES
 # A stage runs when its result is older than the stage before it or than its hash file. The hash
@@ -61,7 +60,7 @@ settings_part_cts := cts
 settings_part_grt := grt
 settings_part_route := route
 settings_part_final := final
-scripts_cts := flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl
+scripts_cts := flow/scripts/cts_prepare.tcl flow/scripts/gate_placement.tcl flow/scripts/cts_repair.tcl flow/scripts/gate_balance.tcl flow/scripts/stage_report.tcl
 scripts_grt := flow/scripts/global_route.tcl flow/scripts/global_route_report.tcl \
   flow/scripts/stage_report.tcl
 scripts_route := flow/scripts/detail_route.tcl
@@ -225,19 +224,18 @@ $(top_gds): build/hutchel_rtr/stamps/final.sha256 $(call result,hutchel_rtr,rout
 abstract-rtr_port: $(partition_abstract)/rtr_port.lef
 
 # RELEASED LEVELS
-# The project's checks after sign-off, the pictures and the hand-off read the layouts of the release:
-# the partition as routed, and the top after the ECO of release 1.2, with the patched sources and
-# benches that it implements.
+# The project's checks after sign-off, the pictures and the hand-off read both routed levels.
 released_results_rtr_port := build/rtr_port/results/base
-released_results_hutchel_rtr := build/hutchel_rtr/results/eco
-released_synth_hutchel_rtr := build/hutchel_rtr_eco/synth/netlist.v
-released_tree := build/eco/src
-released_sources_hutchel_rtr = $(addprefix $(released_tree)/,$(call json_files,design.json))
+released_results_hutchel_rtr := build/hutchel_rtr/results/base
+released_synth_hutchel_rtr := build/hutchel_rtr/synth/netlist.v
+released_tree := .
+released_sources_hutchel_rtr = $(call json_files,design.json)
 
 # PROJECT CHECKS
 include flow/checks/flat.mk flow/checks/scan.mk flow/checks/targets.mk
 include flow/checks/pins.mk
 include flow/checks/handoff.mk
+include flow/checks/gate_check.mk
 
 # The partition's drop is judged with its grid fed where the top's M7 straps reach it. The feed
 # points come from the routed top and are committed, so that the partition's sign-off reads them
@@ -280,11 +278,10 @@ doc-pictures: $(foreach level,$(DESIGNS),doc/images/$(level)_routed.png doc/imag
 
 # SIGN-OFF
 # Every level from its netlist to GDS and through the sign-off command, then the project's own
-# scripts. The partition goes first, since the top reads its routed views; the top's layout and its
-# ECO are built while the partition's sign-off runs, and the sign-off of the top and of the ECO
-# follow side by side, since both read the partition's report. Each level is built by a make of its
-# own, so that the top finds the partition's routed views when its floorplan starts. The benches run
-# ahead of the targets, which read the ECO bench's logs. Every step runs even when one fails, with
+# scripts. The partition goes first, since the top reads its routed views; the top's layout is built
+# while the partition's sign-off runs, and the top's sign-off follows, since it reads the partition's
+# report. Each level is built by a make of its own, so that the top finds the partition's routed
+# views when its floorplan starts. The benches run ahead of the targets, which read the bench's logs. Every step runs even when one fails, with
 # its log in build/signoff/STEP.log, and the run fails if any did. SIGNOFF_FLAGS goes to every
 # sign-off run: --release for a release run, --record to write the figures that the next runs are
 # held to.
@@ -292,9 +289,8 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS_rtr_port := 6
 SIGNOFF_THREADS_hutchel_rtr := 8
-SIGNOFF_THREADS_hutchel_rtr_eco := 7
-SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr bench eco-bench targets check-pin-order \
-  xcheck eco-xcheck
+SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr bench gate-check targets check-pin-order \
+  xcheck
 
 .PHONY: signoff signoff-layout-rtr_port signoff-layout-hutchel_rtr signoff-run-%
 signoff:
@@ -306,7 +302,7 @@ signoff:
 	}; \
 	run_step signoff-layout-rtr_port; \
 	run_step signoff-run-rtr_port & run_step signoff-layout-hutchel_rtr; wait; \
-	run_step signoff-run-hutchel_rtr & run_step signoff-run-hutchel_rtr_eco; wait; \
+	run_step signoff-run-hutchel_rtr; \
 	for step in $(SIGNOFF_SCRIPTS); do run_step $$step; done; \
 	echo "== sign-off summary"; cat $(SIGNOFF_OUT)/summary.txt; ! grep -q FAIL $(SIGNOFF_OUT)/summary.txt
 
@@ -314,136 +310,13 @@ signoff-layout-rtr_port:
 	$(MAKE) --no-print-directory final-rtr_port views-rtr_port
 
 signoff-layout-hutchel_rtr:
-	$(MAKE) --no-print-directory final-hutchel_rtr eco-hutchel_rtr eco-sources
+	$(MAKE) --no-print-directory final-hutchel_rtr
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.txt 2>&1; \
 	status=$$?; tail -n 40 $(SIGNOFF_OUT)/$*.txt; \
 	tail -n 1 $(SIGNOFF_OUT)/$*.txt | grep -q '^SIGNOFF PASS' && [ $$status -eq 0 ]
-
-# RELEASE 1.2 SOURCES
-# The link-event register is an ECO on the routed top of release 1.1, whose RTL and benches stay as
-# they are. The patches in eco/ are applied to a copy of the sources, the models and the benches,
-# which builds and runs as the project does. The copy is made again whenever a patch or a copied
-# file changes. The design description for sign-off names the copied files from the project's root.
-ECO_TREE := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco_copied := $(wildcard rtl/*.sv tb/* model/*.sv sim/*.sv) design.json
-
-$(ECO_TREE)/design.json: $(ECO_PATCHES) $(eco_copied)
-	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	@cp -r rtl tb model sim design.json $(ECO_TREE)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch --quiet --no-backup-if-mismatch -d $(ECO_TREE) -p1 < $$patch || { rm -rf $(ECO_TREE); exit 1; }; \
-	done
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_TREE)"
-
-eco_sources = $(addprefix $(ECO_TREE)/,$(call json_files,design.json))
-
-# Synthesis of the patched top, which sign-off proves the ECO's netlist against
-build/hutchel_rtr_eco/stamps/synth.sha256: FORCE $(ECO_TREE)/design.json
-	$(call update_hash,$@,{ sha256sum $(eco_sources) $(call constraints,hutchel_rtr) tools/synth.tcl tools/flow.mk tools/eco.mk; \
-	  echo SYNTH_EFFORT=$(SYNTH_EFFORT); } | sha256sum)
-
-build/hutchel_rtr_eco/synth/netlist.v: build/hutchel_rtr_eco/stamps/synth.sha256
-	@mkdir -p build/hutchel_rtr_eco/synth
-	$(call run_stage,hutchel_rtr_eco,synth,$(call eco_synth_command,hutchel_rtr,$(eco_sources), \
-	  $(call constraints,hutchel_rtr),$(blackboxes_hutchel_rtr),hutchel_rtr_eco))
-
-# ECO STAGE
-# A scripted stage on the routed top of release 1.1 adds the new registers and their logic, places
-# them with every start cell locked on the free sites of a 24 um window that the fewest start wires
-# cross, routes the nets it touched with the other start wires held, fills and connects the supplies.
-# Its results stand beside the start's, and the GDS is merged as the flow's final stage does.
-ECO_RESULTS := build/hutchel_rtr/results/eco
-ECO_START := build/hutchel_rtr/results/base
-ECO_WINDOW := 24
-eco_scripts := flow/scripts/eco_link_event.tcl flow/scripts/global_route.tcl flow/scripts/upper_metal_rc.tcl tools/eco.mk
-
-build/hutchel_rtr/stamps/eco.sha256: FORCE
-	$(call update_hash,$@,{ sha256sum $(eco_scripts); echo ECO_WINDOW=$(ECO_WINDOW); \
-	  $(call settings,hutchel_rtr,route); } | sha256sum)
-
-$(ECO_RESULTS)/6_final.odb: build/hutchel_rtr/stamps/eco.sha256 $(call result,hutchel_rtr,final)
-	@mkdir -p $(ECO_RESULTS) build/hutchel_rtr/logs/eco
-	$(call run_stage,hutchel_rtr,eco,$(call eco_stage_command,$(ECO_START),$(ECO_RESULTS),build/hutchel_rtr/logs/eco))
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(CURDIR)/$(partition_results)/6_final.gds
-	$(call run_stage,hutchel_rtr,eco gds,$(call layout_make,hutchel_rtr) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
-	  LOG_DIR=$(CURDIR)/build/hutchel_rtr/logs/eco OBJECTS_DIR=$(CURDIR)/build/hutchel_rtr/objects_eco do-gds \
-	  > build/hutchel_rtr/logs/eco/gds_merge.log 2>&1 || { tail -20 build/hutchel_rtr/logs/eco/gds_merge.log; false; })
-	$(call run_stage,hutchel_rtr,eco gds cells,python3 flow/scripts/gds_shared_cells.py \
-	  --merged $(ECO_RESULTS)/6_1_merged.gds --partition $(CURDIR)/$(partition_results)/6_final.gds \
-	  --cell rtr_port --out $@ > build/hutchel_rtr/logs/eco/gds.log 2>&1 || { cat build/hutchel_rtr/logs/eco/gds.log; rm -f $@; false; })
-
-.PHONY: eco-hutchel_rtr
-eco-hutchel_rtr: $(ECO_RESULTS)/6_final.gds build/hutchel_rtr_eco/synth/netlist.v
-
-# The new cells highlighted over the placement round them. The layout is named by its full path, so
-# that the picture never runs the ECO.
-$(CURDIR)/$(ECO_RESULTS)/eco_cells.txt:
-	@echo "$@ is missing: run make eco-hutchel_rtr first"; false
-
-doc/images/hutchel_rtr_eco_area.png: $(CURDIR)/$(ECO_RESULTS)/eco_cells.txt flow/scripts/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(call picture_lefs,hutchel_rtr)" DEF_FILE=$(ECO_RESULTS)/6_final.def \
-	  ECO_CELLS=$< PICTURE_CELLS='eco_* u_config.event_* u_config.settle_* u_config.down_before_*' PICTURE_MARGIN=6 \
-	  PICTURE_RESOLUTION=0.03 PICTURE=$@ openroad -gui -no_init -no_splash -exit flow/scripts/eco_picture.tcl \
-	  > build/hutchel_rtr/logs/eco/picture.log 2>&1 || { tail -20 build/hutchel_rtr/logs/eco/picture.log; false; }
-
-doc-pictures: doc/images/hutchel_rtr_eco_area.png
-
-# REROUTED NETS
-# The start nets whose wires the ECO changed, sorted by cause from both DEFs and both databases'
-# guides, and a picture of the wire that changed round the block.
-ECO_REPORTS := build/hutchel_rtr/reports/eco
-eco_reroute_inputs := $(ECO_START)/6_final.def $(ECO_RESULTS)/6_final.def
-
-$(ECO_REPORTS)/start_guides.txt: $(ECO_START)/6_final.odb flow/scripts/net_guides.tcl
-	@mkdir -p $(ECO_REPORTS)
-	@$(call eco_guides_command,$<,$@)
-
-$(ECO_REPORTS)/eco_guides.txt: $(ECO_RESULTS)/6_final.odb flow/scripts/net_guides.tcl
-	@mkdir -p $(ECO_REPORTS)
-	@$(call eco_guides_command,$<,$@)
-
-$(ECO_REPORTS)/reroutes.txt: $(eco_reroute_inputs) $(ECO_REPORTS)/start_guides.txt $(ECO_REPORTS)/eco_guides.txt \
-    flow/scripts/eco_reroutes.py
-	python3 flow/scripts/eco_reroutes.py --start $(word 1,$^) --eco $(word 2,$^) --lef $(synth_lefs) \
-	  --start-guides $(word 3,$^) --eco-guides $(word 4,$^) --out $(ECO_REPORTS)/reroutes.tsv > $@.part
-	@mv $@.part $@; cat $@
-
-.PHONY: eco-reroutes
-eco-reroutes: $(ECO_REPORTS)/reroutes.txt
-
-# The area round the configuration block, clipped at the die's north edge
-ECO_PICTURE_AREA := 112 98 148 124.2
-doc/images/hutchel_rtr_eco_reroutes.png: $(CURDIR)/$(ECO_RESULTS)/eco_cells.txt flow/scripts/eco_reroute_picture.py flow/scripts/gds_picture.py \
-    flow/scripts/eco_reroutes.py
-	$(PICTURE_PYTHON) flow/scripts/eco_reroute_picture.py --start $(ECO_START)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
-	  --lef $(synth_lefs) --area $(ECO_PICTURE_AREA) --out $@
-
-doc-pictures: doc/images/hutchel_rtr_eco_reroutes.png
-
-build/eco/hutchel_rtr.json: $(ECO_TREE)/design.json
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
-	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; d["model"] = sys.argv[2] + "/" + d["model"]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(ECO_TREE) $@
-
-.PHONY: eco-sources eco-bench eco-xcheck eco-bench-cases
-eco-sources: build/eco/hutchel_rtr.json
-
-eco-bench: eco-sources
-	$(ECO_TREE)/tb/run.sh bench
-
-eco-xcheck: eco-sources
-	$(ECO_TREE)/tb/run.sh xcheck
-
-eco-bench-cases: eco-sources
-	@rm -rf $(ECO_TREE)/tests && mkdir -p $(ECO_TREE)/tests/cases
-	cp tests/cases/eco_bench.* tests/cases/eco_xcheck.* $(ECO_TREE)/tests/cases/
-	$(ECO_TREE)/tb/run.sh cases
 
 # OTHER CHECKS
 .PHONY: model bench mesh xcheck bench-cases
@@ -467,15 +340,13 @@ bench-cases:
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, so that one failure hides no other. A step whose
 # input an earlier step did not make fails with it. Outputs and logs of the run go to build/ci.
-# From RTL freeze on, coverage and mutants run at both levels. The ECO of release 1.2 runs its lock,
-# design and bench groups on the patched copy.
+# From RTL freeze on, coverage and mutants run at both levels.
 CI_SIGNOFF_CHECKS_hutchel_rtr := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CHECKS_rtr_port := lock,design,bench,coverage,mutants
-CI_SIGNOFF_CHECKS_hutchel_rtr_eco := lock,design,bench
 CI_THREADS := 8
 CI_OUT := build/ci
 # The benches' bad inputs take about 15 minutes of builds, so make bench-cases runs outside CI.
-CI_STEPS := signoff-rtr_port signoff-hutchel_rtr signoff-hutchel_rtr_eco flow-rtr_port equivalence-rtr_port early-rtr_port \
+CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
   early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck
 
 .PHONY: ci check-cases ci-mesh ci-xcheck
@@ -500,9 +371,6 @@ ci:
 # $(1) arguments, $(2) output file
 signoff_verdict = signoff run $(1) > $(2) 2>&1; status=$$?; cat $(2); \
   tail -n 1 $(2) | grep -Eq '^SIGNOFF (PASS|PARTIAL)' && [ $$status -eq 0 ]
-
-# The ECO's configuration reads the patched copy of the sources and benches.
-ci-signoff-hutchel_rtr_eco: eco-sources
 
 ci-signoff-%:
 	@mkdir -p $(CI_OUT)/signoff

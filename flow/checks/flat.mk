@@ -10,7 +10,7 @@ flat_result = $(CURDIR)/$(released_results_$(1))/6_final.$(2)
 flat_netlists := $(flat_folder)/rtr_port.v $(flat_folder)/hutchel_rtr.v
 
 $(call flat_result,rtr_port,odb) $(call flat_result,hutchel_rtr,odb):
-	@echo "FAIL views: $@ is missing: build the released layout first (make final-rtr_port, make eco-hutchel_rtr)"; false
+	@echo "FAIL views: $@ is missing: build the released layout first (make final-rtr_port, make final-hutchel_rtr)"; false
 
 # One rule a level, since each level's released results stand in a folder of their own.
 define flat_netlist_rule

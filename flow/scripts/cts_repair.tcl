@@ -40,6 +40,8 @@ foreach master $macro_masters {
 }
 close $report
 
+source [file join [file dirname [info script]] gate_balance.tcl]
+
 # CLOCK BALANCE
 # With more than one clock, the earlier trees are delayed to the latest, and the port delays then
 # take their reference registers again.
