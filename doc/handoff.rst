@@ -55,7 +55,8 @@ The SDC steps added 81 s to the target. The reading of the delivered SDC in
 OpenSTA adds twelve sessions of 24 to 54 s (470 s in all, most of it spent
 reading the Liberty), and the files check takes 49 s with the rules on cells
 defined twice and on the partition's digests (release run r4 of 1.2, with the
-ECO'd top). ``make handoff`` took 11 minutes in r4.
+ECO'd top). With the pins rule in place of the digests it took 29 s on the
+views of release run r5. ``make handoff`` took 11 minutes in r4.
 
 Views of the top
 ----------------
@@ -441,17 +442,37 @@ a shape more often than the partition's GDS fails the check, and so does any
 cell of either GDS that another cell of another name repeats whole, with the
 same shapes on every layer, each as often, and the same cells at the same
 points. Library cells that repeat or share some shapes stay apart, and the
-register file's empty cell is left out. The partition of release 1.2.1 is that
-of 1.1, so its files must have the SHA-256 digests listed in
-``flow/checks/handoff_rtr_port_1_1.sha256``. ``flow/checks/handoff_reference.sh``
-wrote that list of thirteen files (GDS, abstract, netlist, SPEF, three Liberty
-views and six SDC files) from a clean checkout of release 1.1's commit
-1e1eb6d, built by make. A file that differs, is missing or is not listed fails
-the check. The three ``shift`` SDC files are written anew since 1.2.1 (see
-Plain SDC), and ``[[files.rewritten]]`` in ``flow/checks/handoff.toml`` lists
-them with that reason: their digests are not compared, and each must differ
-from 1.1's. An entry without a reason, or one whose pattern matches no file,
-fails the check.
+register file's empty cell is left out.
+
+Release 2.0 is a new build of both levels from the RTL, with clock gating
+added to the register files in the partition and in the spine, on the
+outlines of release 1.2.1. Every view of both folders is therefore written
+anew and differs from 1.2.1's. ``[[files.new]]`` in
+``flow/checks/handoff.toml`` lists the views with that reason, and the report
+repeats it. A view that no entry lists, an entry without a reason and an
+entry whose pattern matches no view fail the check. The digest rule of
+releases 1.2 and 1.2.1, which held the partition to 1.1's files, is retired.
+
+What the tile and the chip above depend on must stay: the outlines, the pins
+of both abstracts and the top's pin order. The pins rule compares each
+level's abstract with a table of release 1.2.1's pins:
+
+===============  ==================================================  =====
+level            table                                               pins
+===============  ==================================================  =====
+``rtr_port``     ``flow/checks/handoff_pins_1_2_1_rtr_port.tsv``     1,785
+``hutchel_rtr``  ``flow/checks/handoff_pins_1_2_1_hutchel_rtr.tsv``  2,700
+===============  ==================================================  =====
+
+``flow/checks/handoff_pins.py --write`` wrote both tables from the abstracts
+of release run r5, a clean clone of commit 8e19866. A table holds the macro's
+``SIZE`` and, for every pin, its name, ``DIRECTION`` and ``USE`` and the
+``LAYER`` and ``RECT`` of each ``PORT``, as the text of the LEF. The rule
+fails on another ``SIZE`` and on a pin that is missing, added, moved, on
+another layer, of another size or of another direction or use, and the
+failure names the first four such pins. A missing table and a line of the
+abstract that the reader does not know fail it too. The top's pin order is
+held by ``make check-pin-order`` (see the Hutchel-RTR pin order).
 
 The SDC check (``flow/checks/sdc_check.py``) compares each delivered SDC with
 the constraints it was written from. The session that writes a file also
@@ -576,14 +597,19 @@ case is caught only by a failure that the hand-off as built does not show.
        merge wrote them
      - caught: 220 cells repeat shapes (26,940 shapes more than in
        ``rtr_port.gds``)
-   * - ``handoff.unchanged.abstract_comment.rtr_port.lef.sed``
-     - a comment line added to the partition's abstract
-     - caught: 1 of 10 files differs from release 1.1's digests
-   * - ``handoff.unchanged.first_point_moved.rtr_port.gds.py``
-     - the first point of the first shape in the partition's GDS moved by one
-       database unit
-     - caught: 1 of 10 files differs from release 1.1's digests, which leave
-       only the GDS's dates out
+   * - ``handoff.pins.pin_moved.rtr_port.lef.sed``
+     - the M4 pin ``cfg_connect[0]`` of the partition's abstract moved one
+       track (48 nm) north, onto a free track
+     - caught: 1 of 1,785 pins differs, moved by (0, 0.048) um
+   * - ``handoff.pins.pin_renamed.hutchel_rtr.lef.sed``
+     - the top's ``s_axi_wstrb[0]`` written as the flat name
+       ``s_axi_wstrb_0_``
+     - caught: ``s_axi_wstrb[0]`` missing and ``s_axi_wstrb_0_`` added, and
+       the ports rule fails too
+   * - ``handoff.pins.antenna_unread.rtr_port.lef.sed``
+     - an ``ANTENNAGATEAREA`` statement in the pin ``cfg_connect[1]``, which
+       the pins rule's reader does not know
+     - caught: line 24 of the abstract not read
    * - ``handoff.gds.top_library_cell_twice.hutchel_rtr.gds.py``
      - the standard cell that the top alone places most often
        (``TIELOx1_ASAP7_75t_L``) copied under another name, and every other
@@ -632,8 +658,11 @@ A ``.sed`` case is a sed script. A ``.py`` case reads the file and writes the
 edited copy, for a GDS or for an edit that must find its values in the file
 as built, so that it holds on the next layout too. The results above are from
 the views that ``make handoff`` wrote from the databases of p13 and the ECO'd
-top of release 1.2.1 (``make check-handoff-cases`` on the hand-off of e2, 15
-cases, none missed). An
+top of release 1.2.1 (``make check-handoff-cases`` on the hand-off of e2,
+none missed), except for the three ``pins`` cases. No hand-off of 2.0 is
+built yet, so the case rule of the hand-off's makefile ran those on the views
+of release run r5, from which their tables were written. The 16 cases have
+not yet run together. An
 output delay dropped from the file (``stat_output_dropped``) is seen by the
 router's reading alone, since OpenSTA's count of ports without delays stays at
 0 for it. The
@@ -665,6 +694,9 @@ What is not checked
   unseen where the port's paths are the worst at no endpoint, before or after
   the change.
 * ``check_setup`` findings other than ports without delays are not compared.
+* The pins rule compares the abstracts' pins and ``SIZE`` alone. Their
+  blockages (``OBS``), ``FOREIGN`` and ``CLASS`` are not compared with
+  release 1.2.1's.
 * The abstracts are not run through the tile's router, and no DRC or LVS was
   run on the delivered GDS beyond each level's sign-off.
 * The Hutchel-RTR pin order is held to the top's DEF by

@@ -120,17 +120,18 @@ liberty_check = python3 flow/checks/liberty_check.py --settings $(HANDOFF_SETTIN
     $(or $(2),$(HANDOFF)/$(word 1,$(subst :, ,$(pair)))/$(subst :,_,$(pair)).lib) \
     $(handoff_reports)/$(subst :,_,$(pair)).tsv)
 
-# The partition of release 1.2 is that of 1.1, so its files must have the digests that
-# flow/checks/handoff_reference.sh wrote from a clean checkout of 1.1's release commit.
-HANDOFF_UNCHANGED := rtr_port:flow/checks/handoff_rtr_port_1_1.sha256
+# Release 2.0 builds both levels anew on the outlines of 1.2.1, so each abstract must keep the pins
+# of 1.2.1's. flow/checks/handoff_pins.py wrote the tables from the views of release run r5.
+HANDOFF_PINS := rtr_port:flow/checks/handoff_pins_1_2_1_rtr_port.tsv \
+  hutchel_rtr:flow/checks/handoff_pins_1_2_1_hutchel_rtr.tsv
 
 # $(1) options, $(2) report
 handoff_files_check = python3 flow/checks/handoff_files.py --settings $(HANDOFF_SETTINGS) --handoff $(HANDOFF) \
   --supply-layer rtr_port $(call handoff_pin_layer,rtr_port) \
   --supply-layer hutchel_rtr $(call handoff_pin_layer,hutchel_rtr) \
-  $(foreach pair,$(HANDOFF_UNCHANGED),--unchanged $(subst :, ,$(pair))) $(1) --report $(2)
+  $(foreach pair,$(HANDOFF_PINS),--pins $(subst :, ,$(pair))) $(1) --report $(2)
 
-check-handoff: $(HANDOFF_FILES) $(handoff_tables) $(foreach pair,$(HANDOFF_UNCHANGED),$(lastword $(subst :, ,$(pair))))
+check-handoff: $(HANDOFF_FILES) $(handoff_tables) $(foreach pair,$(HANDOFF_PINS),$(lastword $(subst :, ,$(pair))))
 	@status=0; \
 	$(call handoff_step,Liberty check,$(call liberty_check,$(handoff_pairs),,$(handoff_reports)/liberty.txt)) \
 	  || status=1; \

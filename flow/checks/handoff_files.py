@@ -11,6 +11,8 @@ from pathlib import Path
 
 import klayout.db as kdb
 
+import handoff_pins
+
 
 class Problems:
     def __init__(self):
@@ -182,86 +184,56 @@ def cells_twice(layout):
     return sorted(twice)
 
 
-# DIGESTS
-# A GDS stores the time it was written in each library and structure header, so its digest leaves
-# those twelve date fields out and takes every other byte. Other files are taken whole.
-def gds_digest(path):
-    digest = hashlib.sha256()
-    data = Path(path).read_bytes()
-    position = 0
-    while position + 4 <= len(data):
-        length = int.from_bytes(data[position:position + 2], "big")
-        kind = data[position + 2]
-        if length < 4 or position + length > len(data):
-            raise ValueError(f"{path}: GDS record at byte {position} runs past the file")
-        digest.update(data[position:position + 4])
-        if kind not in (0x01, 0x05):  # BGNLIB and BGNSTR hold the dates
-            digest.update(data[position + 4:position + length])
-        position += length
-        if kind == 0x04:  # ENDLIB
-            break
-    if position == 0 or data[position - length + 2] != 0x04:
-        raise ValueError(f"{path}: no ENDLIB record")
-    return digest.hexdigest()
-
-
-def file_digest(path):
-    path = Path(path)
-    return gds_digest(path) if path.suffix == ".gds" else hashlib.sha256(path.read_bytes()).hexdigest()
-
-
-# RELEASED FILES
-# A level delivered unchanged from an earlier release: each file of the digest list must have its
-# digest (file_digest), and every file of the level in the hand-off must be named in the list. A file
-# that a later release writes anew is listed in the settings with its reason, and must then differ.
-def rewritten_files(settings, level):
-    entries = settings["files"].get("rewritten", [])
+# VIEWS WRITTEN ANEW
+# No view is compared with an earlier release's by digest, so every file of both folders must be
+# listed in files.new with the reason that it was written anew.
+def check_new(settings, levels, folder, problems):
+    entries = settings["files"].get("new", [])
     for number, entry in enumerate(entries, 1):
-        if set(entry) != {"level", "pattern", "reason"} or not str(entry["reason"]).strip():
-            raise ValueError(f"files.rewritten entry {number} needs a level, a pattern and a reason, and nothing else")
-    return [entry for entry in entries if entry["level"] == level]
+        if set(entry) != {"levels", "pattern", "reason"} or not str(entry["reason"]).strip():
+            raise ValueError(f"files.new entry {number} needs levels, a pattern and a reason, and nothing else")
+        if not set(entry["levels"]) <= set(levels):
+            raise ValueError(f"files.new entry {number} names levels other than {levels}")
+    for level in levels:
+        names = sorted(path.name for path in (folder / level).iterdir() if path.is_file())
+        listed = set()
+        for entry in entries:
+            if level not in entry["levels"]:
+                continue
+            found = fnmatch.filter(names, entry["pattern"])
+            if not found:
+                problems.fail("new", f"{level}: files.new names {entry['pattern']}, which no view matches")
+                continue
+            listed.update(found)
+            problems.say(f"{level:<12} {len(found)} views written anew ({entry['pattern']}): {entry['reason']}")
+        unlisted = [name for name in names if name not in listed]
+        if unlisted:
+            problems.fail("new", f"{level}/{unlisted[0]} and {len(unlisted) - 1} more views are in no files.new entry")
 
 
-def check_unchanged(level, digests_path, path_of, folder, problems, rewritten):
-    digests = {}
-    for number, line in enumerate(Path(digests_path).read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        match = re.fullmatch(r"([0-9a-f]{64})  (\S+)", line)
-        if not match:
-            raise ValueError(f"{digests_path}:{number}: '{line[:60]}' not read")
-        digests[match.group(2)] = match.group(1)
-    if not digests:
-        raise ValueError(f"{digests_path} names no file")
-    name = Path(digests_path).name
-    unnamed = sorted(path.name for path in (folder / level).iterdir() if path.is_file() and path.name not in digests)
-    if unnamed:
-        problems.fail("unchanged", f"{level}/{unnamed[0]} and {len(unnamed) - 1} more files are not in {name}")
-    anew = {}
-    for entry in rewritten:
-        found = [file for file in digests if fnmatch.fnmatchcase(file, entry["pattern"])]
-        if not found:
-            problems.fail("unchanged", f"{level}: files.rewritten names {entry['pattern']}, which no file of {name} matches")
-        for file in found:
-            anew[file] = entry
-    changed = []
-    for file, digest in sorted(digests.items()):
-        path = path_of(level, file)
-        if not path.is_file():
-            problems.fail("unchanged", f"{level}/{file} of {name} is missing")
-        elif file in anew and file_digest(path) == digest:
-            problems.fail("unchanged", f"{level}/{file} is listed as written anew, but has its digest in {name}")
-        elif file not in anew and file_digest(path) != digest:
-            changed.append(file)
-    if changed:
-        problems.fail("unchanged", f"{level}: {len(changed)} of {len(digests) - len(anew)} files differ from {name}, "
-                                   f"such as {changed[0]}")
-    elif not unnamed:
-        problems.say(f"{level:<12} {len(digests) - len(anew)} files as in {name}")
-    for entry in rewritten:
-        count = sum(1 for file in anew if anew[file] is entry)
-        if count:
-            problems.say(f"{level:<12} {count} files written anew ({entry['pattern']}): {entry['reason']}")
+# LEF PINS
+# A level's abstract must hold the pins of the table written from an earlier release's abstract,
+# with the same outline, names, directions, uses, layers and shapes.
+def check_pins(level, table, lef_path, problems):
+    table = Path(table)
+    if not table.is_file():
+        problems.fail("pins", f"{level}: the table {table} is missing")
+        return
+    try:
+        reference = handoff_pins.read_table(table)
+        abstract = handoff_pins.read_abstract(lef_path)
+    except (OSError, ValueError) as error:
+        problems.fail("pins", f"{level}: {error}")
+        return
+    if sorted(reference) != [level]:
+        problems.fail("pins", f"{level}: {table.name} holds the macros {sorted(reference)}")
+        return
+    failures, compared = handoff_pins.compare(abstract, reference, table.name)
+    for line in failures:
+        problems.fail("pins", line)
+    if not failures:
+        width, height = reference[level]["size"]
+        problems.say(f"{level:<12} {compared} pins and the {width} x {height} um outline as in {table.name}")
 
 
 def boundary(layout, cell, layer):
@@ -354,19 +326,14 @@ def check_gds(settings, levels, path_of, lefs, problems):
 
 
 def main():
-    # flow/checks/handoff_reference.sh writes the digests of a release with this script's own rule.
-    if len(sys.argv) > 2 and sys.argv[1] == "--digest":
-        for path in sys.argv[2:]:
-            print(f"{file_digest(path)}  {Path(path).name}")
-        return 0
     parser = argparse.ArgumentParser(description="Files, abstracts, ports and GDS of the hand-off")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--handoff", required=True, help="folder of the hand-off")
     parser.add_argument("--supply-layer", nargs=2, action="append", required=True, metavar=("LEVEL", "LAYER"))
     parser.add_argument("--swap", nargs=2, action="append", default=[], metavar=("FILE", "COPY"),
                         help="read COPY in place of the hand-off's FILE")
-    parser.add_argument("--unchanged", nargs=2, action="append", default=[], metavar=("LEVEL", "DIGESTS"),
-                        help="a level whose files must have the digests of an earlier release")
+    parser.add_argument("--pins", nargs=2, action="append", default=[], metavar=("LEVEL", "TABLE"),
+                        help="a level whose abstract must hold the pins of an earlier release's table")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -439,8 +406,11 @@ def main():
                            shallow=False):
             problems.fail("spef", f"{top}/{partition}.spef is not the partition's parasitics")
 
-        for level, digests in arguments.unchanged:
-            check_unchanged(level, digests, path_of, folder, problems, rewritten_files(settings, level))
+        for level, table in arguments.pins:
+            if level not in levels:
+                raise ValueError(f"--pins names {level}, which is neither {' nor '.join(levels)}")
+            check_pins(level, table, path_of(level, f"{level}.lef"), problems)
+        check_new(settings, levels, folder, problems)
         check_gds(settings, levels, path_of, lefs, problems)
     except (OSError, ValueError, KeyError, StopIteration) as error:
         problems.fail("read", f"{type(error).__name__}: {error}")
