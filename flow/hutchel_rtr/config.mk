@@ -26,11 +26,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/hutchel_rtr/func.sdc
 export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 
 # FLOORPLAN
-# The outline is worked out from the partition's abstract and the top's own netlist when the
-# floorplan starts. Across: a strip for port buffers, a partition, the spine, a partition and a strip,
-# with 1.08 um at each side for the pins. Up: a partition, the channel and a partition, with no margin,
-# so that the copies stand on rows that start at the die's edge. The core holds the synthesized cells
-# and macros of all levels at ALL_LEVELS_UTILIZATION, and the spine takes the width that is left.
+# The outline is worked out from the partition's abstract when the floorplan starts. Across: a strip
+# for port buffers, a partition, the spine, a partition and a strip, with 1.08 um at each side for
+# the pins. Up: a partition, the channel and a partition, with no margin, so that the copies stand on
+# rows that start at the die's edge. At RTL freeze the core was sized to hold the synthesized cells
+# and macros of all levels at ALL_LEVELS_UTILIZATION, and the spine took the width that was left.
+# The spine is held at that width (TOP_SPINE_WIDTH) since then, so that later netlists keep the
+# outline and the pins, and the floorplan reports the utilization that the netlist gives.
 #
 # With a partition of 90.612 x 59.94 um holding 3,034 um2 (PARTITION_AREA, its synthesized cells and
 # macros at RTL freeze) and the top's 4,086 um2: height 2 x 59.94 + 4.32 = 124.2 um, core width
@@ -39,6 +41,7 @@ export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* D
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export ALL_LEVELS_UTILIZATION = 0.52
 export PARTITION_AREA = 3034.0
+export TOP_SPINE_WIDTH = 63.396
 export TOP_PIN_MARGIN = 1.08
 export TOP_STRIP_WIDTH = 3.24
 export TOP_CHANNEL_MIN = 4.0

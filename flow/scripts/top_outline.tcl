@@ -97,13 +97,18 @@ set strip $::env(TOP_STRIP_WIDTH)
 set height [expr {2 * $partition_height + $channel}]
 set grid [expr {2 * $site_width}]
 
-# The core holds the synthesized cells and macros of all levels at the utilization given: the top's
-# own, measured here, and four copies of the partition's, which its abstract does not carry. The
-# spine takes what the copies and the strips leave, on the 2-site grid, rounded so that utilization
-# stays at or above the figure.
+# The spine of RTL freeze, which held the synthesized cells and macros of all levels at the
+# utilization given: the top's own, measured here, and four copies of the partition's, which its
+# abstract does not carry. The spine that this netlist alone would give is reported beside it.
 set all_levels [expr {$top_area + 4 * $::env(PARTITION_AREA)}]
 set core_width [expr {$all_levels / $::env(ALL_LEVELS_UTILIZATION) / $height}]
-set spine [expr {floor(($core_width - 2 * $strip - 2 * $partition_width) / $grid + 1e-6) * $grid}]
+set derived [expr {floor(($core_width - 2 * $strip - 2 * $partition_width) / $grid + 1e-6) * $grid}]
+set spine $::env(TOP_SPINE_WIDTH)
+if {abs($spine / $grid - round($spine / $grid)) > 1e-6} {
+  utl::error FLW 944 "Spine width $spine um is not on the $grid um grid"
+}
+utl::report [format "Spine %.3f um as fixed at RTL freeze; this netlist at %.0f%% would give %.3f um" \
+  $spine [expr {100 * $::env(ALL_LEVELS_UTILIZATION)}] $derived]
 set width [expr {2 * $margin + 2 * $strip + 2 * $partition_width + $spine}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
