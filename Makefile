@@ -161,7 +161,7 @@ scripts_gpl_hutchel_rtr := flow/scripts/top_global_place.tcl flow/scripts/top_gl
 scripts_resize_hutchel_rtr := flow/scripts/top_repair.tcl flow/scripts/top_fences.tcl
 scripts_dp_hutchel_rtr := flow/scripts/top_detail_place.tcl
 scripts_cts_rtr_port := flow/rtr_port/repair_guard.sdc
-scripts_cts_hutchel_rtr := flow/scripts/top_fences.tcl flow/scripts/clock_balance.tcl
+scripts_cts_hutchel_rtr := flow/scripts/top_fences.tcl flow/scripts/clock_balance.tcl flow/hutchel_rtr/repair_guard.sdc
 
 # Clock tree to GDS. The partition's routed views and GDS must exist by then.
 scripts_final_hutchel_rtr := flow/scripts/upper_metal_rc.tcl flow/scripts/gds_shared_cells.py

@@ -112,6 +112,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 # are read again on the tree, at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+# The local port's loop paths are held to the loop's split by the repair, not by sign-off.
+export REPAIR_GUARD_SDC = $(dir $(DESIGN_CONFIG))repair_guard.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
