@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it, and its faults are listed below as R1 to R14. A second review of the
 reset and error handling found S1 to S4, and S5 covers the link partners after
 a short reset. The review of release 1.2's link-event register, an ECO on the
-routed top of release 1.1, found E1 to E4. Every finding is fixed as the
+routed top of release 1.1, found E1 to E4. The review of release 2.0's
+register-file clock gating found G1 to G8. Every finding is fixed as the
 specification now states it.
 Bench runs are runs of the top-level testbench, selected by ``+test=``.
 
@@ -255,3 +256,85 @@ Bench runs are runs of the top-level testbench, selected by ``+test=``.
      - bench run test=link_event (the rise between read and clear, the write
        and read at one edge), the ECO sign-off's ``equiv`` and ``rtl``
        checks, ``make handoff``
+   * - G1
+     - The read gate opens on the request, not on the read. When several
+       VCs of one input hold flits, all of them request and one is granted,
+       and the others' read clocks still run. With four flits waiting at an
+       input over its VCs, each VC requests in about 68% of cycles and a
+       partition would draw about 33 mW of its own, over its goal.
+     - serious
+     - The duty of each VC's ``arrive``, ``req``, writes and reads was
+       measured in the release 1.2 workload before the gates were written.
+       Every VC requested in exactly the cycles in which it was read (0.19
+       to 0.23), so the registered request stays the read gate's enable.
+       Under contention the read clock runs well above the reads (section
+       Register-file clock gating), which no power goal covers.
+     - the duties in the run record "Release 2.0: register-file clock
+       gating" (``make gate-duty``), the ``power`` check and power goals of
+       both levels
+   * - G2
+     - A read of a packet's last flits and a credited discard on the same VC
+       free two entries in one cycle, and holding credits back could raise
+       all four credit wires.
+     - not a fault
+     - The released design keeps an owed count per VC and, when all four
+       are owed, holds the one under a rotating pointer for a cycle, so the
+       code never appears outside reset (specification, section Credit
+       return). Release 2.0 does not change it.
+     - the protocol model of the messages and the bench runs
+       test=discard, test=errors and test=link_reset
+   * - G3
+     - After gating, the Liberty gives a register file about 1.2 mW on the
+       workload, less in quiet VCs, so the drop would be judged below the
+       requirements' estimate of 1.2 mW per macro.
+     - serious
+     - The limits of release 2.0 add 1.2 mW to each register file again,
+       and the power goals hold that addition (72 mW at the top, 14.4 mW in
+       a partition).
+     - the ``ir`` and ``power`` checks and the power goals of both levels
+   * - G4
+     - If the local port wrote its buffers one stage before RC, a write gate
+       taken from RC would open one edge late and a single flit into an idle
+       VC would be lost.
+     - minor
+     - The write gate takes the VC's own ``arrive``, the same-cycle term of
+       its write enable, at every port, and the specification names the
+       registers that drive ``wdata_in`` and ``arrive``
+       (``u_link_rx.flit``, ``flit_valid`` and ``flit_vc``).
+     - the gate check's rule that every write ends with a write clock edge,
+       in all 12 bench runs, the local port's four VCs included (runs
+       test=selfaddr and test=random send single flits into idle VCs there)
+   * - G5
+     - Ports and registers do not change, so an enable tied high passes
+       every run of the bench.
+     - minor
+     - The gating is specified, and the gate check binds a checker into
+       every input VC that holds each gated clock to the VC's ``req`` and
+       ``arrive`` and to the macros' reads and writes.
+     - ``make gate-check`` (12 runs) and ``make check-gate-cases`` (a read
+       or write enable tied high, the read enable held low, two VCs' write
+       enables swapped: 4 of 4 caught)
+   * - G6
+     - The registers that take a partition's read data are in the spine and
+       the other copies, outside the partition's balancing list.
+     - minor
+     - A partition balances its gated pins against its own registers that
+       write and read them, and the ``xb_src_*`` budget covers the rest.
+     - the clock-tree report of gated register files of both levels
+       (``4_cts_gated_register_files.rpt``) and ``make flat-timing``
+   * - G7
+     - A read gate fed by the request register itself would load the loop's
+       launch net, since the request registers sit by the ``sa_`` pins and
+       the gates by the macros.
+     - minor
+     - The gate takes a copy of the request register, which the clock-tree
+       step places beside the gate, and the loop is timed again after the
+       first clock tree.
+     - the clock-tree stage reports of both levels and the flat timing of
+       the loop's 30 pairs (``make flat-timing``)
+   * - G8
+     - The plan gave 3.5 W/mm2 and partitions of about 100 x 68 um.
+     - minor
+     - Restated from release 1.1's measured power and the outline fixed at
+       RTL freeze.
+     - none needed

@@ -678,12 +678,64 @@ Memories
 Every VC buffer is three ``fakeregfile_32x46`` macros side by side
 (3 x 46 = 138 bits, 32 entries). Each partition holds 12 macros and the local
 port 12, so the design has 60. The macro is instantiated only in the wrapper
-``rtr_sram_32x46``, and ``rtr_vc_buffer`` holds the three. Both clock pins take
-``core_clk``, the write mask is tied to all ones, the write enable comes from
-RC and the read enable from the grant. Read data holds while the read enable is
-low. The write enable does not wait for route compute, so a clean or corrected
-flit that framing discards in an idle VC is written too. The write pointer
-does not move for it, and the entry stays free.
+``rtr_sram_32x46``, and ``rtr_vc_buffer`` holds the three. The write mask is
+tied to all ones, the write enable comes from RC and the read enable from the
+grant. Read data holds while the read enable is low. The write enable does not
+wait for route compute, so a clean or corrected flit that framing discards in
+an idle VC is written too. The write pointer does not move for it, and the
+entry stays free.
+
+Register-file clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty of the macro charges every edge of ``rclk`` and ``wclk``, whether
+or not the macro reads or writes. Each ``rtr_vc_buffer`` therefore clocks its
+three macros through two clock gates (``rtr_clock_gate``), one for the three
+``rclk`` pins and one for the three ``wclk`` pins, 8 gates in each partition
+and 8 in the local port. The macros' ``ren_in`` and ``wen_in`` are the enables
+described above, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - why it covers every access
+   * - ``u_read_gate``
+     - ``read_clock_enable`` of ``rtr_input_vc``, a register with the same
+       next state as the request register ``req``
+     - the allocator grants only a requesting VC, and the grant is ``ren_in``
+   * - ``u_write_gate``
+     - ``arrive`` of the VC, the same-cycle term of its write enable, decoded
+       from ``u_link_rx.flit_valid`` and ``flit_vc``, the registers that hold
+       the flit in RC at every port (the local port included), beside
+       ``u_link_rx.flit``, which drives ``wdata_in``
+     - every buffer write is a cycle with ``arrive`` high (discarded flits
+       included)
+
+The rules, which the gate check holds in every bench run:
+
+* A rising edge of a VC's gated read clock ends only a cycle in which its
+  ``req`` is high, and one of its gated write clock only a cycle in which its
+  ``arrive`` is high.
+* Every cycle in which the macros read (``ren_in``) or write (``wen_in``) ends
+  with a rising edge of the matching gated clock.
+* With ``test_mode`` at 1 every gate is open, so in test the macros are clocked
+  on every edge. The macros are not on scan chains.
+
+The request register stands by the allocator's pins for the loop, so the read
+gate takes its own copy, placed beside the gate by the macros, and the loop's
+launch net gains no load. Both enables are 0 in reset, so the gates' latches
+hold 0 once ``core_clk`` has had a low phase in reset. In zero-delay
+simulation the gated clocks follow ``core_clk`` by a few delta cycles, and the
+macro model still takes the values from before the edge.
+
+In the release 1.2 workload every VC requested in exactly the cycles in which
+it was read (duty 0.19 to 0.23), so the registered request is a tight read
+enable there. Under contention a waiting VC requests while another VC of its
+input is granted, and its read clock runs without a read (run
+``test=contention``: read clock 0.415 of the cycles summed over VCs against
+0.057 reads).
 
 The kit's behavioural model does not match the LEF, so we use our own model in
 ``sim/``, written from the LEF pins and the Liberty timing (read data 218 ps
@@ -715,11 +767,14 @@ the four partition roots at the same distance from the spine's centre. The
 ``axi_clk`` tree is small (the engine only) and is built to the core tree's
 insertion delay at the configuration registers, because the tree builder does
 not balance the two.
-Clock gates (``rtr_clock_gate``) gate only registers that change on a
-configuration write. There is one per entry of each shadow table and of the
-master tables, and one each for ``COORD`` and ``ROUTE``. Every enable is also
-open during reset, so the synchronous reset reaches the gated registers and
-the tables clear on a core reset. The test enable is ``test_mode``.
+
+Clock gates (``rtr_clock_gate``) gate the register files (section Memories)
+and registers that change on a configuration write. There is one per entry of
+each shadow table and of the master tables, and one each for ``COORD`` and
+``ROUTE``. The register-file gates' enables are 0 in reset, and the other
+gates' enables are open during reset, so the synchronous reset reaches the
+gated registers and the tables clear on a core reset. The test enable of
+every gate is ``test_mode``.
 
 Floorplan
 ---------
@@ -1099,6 +1154,16 @@ Run ``test=errors`` ends with a stream that flips one wire in every flit, each
 input at full rate on an output of its own, until every input has more than
 16,400 corrected flits. Bit 14 of the corrected counters is set nowhere else.
 
+Ports and registers do not show the register-file clock gating, so an enable
+tied high passes every run of the bench. The gate check (``make gate-check``)
+therefore builds the bench with a checker bound into every ``rtr_input_vc``,
+runs its 12 runs and holds every gated clock to the rules of section
+Register-file clock gating, judged at the falling edge of ``core_clk`` after
+each cycle. It also prints each VC's duty of ``arrive``, ``req``, writes, reads
+and gated edges (``make gate-duty``). Bad inputs that tie a read or write
+enable high, hold the read enable low, or swap two VCs' write enables are
+caught (``make check-gate-cases``).
+
 Sign-off draws mutants at both levels. The mutants below survive every run.
 Each was applied by hand to a copy of the RTL and simulated, and by reading
 the RTL we found no input sequence that changes an output of the design, for
@@ -1113,6 +1178,13 @@ default draw.
    * - mutant
      - change
      - why no output changes
+   * - ``rtr_port`` 27
+     - the test enable of VC 2's read gate inverted at its ``SE`` pin
+     - Outside test mode the gate is then always open, so VC 2's register
+       files are clocked on every edge. They read only when the grant sets
+       ``ren_in``, so no output changes, only power. The gate check catches
+       this edit (``gate_check.read_test_enable_inverted``), but sign-off does
+       not count that check's runs.
    * - ``rtr_port`` 95
      - bit 1 of ``hold_left - 1`` in ``rtr_output_port`` inverted
      - From its reset value of 8 the count runs 8, 5, 6, 7, 4, 1, 2, 3, 0,
