@@ -347,7 +347,7 @@ CI_THREADS := 8
 CI_OUT := build/ci
 # The benches' bad inputs take about 15 minutes of builds, so make bench-cases runs outside CI.
 CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
-  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck
+  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck gate-check
 
 .PHONY: ci check-cases ci-mesh ci-xcheck
 ci:
@@ -404,6 +404,8 @@ ci-scan-cases: gpl-rtr_port
 
 ci-xcheck:
 	tb/run.sh xcheck
+
+ci-gate-check: gate-check
 
 ci-equivalence-%: equivalence-%
 	@echo "$* netlist after global placement proved equal to the RTL"
