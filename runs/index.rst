@@ -461,3 +461,102 @@ each run is the file named in the last column.
      - 0
      - as p13, t14 and e2s
      - release_1_2_1.rst
+   * - p20
+     - rtr_port
+     - work tree before 994650f
+     - release 2.0's first partition, the gates and their enable registers where the placer put them; final and views; ``--only slack,clocks,power,ir``: slack PASS, 18.9 mW of the partition's own
+     - -3.6
+     - -6.3
+     - +10.5
+     - 13 tracks, no edge short
+     - 0
+     - 2,399.4 + 1,226
+     - release_2_0.rst
+   * - t20
+     - hutchel_rtr
+     - work tree before 994650f
+     - final on p20's views, spine worked out from the netlist (253.476 um wide)
+     - -3.3
+     - -107.5
+     - +10.2
+     - not read
+     - 0
+     - 4,013.2 + 1,226 and four partitions
+     - release_2_0.rst
+   * - p21
+     - rtr_port
+     - 994650f
+     - final and views, each gate at its macros' clock pins with its enable register beside it, gated pins reported against their registers
+     - -0.1
+     - -0.1
+     - +7.8
+     - 11 tracks, no edge short
+     - 0
+     - 2,414.8 + 1,226
+     - release_2_0.rst
+   * - p21s
+     - rtr_port
+     - 994650f
+     - whole sign-off of p21 with the top's feed and ``--record``: SIGNOFF PASS (28 checks), power 33.5 mW with the 14.4 mW added (goal 44.4), drop 0.45%
+     - +2.3
+     - 0
+     - +8.8
+     - 11 tracks, no edge short
+     - 0
+     - 2,414.8 + 1,226
+     - release_2_0.rst
+   * - t21
+     - hutchel_rtr
+     - 994650f
+     - final on p21's views; the spine came out one grid step wider, so every east pin moved by 0.216 um and the pin-order check failed
+     - +1.3
+     - 0
+     - +10.7
+     - not read
+     - 0
+     - 4,017.4 + 1,226 and four partitions
+     - release_2_0.rst
+   * - t22
+     - hutchel_rtr
+     - 585c877
+     - final, spine held at RTL freeze's width; pin order passes; flat timing fails on one local-to-local loop path, 1 ps over the split with 73.5 ps of slack
+     - +2.5
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 3,990.8 + 1,226 and four partitions
+     - release_2_0.rst
+   * - x1
+     - hutchel_rtr
+     - 585c877 with ``SKIP_INCREMENTAL_REPAIR = 1``
+     - trace from t22's clock tree: global and detailed route without the repair after global route, the same netlist timed from the estimate (WNS -23.5 ps, TNS -1,944 ps) and from the SPEF
+     - -26.3
+     - -27.5
+     - +9.3
+     - not read
+     - 0
+     - 3,997.4 + 1,226 and four partitions
+     - release_2_0.rst
+   * - t23
+     - hutchel_rtr
+     - 171221b
+     - final with the local loop held to its split by the repair; flat timing, scan shift, benches, gate check, targets, pin order, four-state check and hand-off pass
+     - +1.6
+     - 0
+     - +10.0
+     - 13 tracks, no edge short
+     - 0
+     - 3,994.1 + 1,226 and four partitions
+     - release_2_0.rst
+   * - t23s
+     - hutchel_rtr
+     - 171221b
+     - whole sign-off of t23 with p21s's report and ``--record``: SIGNOFF PASS (29 checks), power 173.0 mW with the 72 mW added (goal 232), drop 1.06%
+     - +54.6
+     - 0
+     - +9.3
+     - 13 tracks, no edge short
+     - 0
+     - 3,994.1 + 1,226 and four partitions
+     - release_2_0.rst
