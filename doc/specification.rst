@@ -1080,10 +1080,11 @@ Static IR drop is within 3% per rail in total. The drops of the two levels
 add, so the top has 2% (from its M9 pins to the partition pins and the spine's
 cells) and each partition 1% (from its M6 pins to its cells, fed where the
 top's M7 straps reach them). The requirements estimate 1.2 mW per SRAM macro.
-The register file's own Liberty gives about 4.4 mW a macro on the workload,
-which covers that estimate, so each macro is taken at its Liberty power and
-nothing is added to it. The macro's model is typical only, so every drop
-figure is an estimate.
+With its clocks gated, a register file's own Liberty gives about 1.0 to
+1.1 mW on the workload, less in quiet VCs, so the 1.2 mW of the estimate is
+added to each register file's Liberty power, about 2.25 mW a macro in all, and
+every power and drop figure holds that addition. The macro's model is typical
+only, so every drop figure is an estimate.
 
 Size
 ----
