@@ -17,29 +17,31 @@ table (Runs):
 ======  ===========  ==================================================
 run     level        what these notes take from it
 ======  ===========  ==================================================
-t14     top          final layout and DEF (pins, grid, outline), flat
+t23     top          final layout and DEF (pins, grid, outline), flat
                      timing of both levels, clock trees, scan shift,
                      hand-off views
-t14s    top          whole sign-off of t14's layout (clocks, power, drop,
+t23s    top          whole sign-off of t23's layout (clocks, power, drop,
                      slack)
-p13     partition    final layout under t14, hand-off views
-p13s    partition    whole sign-off of p13 with the top's feed
+p21     partition    final layout under t23, hand-off views
+p21s    partition    whole sign-off of p21 with the top's feed
 ======  ===========  ==================================================
 
-Release 1.2.1 delivers t14 with the ECO that adds the register ``LINK_EVENT``
-(run e2s, hand-off built in the release run r5). Its sign-off's frozen check
-holds the ports, pins, pin order, outline, placement and clock tree to t14's,
-with only the 19 new flops added to the clock tree, so every pin, layer,
-outline and grid figure below holds for 1.2.1. The partition's views are those
-of 1.1 file for file, but for the three plain SDC files of ``shift``, whose
-test-mode constant now sits on the loads other than the clock gates (hand-off
-notes, section Plain SDC). On the ECO'd top flat timing reads setup +37.1 ps
-and hold +8.9 ps at the same budgets, the top draws 307.0 mW on the workload,
-and the chain that enters ``u_config.error_q`` holds 231 flops (run record
-"Release 1.2.1: rerouted nets and the shift SDC"). Software sees the new
-register at ``0x014`` (interface document, section Registers).
+Release 2.0 delivers t23 and p21, a new build of both levels from the RTL.
+The delivered views are built in release run r6 (run record "Release 2.0:
+register-file clock gating"). ``LINK_EVENT``, which release 1.2 added by an
+ECO, is now part of the RTL, and software sees it at ``0x014`` (interface
+document, section Registers). Each VC buffer now clocks its three register
+files through a read gate and a write gate, 40 gates in the block (see the
+specification, section Register-file clock gating). The ports, the registers
+and the behaviour cycle for cycle are those of release 1.2, so the tile sees
+the gates only as lower power (see Power).
 
-The outline of t14 is 253.26 x 124.2 um. It holds the four copies of the
+The outlines, the pins and the pin order are those of release 1.2.1. The
+hand-off's pins rule holds both abstracts to 1.2.1's pins and outlines, and
+``make check-pin-order`` holds t23's DEF to the pin order, so every pin, layer,
+outline and grid figure below, read from t23, holds for 1.2.1 too.
+
+The outline of t23 is 253.26 x 124.2 um. It holds the four copies of the
 partition, 90.612 x 59.94 um each, two on either side of a 63.396 um spine,
 with a 4.32 um channel between the two copies of a side and a 3.24 um strip of
 port buffers between each copy and the west or east edge.
@@ -50,7 +52,8 @@ Pins
 The Hutchel-RTR pin order lists every pin edge by edge, each edge read
 clockwise (the north edge from its north-west corner, the east edge from its
 north-east corner, the south edge from its south-east corner and the west edge
-from its south-west corner). Its section Edges gives these counts for t14:
+from its south-west corner). Its section Edges gives these counts, and t23's
+DEF has the same:
 
 =====  ===========  ==========================  ===============================
 edge   signal pins  layers                      supply pins
@@ -70,13 +73,13 @@ partition pins that they serve, on the same layers. Each ``rx`` group and
 each half of the bus runs in index order from mid-height outward, and each
 ``tx`` group in the reverse order (see the specification, section Link bit
 order). In each link the ``rx`` group is nearer mid-height than the ``tx``
-group. The link groups keep that order pin for pin in t14, but where the M4
+group. The link groups keep that order pin for pin in t23, but where the M4
 and M6 slots meet inside the bus a few bus pins change places (``wbus_in[6]``
 sits between ``wbus_in[1]`` and ``wbus_in[2]``), so the tile's pin script must
 read the order from the table and not from the rule.
 
 ===========  ==================================================================
-edge         groups in the table's order (t14)
+edge         groups in the table's order (t23)
 ===========  ==================================================================
 north        from x 95.05 um: ``scan_in``, ``scan_en``, ``test_mode``, the
              AXI4-Lite write-address, write-data and read-address channels
@@ -103,7 +106,7 @@ Clocks
 tile's clock unit, with its rising edges on every other ``core_clk`` rising
 edge. Either phase of the division works. Both pins are on the north edge near
 its middle, ``core_clk`` on M5 at x 130.668 um and ``axi_clk`` on M7 at
-x 130.960 um (t14).
+x 130.960 um (t23).
 
 Our constraints declare ``axi_clk`` as generated from ``core_clk`` with no
 offset, and time the paths between the two as synchronous. Any offset at our
@@ -116,29 +119,29 @@ Inside the block each clock has its own tree:
 
 * ``core_clk`` runs from its pin down the spine's centre line to the spine's
   sinks and to one clock pin on the inner edge of each copy. Each copy has its
-  own tree behind that pin, 195.4 ps at the slow corner (p13s).
+  own tree behind that pin, 184.9 ps at the slow corner (p21s).
 * ``axi_clk`` feeds only the AXI engine at the spine's north end. Clock
   buffers at its root bring its mean arrival near that of ``core_clk``,
-  because the tree builder balances each clock alone. In t14s it arrives
-  15.7 ps before ``core_clk`` at the slow corner and 11.0 ps before it at the
+  because the tree builder balances each clock alone. In t23s it arrives
+  3.5 ps before ``core_clk`` at the slow corner and 10.2 ps before it at the
   fast corner.
 
 =============================  ========  ========  ========  =====
 figure                         slow      typical   fast      run
 =============================  ========  ========  ========  =====
-``core_clk``, mean arrival     299.7 ps  220.2 ps  175.3 ps  t14s
+``core_clk``, mean arrival     339.1 ps  252.9 ps  204.5 ps  t23s
 at the registers
-``axi_clk``, mean arrival      284.0 ps  208.9 ps  164.3 ps  t14s
-clock skew                     17.1 ps                       t14s
-skew at port registers         5.8 ps    5.5 ps    5.7 ps    t14s
-(``core_clk``, 1,346 of them)
-clock slew                               31.3 ps             t14s
-copies' registers against the  -12.7 to            -0.8 to   t14
-spine's mean                   -10.0 ps            +1.9 ps
+``axi_clk``, mean arrival      335.6 ps  247.0 ps  194.2 ps  t23s
+clock skew                     19.8 ps                       t23s
+skew at port registers         8.2 ps    8.3 ps    8.5 ps    t23s
+(``core_clk``, 1,348 of them)
+clock slew                               27.9 ps             t23s
+copies' registers against the  +1.3 to             +4.6 to   t23
+spine's mean                   +3.2 ps             +6.2 ps
 =============================  ========  ========  ========  =====
 
 To the tile the block is one sink of each clock, with an insertion delay of
-about 300 ps (``core_clk``) and 284 ps (``axi_clk``) at the slow corner. Every
+about 339 ps (``core_clk``) and 336 ps (``axi_clk``) at the slow corner. Every
 port budget below counts from the mean arrival at our registers, so the tile's
 own registers on our ports must be balanced to our clock pin plus that
 latency. Neighbouring routers have the same latency and must be balanced to
@@ -156,7 +159,7 @@ Resets
   width. Each is synchronized inside the block, so they need no ordering and
   either can be applied alone.
 * Both pins are on the north edge beside the clocks (M5, x 131.436 and
-  131.628 um in t14). The wire from each pin to its synchronizer's clear is
+  131.628 um in t23). The wire from each pin to its synchronizer's clear is
   bounded to 1,250 ps, and its removal is not checked, since the synchronizer
   resolves a release at any time.
 * Both resets must be asserted while the clocks start. After
@@ -236,12 +239,12 @@ pin.
      - 1,250 ps to the synchronizers
      - 1,250 ps to the synchronizers
 
-Sign-off of t14's layout meets every budget in both modes (t14s). In ``func``
-setup is +54.1 ps at the slow corner and hold +10.1 ps at the fast corner. In
-``shift`` setup is +4,505.9 ps and hold +10.1 ps. The resets' paths to their
-synchronizers keep at least +1,245.5 ps in both modes. Flat timing of t14 with
-the partition of p13 holds every partition pin to its budget as well, with
-setup +33.2 ps at the slow corner and hold +8.9 ps at the fast one.
+Sign-off of t23's layout meets every budget in both modes (t23s). In ``func``
+setup is +54.6 ps at the slow corner and hold +9.3 ps at the fast corner. In
+``shift`` setup is +4,502.1 ps and hold +9.3 ps. The resets' paths to their
+synchronizers keep at least +1,244.7 ps in both modes. Flat timing of t23 with
+the partition of p21 holds every partition pin to its budget as well, with
+setup +30.8 ps at the slow corner and hold +10.0 ps at the fast one.
 
 A path from one router to the next has 1,250 - 40 = 1,210 ps. Each router
 keeps 1,210 - 680 = 530 ps inside for its half, so the tile's wire between the
@@ -260,7 +263,7 @@ orientation. The north and south links are on the west and east edges
 to the opposite edge of its neighbour:
 
 ===========  ===============================  ==================================  =================================
-our link     our pins (t14)                   the neighbour's pins (t14)          route
+our link     our pins (t23)                   the neighbour's pins (t23)          route
 ===========  ===============================  ==================================  =================================
 north        west edge, y 89.29 to 124.04     ``south_*`` of the tile above, on   out of our west edge, north into
                                               its east edge, y 0.16 to 34.91      the next tile and one router
@@ -281,7 +284,7 @@ specification, section Link bit order), so with both routers in the same
 orientation every bundle arrives in order:
 
 ==================================  =====  ====================  =================
-bundle                              pins   crossing pairs (t14)  if the neighbour
+bundle                              pins   crossing pairs (t23)  if the neighbour
                                                                  is mirrored
 ==================================  =====  ====================  =================
 ``north_tx_*`` to ``south_rx_*``    145    0                     10,440
@@ -354,14 +357,14 @@ bits                   in, west edge     through                             out
                                          ``u_port_south``
 =====================  ================  ==================================  ================
 
-The heights are those of t14. Bit 0 and bit 256 are nearest mid-height on
+The heights are those of t23. Bit 0 and bit 256 are nearest mid-height on
 both edges, and every bit leaves within 0.5 um of the height at which it
 enters (0.47 um at most, bits 83 and 231), so a bus that runs on eastward
 keeps its order. The copies carry the bus as unregistered, buffered
 feedthroughs, and the stages are the only registers on it. Each ``wbus_in``
 pin drives a ``BUFx4_ASAP7_75t_R`` port buffer beside it. Each side has
-560 ps outside our pins. Inside, flat timing of t14 with p13 reads 637.3 ps
-before the west copies' ``ft_outer_in`` pins and 618.9 ps after the east
+560 ps outside our pins. Inside, flat timing of t23 with p21 reads 631.7 ps
+before the west copies' ``ft_outer_in`` pins and 615.6 ps after the east
 copies' ``ft_outer_out`` pins, against the 640 ps of the partition budgets,
 so both strips keep within their 80 ps.
 
@@ -369,7 +372,7 @@ Power
 -----
 
 The block has two supply nets, ``VDD`` and ``VSS``, each a pin with several
-shapes (t14):
+shapes (t23):
 
 =====  =====================================================  =============================
 layer  shapes                                                 use
@@ -391,69 +394,73 @@ Only the M9 straps are supply pins in the abstract (see the Hutchel-RTR
 hand-off views, section Abstract of the top). Sign-off takes each supply as
 ideal on every one of its 35 M9 pin shapes, and on nothing else, so the drop
 figures assume that the tile holds every M9 strap at the rail along its whole
-length (t14s). The partition's drop assumes the feed that the top gives it, at
-363 points a rail where the top's M7 straps reach its M6 straps (p13s).
+length (t23s). The partition's drop assumes the feed that the top gives it, at
+363 points a rail where the top's M7 straps reach its M6 straps (p21s).
 
 ==========================  ===============  ===============  =====
 figure                      value            limit            run
 ==========================  ===============  ===============  =====
-power on the workload,      307.0 mW         none             t14s
+power on the workload,      173.0 mW         232 mW           t23s
 typical corner
-of which each copy          60.2 mW          none             p13s
-static drop, top            1.90% (13.3 mV)  2%               t14s
-static drop, partition      0.858%           1%               p13s
-                            (6.01 mV)
+of which each copy          33.5 mW          44.4 mW          p21s
+static drop, top            1.06% (7.41 mV)  2%               t23s
+static drop, partition      0.453%           1%               p21s
+                            (3.17 mV)
 ==========================  ===============  ===============  =====
 
-Each register file is taken at its Liberty power on the workload, about
-4.4 mW a macro, with nothing added (see the specification, section IR drop).
-The macro's timing and power views are typical only, so the power and the
-drop are estimates. The top's worst point is on ``VSS`` in ``u_port_west``
-(x 49.6, y 28.6 um), and ``VDD`` reads 1.82% (12.8 mV) in ``u_port_south``.
-With the partition's own drop (0.820% on ``VDD`` in p13s) the block keeps
-each rail within the specification's 3%, at 2.76% on ``VSS`` and 2.64% on
-``VDD``. The tile's own drop up to our M9 straps comes on top.
-Both t14s and p13s end in SIGNOFF PASS.
+With its clocks gated, a register file draws about 1.03 to 1.05 mW of
+Liberty power on the workload. Sign-off adds the specification's estimate of
+1.2 mW to each of the 60 register files, for the power and the drop alike (see
+the specification, section IR drop), so the drop is judged at about 2.25 mW a
+macro. The power figures above hold these additions, 72 mW at the top and
+14.4 mW in each copy. Without them the block draws 101.0 mW and each copy
+19.1 mW (t23s, p21s). The macro's timing and power views are typical only, so
+the power and the drop are estimates. The top's worst point is on ``VSS`` in
+``u_port_west`` (x 49.6, y 28.6 um), and ``VDD`` reads 1.01% (7.09 mV) in
+``u_port_south``. With the partition's own drop (0.437% on ``VSS`` and 0.453%
+on ``VDD`` in p21s) the block keeps each rail within the specification's 3%,
+at 1.50% on ``VSS`` and 1.47% on ``VDD``. The tile's own drop up to our M9
+straps comes on top. Both t23s and p21s end in SIGNOFF PASS.
 
 Layers and keep-outs
 --------------------
 
 Signals route on M1 to M7 and the grid uses M8 and M9. ``make targets``
-finds signal wire up to M7 and supply up to M9 in t14's DEF, and sign-off
+finds signal wire up to M7 and supply up to M9 in t23's DEF, and sign-off
 found no net above M7, no supply above M9 and signal wire on M2 to M7 only
-(t14s).
+(t23s).
 
-* The whole outline (0, 0 to 253.26, 124.2 um in t14) is a keep-out for the
+* The whole outline (0, 0 to 253.26, 124.2 um in t23) is a keep-out for the
   tile's cells and wires on M1 to M9. No tile wire can cross the block, so
   the links, the bus and the local port reach it only at its edges.
 * The M9 straps reach 0.009 um beyond the north and south edges (y -0.009 to
-  124.209 um in t14). The tile must leave that free or join it to its own
+  124.209 um in t23). The tile must leave that free or join it to its own
   straps of the same net.
 * On the north and south edges only the spine's width carries signal pins
-  (x 95.05 to 157.84 um in t14). The rest of those edges holds the M7 supply
+  (x 95.05 to 157.84 um in t23). The rest of those edges holds the M7 supply
   pins, and on the north edge six VSS shapes on M7 stand among the signal
   pins and the M8 strap's edge runs along the whole edge. The tile's signal
   wires must keep clear of all of them.
 * The mid-height band on the west and east edges has no pins (y 53.92 to
-  70.28 um on the west edge and 53.91 to 70.29 um on the east edge in t14).
+  70.28 um on the west edge and 53.91 to 70.29 um on the east edge in t23).
 
 Scan and test
 -------------
 
 Every functional flop but the two synchronizer flops of each reset is in a
 chain. The chains are stitched by synthesis and shift through the routed
-netlist of t14 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
+netlist of t23 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
 
 ==========  =================================  =========  ============  =========
 chains      registers                          clock      flops each    ports
 ==========  =================================  =========  ============  =========
-0 to 31     eight in each copy, partition      core_clk   372 or 373    bits 0-31
+0 to 31     eight in each copy, partition      core_clk   373 or 374    bits 0-31
             *p* on bits 8\ *p* to 8\ *p* + 7
-32 to 54    the top's core registers           core_clk   211 or 212    bits 32-54
+32 to 54    the top's core registers           core_clk   212 or 213    bits 32-54
 55          the AXI engine                     axi_clk    99            bit 55
 ==========  =================================  =========  ============  =========
 
-The chains hold 16,902 flops, at most 373 in one chain against the
+The chains hold 16,941 flops, at most 374 in one chain against the
 specification's limit of 400. ``scan_in[55:0]`` sit at the west end of the
 north edge's signal pins and ``scan_out[55:0]`` at its east end, with
 ``scan_en`` and ``test_mode`` beside ``scan_in``. In ``func`` both test
@@ -466,7 +473,7 @@ What the tile provides
 
 * ``core_clk`` and ``axi_clk`` at our north-edge pins, aligned within 10 ps,
   with its own registers on our ports balanced to our insertion delay (about
-  300 ps for ``core_clk`` at the slow corner, t14s).
+  339 ps for ``core_clk`` at the slow corner, t23s).
 * ``core_rst_n`` and ``axi_rst_n``, asserted while the clocks start.
 * Both supplies on every M9 strap, over its whole length.
 * A channel beside the west and east edges for the link and bus wires, with
@@ -486,7 +493,7 @@ Hand-off views
 ``make handoff`` builds the views below into the build area from the routed
 databases of both levels and checks them. The Hutchel-RTR hand-off views
 document gives each file, where it comes from and what was checked on it. The
-views of t14 and p13 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
+views of t23 and p21 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
 PASS, SDC CHECK PASS).
 
 ===================  ==========================================================
@@ -513,9 +520,9 @@ pin order            the pin order table, generated from the top's final
 In the ``shift`` files, ``test_mode``'s constant sits on its loads other than
 the clock gates' ``SE`` pins, whose checks are off, because OpenSTA passes no
 rising edge through an ASAP7 clock gate held open there. A timer that reads
-``-reference_pin`` as OpenSTA 3.1.0 does finds up to 38 ps more slack at the
+``-reference_pin`` as OpenSTA 3.1.0 does finds up to 42 ps more slack at the
 ports whose delay is referred to a register's clock pin than our router does
-(hand-off notes, section Checks).
+(views of t23 and p21, hand-off notes, section Checks).
 
 Timing through the register-file macros rests on a typical-only model, so
 every view's figures through them are estimates until a full set of corners is
