@@ -32,31 +32,35 @@ layout, and it stops with a message when one of them is missing.
    * - ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` of ``hutchel_rtr``
      - ``make final-hutchel_rtr``
 
-Release 1.2.1's hand-off is built from p13 and the ECO'd top of e2 (run
-record "Release 1.2.1: rerouted nets and the shift SDC"); the figures of this
-document are those of release 1.1 unless they name a later release. The hand-off of 1.1 was built
-from the routed databases of runs t14 and p13 (commit eac8f22, the layouts of
-7a2243e), on which flat timing reads setup +33.2 ps and hold +8.9 ps. ``make handoff`` on them ran every step below and took
-171 s, each session on four threads:
+Release 2.0's hand-off is built from the routed databases of p21 and t23, at
+commit 6da480f, whose flow and design are those of 171221b. The figures of
+this document come from that build unless they name another run. Flat timing
+of t23 with p21 reads setup +30.8 ps and hold +10.0 ps. The views that go to
+the tile will be written by release run r6, a clean clone of the release
+commit that runs ``make signoff SIGNOFF_FLAGS=--release`` and then ``make
+handoff``. That run has not finished, and no figure here comes from it.
+Release 1.2.1's hand-off was built in release run r5 from p13 and the ECO'd
+top of e2 (run record "Release 1.2.1: rerouted nets and the shift SDC").
+
+``make handoff`` on p21 and t23 ran every step below and took 9 min 57 s,
+each session on four threads:
 
 ==============================================  ========
 step                                            time
 ==============================================  ========
-top's timing views, three sessions              26 s
-plain SDC of both levels, twelve sessions       38 s
-timing of both levels, six sessions             30 s
-timing of the delivered SDC, twelve sessions    39 s
-Liberty check                                   12 s
-files check                                     18 s
-SDC check                                       4 s
+top's timing views, three sessions              22 s
+plain SDC of both levels, twelve sessions       32 s
+timing of both levels, six sessions             24 s
+timing of the delivered SDC, twelve sessions    29 s
+delivered SDC in OpenSTA, twelve sessions       422 s
+Liberty check                                   10 s
+files check                                     48 s
+SDC check                                       7 s
 ==============================================  ========
 
-The SDC steps added 81 s to the target. The reading of the delivered SDC in
-OpenSTA adds twelve sessions of 24 to 54 s (470 s in all, most of it spent
-reading the Liberty), and the files check takes 49 s with the rules on cells
-defined twice and on the partition's digests (release run r4 of 1.2, with the
-ECO'd top). With the pins rule in place of the digests it took 29 s on the
-views of release run r5. ``make handoff`` took 11 minutes in r4.
+The SDC steps take 68 s in the router. OpenSTA's sessions take 26 to 50 s
+each and most of the target's time. In release run r5 ``make handoff`` took
+10 min 17 s, with the digest rule of 1.2.1 in the files check (50 s).
 
 Views of the top
 ----------------
@@ -222,7 +226,7 @@ or a path. The two header lines name the writing tool and the libraries by
 file name. The partition's files hold its budgets.
 
 In ``shift`` the constraints hold ``test_mode`` at 1, and with it the ``SE``
-pin of every clock gate (64 in the partition, 130 at the top). An ASAP7 clock
+pin of every clock gate (72 in the partition, 138 at the top). An ASAP7 clock
 gate has an unconditional ``CLK`` to ``GCLK`` arc and two conditional ones that
 carry the falling edge alone, and OpenSTA turns the unconditional arc off
 while a condition holds. A gate held open would then pass no rising edge
@@ -235,31 +239,32 @@ times the rewritten file as it times the constraints, and the ``func`` files
 are not touched.
 
 The helper picks the reference register at the corner that is loaded, and it
-picks a different register at each corner (p13 and the ECO'd top of release
-1.2.1):
+picks a different register at each corner (p21 and t23):
 
 ===============  ===========  ===============================================
 level            clock        reference register (``.../CLK``), slow / fast /
                               typ
 ===============  ===========  ===============================================
-``rtr_port``     core_clk     ``u_logic.g_vc[2].u_vc.u_queue.storage[208]``,
-                              ``u_logic.g_vc[0].u_vc.u_queue.storage[28]``,
-                              ``u_logic.u_translate.below_q[40]``
+``rtr_port``     core_clk     ``u_logic.g_vc[2].u_vc.u_queue.storage[45]``,
+                              ``u_logic.g_vc[0].u_vc.u_queue.storage[254]``,
+                              ``u_logic.g_vc[0].u_vc.u_queue.storage[147]``
 ``hutchel_rtr``  core_clk     ``u_local.u_translate.g_dimension[1].``
-                              ``g_entry[9].threshold_q[3]``,
-                              ``u_local.g_vc[3].u_vc.u_queue.storage[273]``,
-                              ``u_local.g_vc[0].u_vc.u_queue.storage[105]``
-``hutchel_rtr``  axi_clk      ``u_axi_slave.wdata_q[25]``,
-                              ``u_axi_slave.rdata_q[11]``,
-                              ``u_axi_slave.wdata_q[10]``
+                              ``g_entry[12].threshold_q[1]``,
+                              ``u_config.g_entry[28].x_q[7]``,
+                              ``u_config.g_entry[10].y_q[1]``
+``hutchel_rtr``  axi_clk      ``u_axi_slave.wdata_q[15]``,
+                              ``u_axi_slave.wdata_q[7]``,
+                              ``u_axi_slave.wstrb_q[0]``
 ===============  ===========  ===============================================
 
-Both modes pick the same registers. The top's register at the slow corner
-stands behind a clock gate, which is one more reason for the rewrite of
-``test_mode`` above. One file for a mode does not serve all
-three corners: with the slow corner's register at the fast corner, the
-partition's worst ``func`` setup slack moved from +63.1 to +62.6 ps, its hold
-slack from +1.8 to +1.3 ps, and one endpoint by 7.9 ps (p13). The hand-off
+Both modes pick the same registers. At the top each corner's ``core_clk``
+register stands behind a clock gate (the gate of a translation entry at the
+slow corner and of a ``u_config`` entry at the others), which is one more
+reason for the rewrite of ``test_mode`` above. One file for a mode does not
+serve all three corners. With the slow corner's register in the fast
+corner's file (the case ``slow_reference_register`` below), the partition's
+worst ``func`` setup slack moved from +60.0 to +62.8 ps, its hold slack from
++9.5 to +10.0 ps, and endpoints by up to 3.4 ps (p21). The hand-off
 therefore has a file for each mode and corner, ``LEVEL_MODE_CORNER.sdc``, and
 the tile reads the file of the scene that it times. It reads that file alone
 and sources nothing else. In our timer, the loads that an SDC sets are timed
@@ -277,7 +282,7 @@ the edge of the M8 VSS strap along the north edge, and its M9 straps and
 blockages reached up to 23 nm past the die, as the layout's straps do.
 ``flow/scripts/abstract_supplies.py`` keeps the 35 VDD and 35 VSS straps on
 M9 as the supply pins, drops the other shapes (136 of VDD and 145 of VSS in
-t14) and clips 85 shapes to the 253.26 x 124.2 um outline. The tile
+t23) and clips 85 shapes to the 253.26 x 124.2 um outline. The tile
 therefore connects the block's supplies on M9 only.
 
 Assembled GDS
@@ -298,22 +303,22 @@ build. The step depends on the partition's GDS, so a new partition GDS merges
 the top again. The partition's own GDS is not touched.
 
 The files check reads the top's GDS with KLayout's Python module and compares
-it with the partition's. On the top of t14 merged with this step, and p13, it
+it with the partition's. On the top of t23 merged with this step, and p21, it
 finds:
 
 * It has one top cell, ``hutchel_rtr``, and a cell ``rtr_port`` placed four
   times: R0 at (4.32, 0), MY at (248.94, 0), MX at (4.32, 124.2) and R180 at
   (248.94, 124.2).
-* The shapes of ``rtr_port`` itself and its 223,638 cell placements are the
+* The shapes of ``rtr_port`` itself and its 223,565 cell placements are the
   same as in ``rtr_port.gds``.
-* Every one of the 221 cells below ``rtr_port`` holds each of its shapes as
+* Every one of the 212 cells below ``rtr_port`` holds each of its shapes as
   many times as in ``rtr_port.gds``.
 * The die boundary (layer 235/0) is 253.26 x 124.2 um in the top and
   90.612 x 59.94 um in the partition, as in the abstracts.
 
-The merge of t14 before and after the step compares as follows. The step
-found 216 of the 221 cells below ``rtr_port`` twice in the flow's merge and 5
-once. The top cell and ``rtr_port`` hold the same shapes and placements in
+The merge of t14 before and after the step compares as follows. This
+comparison was not repeated on t23. The step found 216 of the 221 cells below
+``rtr_port`` twice in the flow's merge and 5 once. The top cell and ``rtr_port`` hold the same shapes and placements in
 both files, and after the step each of the 207 standard cells below
 ``rtr_port`` is the same as in the platform's library (the other 14 are vias
 and the register file). Sign-off's DRC and LVS of the top pass on the GDS after the
@@ -350,7 +355,8 @@ Checks
 ------
 
 ``make check-handoff`` runs three checks, and the hand-off is good only when
-all three end in PASS.
+all three end in PASS. On the views of p21 and t23 all three pass (LIBERTY
+CHECK PASS, HANDOFF FILES PASS, SDC CHECK PASS).
 
 The Liberty check (``flow/checks/liberty_check.py``) compares every arc of
 each level's Liberty with the timing of that level's routed database at the
@@ -377,12 +383,15 @@ read, or a table timed for another level, corner or point, fails the check. A
 timing session that fails or runs past its 30 minutes leaves no table, and the
 check stops there.
 
-The largest difference on the views of t14 and p13 is 1.4 ps, and the
+The largest difference on the views of p21 and t23 is 5.5 ps, and the
 smallest fault that the check must find is the driving cell counted into the
 arcs, about 25 ps. 10 ps lies between the two. At each corner the top's
 largest difference is on a late clock-to-output arc, and the partition's on
-the hold arc of ``cfg_my_y[2]``, where the Liberty reads 0.8 to 1.4 ps below
-the routed timing.
+the hold arc of a rising ``cfg_my_y[5]``, where the Liberty reads 4.1 to
+5.5 ps below the routed timing. On the views of release run r5 the
+partition's largest difference was 1.4 ps, on the hold arc of
+``cfg_my_y[2]``. The report gives each difference to 0.1 ps, so some rows
+below name more than one port.
 
 .. list-table::
    :header-rows: 1
@@ -395,32 +404,33 @@ the routed timing.
    * - ``rtr_port``
      - slow
      - 5,080
-     - 1.4 ps, hold of ``cfg_my_y[2]``
+     - 5.4 ps, hold of ``cfg_my_y[5]``
      - PASS
    * - ``rtr_port``
      - fast
      - 5,080
-     - 0.8 ps, hold of ``cfg_my_y[2]``
+     - 4.1 ps, hold of ``cfg_my_y[5]``
      - PASS
    * - ``rtr_port``
      - typ
      - 5,080
-     - 1.0 ps, hold of ``cfg_my_y[2]``
+     - 5.5 ps, hold of ``cfg_my_y[5]``
      - PASS
    * - ``hutchel_rtr``
      - slow
      - 10,746
-     - 0.7 ps, clock to ``wbus_out[87]``
+     - 1.1 ps, clock to ``wbus_out[383]`` and ``scan_out[28]``
      - PASS
    * - ``hutchel_rtr``
      - fast
      - 10,746
-     - 0.6 ps, clock to ``scan_out[22]``
+     - 0.6 ps, clock to ``local_tx_flit[117]``, ``scan_out[41]`` and
+       ``wbus_out[397]``
      - PASS
    * - ``hutchel_rtr``
      - typ
      - 10,746
-     - 0.8 ps, clock to ``local_tx_flit[36]``
+     - 0.8 ps, clock to ``local_tx_flit[126]`` and ``scan_out[35]``
      - PASS
 
 The report (``build/handoff/check/liberty.txt``) gives, for each group of
@@ -507,16 +517,20 @@ count and the largest difference, without failing the check:
   capturing side's early and late arrival belong, so its slack there is higher
   by about the spread between the pin's early and late arrival.
   ``tests/cases/opensta/reference_pin_output`` shows it on two registers. On
-  ``ft_outer_out[47]`` of the partition at the slow corner OpenSTA reads
-  75.8 ps of setup slack against the router's 39.6 ps, and its reference pin's
-  clock arrives at 177.1 ps early and 213.1 ps late. This is the largest
-  difference: up to 36.2 ps in the partition and 38.4 ps at the top, always
-  with more slack in OpenSTA. It also sets the partition's worst setup slack
-  in OpenSTA 12.0 to 22.6 ps above the router's, in both modes.
-* At registers and the copies' pins OpenSTA differs by up to 24.6 ps of setup
-  and 22.7 ps of hold, since the router corrects a cell's delay when several
+  ``ft_outer_out[102]`` of the partition at the slow corner OpenSTA reads
+  85.0 ps of setup slack against the router's 50.6 ps. This is the largest
+  difference: up to 34.4 ps in the partition and 41.7 ps at the top (at
+  ``scan_out[22]``), and OpenSTA's slack at these ports is never lower by
+  more than 0.02 ps. The partition's worst setup endpoint in both readers is
+  such a port, ``sa_last[1]``, so OpenSTA's worst setup slack lies 12.9 to
+  24.0 ps above the router's in both modes. The one exception is ``func`` at
+  the slow corner, where ``sa_last[1]`` reads -3.397 ps in the router and
+  +20.603 ps in OpenSTA, and OpenSTA's worst, 4.5 ps above the router's, is
+  +1.104 ps at the ``ren_in`` pin of a register file.
+* At registers and the copies' pins OpenSTA differs by up to 19.8 ps of setup
+  and 23.3 ps of hold, since the router corrects a cell's delay when several
   of its inputs switch together and OpenSTA does not.
-* The full adders' carry outputs (``CON``, 55 in the partition and 48 at the
+* The full adders' carry outputs (``CON``, 51 in the partition and 36 at the
   top, in both modes) are timed by the router alone, which lists an output
   pin that drives no net as an endpoint with the slack of the paths through
   it. OpenSTA times those paths at their endpoints. This is the one listed
@@ -525,55 +539,71 @@ count and the largest difference, without failing the check:
 ``tests/cases/opensta/clock_gate_held`` shows OpenSTA's reading of a clock
 gate held open (``tool:``, worked round in the plain SDC as described there),
 and ``make check-opensta-cases`` runs both cases and fails once a fault no
-longer shows. Before the rewrite OpenSTA left 1,526 endpoints of the
-partition and 3,195 of the top untimed in ``shift``, all behind clock gates
-but the ``CON`` pins, and read up to 192 ps more hold slack at registers
-whose worst path starts behind a gate.
+longer shows. With the installed OpenSTA both faults still show (2 OpenSTA
+faults, 0 not shown). Before the rewrite OpenSTA left 1,526 endpoints of the
+partition and 3,195 of the top untimed in ``shift`` (release run r4 of 1.2),
+all behind clock gates but the ``CON`` pins, and read up to 192 ps more hold
+slack at registers whose worst path starts behind a gate.
 
-On the views of release 1.2.1 (p13 and the ECO'd top of e2) every file reads
-without a warning. In ``shift`` both readers' worst slacks at the top agree
-within 0.04 ps, and the partition's hold within 0.02 ps. OpenSTA's worst
-slacks lie between 0.037 ps below the router's (the top's setup in ``shift``
-at the slow corner, 1,246.354 ps against 1,246.391 ps) and 24.5 ps above them
-(the top's setup in ``func`` at the typical corner, 284.128 ps against
-259.678 ps). The table of both readings is ``build/handoff/check/sdc.txt``.
+On the views of p21 and t23 every file reads without a warning. In ``shift``
+both readers' worst slacks at the top agree within 0.025 ps, and the
+partition's hold within 0.02 ps. OpenSTA's worst slacks lie between 0.016 ps
+below the router's (the top's setup in ``shift`` at the typical corner,
+1,244.912 ps against 1,244.928 ps) and 27.6 ps above them (the top's setup in
+``func`` at the typical corner, 287.773 ps against 260.172 ps). The table of
+both readings is ``build/handoff/check/sdc.txt``.
 
 The delivered files reproduce the constraints to the 6 decimals they are
-written with, and on the databases of p13 and t14 every endpoint agreed
-exactly. A reference register taken at another corner moves port slacks by up
-to 7.9 ps (p13), and the smallest edit of the cases below by more. 0.5 ps lies
-between rounding and the smallest error that matters.
+written with, and on the databases of p21 and t23 every endpoint agreed
+exactly. A reference register taken at another corner moves endpoint slacks
+by up to 3.4 ps (p21), and the other slack cases below move them by more.
+0.5 ps lies between rounding and the smallest error that matters.
 
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
 level         mode   corner  timed   untimed  setup       SDC         hold     SDC      apart
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
-``rtr_port``  func   slow    7,687   1        +5.620      +5.620      +24.396  +24.396  0.000
-``rtr_port``  func   fast    7,687   1        +63.133     +63.133     +1.830   +1.830   0.000
-``rtr_port``  func   typ     7,687   1        +46.022     +46.022     +15.745  +15.745  0.000
-``rtr_port``  shift  slow    7,687   65       +1,273.384  +1,273.384  +24.396  +24.396  0.000
-``rtr_port``  shift  fast    7,687   65       +1,323.133  +1,323.133  +1.830   +1.830   0.000
-``rtr_port``  shift  typ     7,687   65       +1,306.023  +1,306.023  +15.745  +15.745  0.000
-``hutchel``   func   slow    13,632  1,045    +38.516     +38.516     +29.950  +29.950  0.000
-``hutchel``   func   fast    13,632  1,045    +321.836    +321.836    +10.373  +10.373  0.000
-``hutchel``   func   typ     13,632  1,045    +259.678    +259.678    +17.465  +17.465  0.000
-``hutchel``   shift  slow    13,632  1,175    +1,246.391  +1,246.391  +29.950  +29.950  0.000
-``hutchel``   shift  fast    13,632  1,175    +1,246.538  +1,246.538  +10.373  +10.373  0.000
-``hutchel``   shift  typ     13,632  1,175    +1,245.672  +1,245.672  +17.465  +17.465  0.000
+``rtr_port``  func   slow    7,699   0        -3.397      -3.397      +21.954  +21.954  0.000
+``rtr_port``  func   fast    7,699   0        +60.032     +60.032     +9.535   +9.535   0.000
+``rtr_port``  func   typ     7,699   0        +37.706     +37.706     +16.692  +16.692  0.000
+``rtr_port``  shift  slow    7,699   72       +1,256.603  +1,256.603  +21.954  +21.954  0.000
+``rtr_port``  shift  fast    7,699   72       +1,320.032  +1,320.032  +9.535   +9.535   0.000
+``rtr_port``  shift  typ     7,699   72       +1,297.706  +1,297.706  +16.692  +16.692  0.000
+``hutchel``   func   slow    13,636  1,045    +30.823     +30.823     +23.101  +23.101  0.000
+``hutchel``   func   fast    13,636  1,045    +328.601    +328.601    +9.961   +9.961   0.000
+``hutchel``   func   typ     13,636  1,045    +260.172    +260.172    +17.234  +17.234  0.000
+``hutchel``   shift  slow    13,636  1,183    +1,244.339  +1,244.339  +23.101  +23.101  0.000
+``hutchel``   shift  fast    13,636  1,183    +1,246.255  +1,246.255  +9.961   +9.961   0.000
+``hutchel``   shift  typ     13,636  1,183    +1,244.928  +1,244.928  +17.234  +17.234  0.000
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
 
 The slacks are in ps, first from the constraints and then from the delivered
 SDC, and apart is the largest difference at one endpoint. ``hutchel`` stands
 for ``hutchel_rtr``. The table is the router's part of the SDC check's report
-on the views of p13 and the ECO'd top of e2. The untimed endpoints have no
-slack. The top's are the 1,024 weight-bus feedthrough outputs of the four
-copies, whose paths the partition's Liberty carries as arcs through the copy,
-the write clock pins of the twelve register files and the nine unread AXI
+on the views of p21 and t23. The untimed endpoints have no slack. The top's
+are the 1,024 weight-bus feedthrough outputs of the four copies, whose paths
+the partition's Liberty carries as arcs through the copy, the write clock
+pins of the local port's twelve register files and the nine unread AXI
 inputs, and in ``shift`` also the clock gates' ``SE`` pins, whose checks the
-file turns off (130). The partition's is the ``SN`` output of the full adder
-``_13535_``, which drives no net, and in ``shift`` its 64 gates' ``SE`` pins.
-These figures come from the router's timing of the routed database with its
-own extraction, not from sign-off's, so they are not the sign-off slacks of
-the README.
+file turns off (138). The partition has none in ``func``, and in ``shift``
+its 72 gates' ``SE`` pins. These figures come from the router's timing of the
+routed database with its own extraction, not from sign-off's, so they are not
+the sign-off slacks of the README.
+
+Note that the partition's worst setup slack in ``func`` at the slow corner is
+negative here. The router times ``sa_last[1]`` at -3.397 ps from the
+constraints and from the delivered ``rtr_port_func_slow.sdc`` alike, as this
+line of ``sdc.txt`` shows, while sign-off of the same layout (p21s) reads
++2.3 ps:
+
+.. code-block:: text
+
+   rtr_port     func   slow   router     7699       0    -3.397    -3.397    21.954    21.954   +0.000  agree
+
+The SDC check passes on it, because it holds the router's reading of each
+file to the router's reading of the constraints, and OpenSTA's worst slack to
+at least 0 ps and no more than 0.5 ps below the router's from the
+constraints. No limit applies to the router's own worst slack, and OpenSTA's
+worst there is +1.104 ps.
 
 Each check has a bad input in ``tests/cases``, and
 ``make check-handoff-cases`` runs them on copies of the hand-off's files. A
@@ -588,14 +618,14 @@ case is caught only by a failure that the hand-off as built does not show.
    * - ``handoff.arcs.setup_late_50ps.rtr_port_slow.lib.py``
      - the setup arc of ``cfg_tbl_dim`` for a falling input 50 ps later along
        its row of 0 ps clock slew, a port that is not the worst of its group
-     - caught: Liberty 441.3 ps, timed 391.3 ps
+     - caught: Liberty 308.2 ps, timed 258.2 ps
    * - ``handoff.supplies.vdd_pin_dropped.hutchel_rtr.lef.sed``
      - the VDD pin taken out of the top's abstract
-     - caught: no VDD pin of USE POWER
+     - caught: no VDD pin of USE POWER, and the pins rule fails too
    * - ``handoff.gds.library_cells_twice.hutchel_rtr.gds.py``
      - every cell below ``rtr_port`` holds its shapes twice, as the flow's
        merge wrote them
-     - caught: 220 cells repeat shapes (26,940 shapes more than in
+     - caught: 211 cells repeat shapes (25,755 shapes more than in
        ``rtr_port.gds``)
    * - ``handoff.pins.pin_moved.rtr_port.lef.sed``
      - the M4 pin ``cfg_connect[0]`` of the partition's abstract moved one
@@ -621,24 +651,24 @@ case is caught only by a failure that the hand-off as built does not show.
      - caught: line 7 names a path, and runs ``source``
    * - ``handoff.slack.period_1240.hutchel_rtr_func_slow.sdc.sed``
      - ``core_clk`` at 1240 ps instead of 1250 ps
-     - caught: setup of 13,628 endpoints apart, ``s_axi_rdata[20]`` 1024.7 ps
-       against 1004.7 ps
+     - caught: setup of 13,632 endpoints apart, ``s_axi_rdata[28]`` 1036.4 ps
+       against 1016.4 ps
    * - ``handoff.delays.stat_output_dropped.rtr_port_shift_fast.sdc.sed``
      - the maximum output delay of ``stat_corrected[0]`` taken out
      - caught: 1 output port without a delay against 0, and its setup untimed
    * - ``handoff.endpoints.test_mode_held_at_gates.rtr_port_shift_slow.sdc.sed``
      - ``test_mode`` held at 1 at the port again, as the constraints hold it,
        so that every clock gate's ``SE`` pin is held
-     - caught in OpenSTA: 1,471 endpoints timed in the router alone in no
+     - caught in OpenSTA: 2,150 endpoints timed in the router alone in no
        listed class
    * - ``handoff.slack.reference_pin_dropped.rtr_port_func_typ.sdc.sed``
      - every input delay without its reference register, so that it counts
        from the ideal clock edge
-     - caught: setup of 2,637 endpoints apart
+     - caught: setup of 2,614 endpoints apart
    * - ``handoff.slack.slow_reference_register.rtr_port_func_fast.sdc.py``
      - the slow corner's reference register in the fast corner's file
-     - caught: setup of 2,533 endpoints apart, ``scan_out[6]`` 210.3 ps
-       against 216.8 ps
+     - caught: setup of 3,048 endpoints apart,
+       ``u_logic.u_output.tx_flit[113]`` 165.1 ps against 161.7 ps
    * - ``handoff.read.clock_bracket_open.hutchel_rtr_shift_typ.sdc.sed``
      - the closing bracket of ``create_clock`` taken out, so that the timer
        cannot read the file
@@ -650,23 +680,19 @@ case is caught only by a failure that the hand-off as built does not show.
        no table, while the router drops the line with a warning and agrees
    * - ``handoff.worst.period_1230.hutchel_rtr_func_slow.sdc.sed``
      - the clock period taken 20 ps below 1.25 ns
-     - caught in OpenSTA by its worst slack: setup 20.685 ps against the
-       router's 38.516 ps from the constraints; the router fails the same
-       file on its endpoints' slack
+     - caught in OpenSTA by its worst slack: setup 18.812 ps against the
+       router's 30.823 ps from the constraints, and the router fails the
+       same file on its endpoints' slack
 
 A ``.sed`` case is a sed script. A ``.py`` case reads the file and writes the
 edited copy, for a GDS or for an edit that must find its values in the file
 as built, so that it holds on the next layout too. The results above are from
-the views that ``make handoff`` wrote from the databases of p13 and the ECO'd
-top of release 1.2.1 (``make check-handoff-cases`` on the hand-off of e2,
-none missed), except for the three ``pins`` cases. No hand-off of 2.0 is
-built yet, so the case rule of the hand-off's makefile ran those on the views
-of release run r5, from which their tables were written. The 16 cases have
-not yet run together. An
-output delay dropped from the file (``stat_output_dropped``) is seen by the
-router's reading alone, since OpenSTA's count of ports without delays stays at
-0 for it. The
-cases ``stat_output_dropped`` and ``delay_on_missing_port`` name a port, which
+``make check-handoff-cases`` on the views that ``make handoff`` wrote from p21
+and t23. It ran all 16 cases together and caught every one (16 bad hand-off
+inputs, 0 not caught) in 16 min 38 s. An output delay dropped from the file
+(``stat_output_dropped``) is seen by the router's reading alone, since
+OpenSTA's count of ports without delays stays at 0 for it. The cases
+``stat_output_dropped`` and ``delay_on_missing_port`` name a port, which
 stays, and the others find what they edit. Every SDC case is read by the
 router and by OpenSTA, and the rows above give the router's result unless
 they say otherwise. No hand-off check runs in CI, since CI builds no routed
@@ -688,7 +714,7 @@ What is not checked
   A stock OpenROAD (26Q2) read p12's ``rtr_port_func_slow.sdc`` once by hand,
   on p12's ``6_final.def`` and ``6_final.spef``, with no warning, and gave
   setup +12.345 ps and hold +28.418 ps against +12.390 and +28.431 ps in the
-  router. No other timer has read the files of p13 and t14, and ``make
+  router. No other timer has read the files of p21 and t23, and ``make
   handoff`` does not repeat that run.
 * The SDC check compares worst slacks by endpoint. A changed port delay goes
   unseen where the port's paths are the worst at no endpoint, before or after
