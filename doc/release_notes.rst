@@ -1,6 +1,93 @@
 Hutchel-RTR release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 stops the register files' clocks in the cycles in which they
+neither read nor write. It has the function of release 1.2 and is a new build
+of both levels from the RTL on the outlines, partition placements, pins and
+pin order of release 1.2.1.
+
+================  ==========================================================
+item              value
+================  ==========================================================
+release commit    6da480f (design, constraints and flow; later commits
+                  change documents only)
+release run       r6, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+                  handoff`` from a clean checkout beside the reference lock
+                  (runs/release_2_0.rst): SIGNOFF PASS for ``rtr_port`` and
+                  ``hutchel_rtr``, every script and the hand-off pass
+deciding runs     p21s (partition) and t23s (top), on the layouts p21 and t23
+RTL               release 1.2's function with ``LINK_EVENT`` in
+                  ``rtl/rtr_config.sv``, and 40 register-file clock gates
+outline           unchanged: 253.26 x 124.2 um
+================  ==========================================================
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``LINK_EVENT`` is in the RTL, the reference model and the bench, as the
+  ECO's patches had it. The bench is release 1.2's, with its twelve runs. The
+  ECO stage and its sign-off configuration are gone from the build, and
+  release 1.2 builds from its release commit (README, section Running).
+* Each VC buffer clocks its three register files through a read gate, enabled
+  by a copy of the VC's request register, and a write gate, enabled by the
+  VC's ``arrive``. The macros' enables, ports and registers are those of 1.2
+  cycle for cycle (specification, section Register-file clock gating). A
+  gate check binds a checker into every input VC and holds each gated clock
+  to the rules over the bench's runs (``make gate-check``).
+* The clock-tree step places each gate at its macros' clock pins with its
+  enable register beside it, and reports each gate's pins against the
+  registers that write and read its macros.
+* The top keeps the spine of RTL freeze rather than working it out from the
+  netlist, and its repair holds the local port's loop paths to the loop's
+  split.
+* The limits add 1.2 mW to each register file for the drop and set power
+  goals (top at most 232 mW, partition at most 44.4 mW).
+* The hand-off lists every view as written anew and holds both abstracts'
+  pins and outlines to release 1.2.1's.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ====================  ====================
+item                                1.2.1 (p13s, e2s)     2.0 (p21s, t23s)
+==================================  ====================  ====================
+top power on the workload (232)     307.0 mW              173.0 mW, of which
+                                                          72 mW added
+partition power (44.4)              60.2 mW               33.5 mW, of which
+                                                          14.4 mW added
+register file, Liberty power        about 4.4 mW          1.03 to 1.05 mW
+partition setup, hold               +6.8 ps, +0.5 ps      +2.3 ps, +8.8 ps
+top setup, hold (``func``)          +53.4 ps, +10.1 ps    +54.6 ps, +9.3 ps
+top setup (``shift``)               +1,245.9 ps           +1,244.7 ps
+flat timing setup, hold             +37.1 ps, +8.9 ps     +30.8 ps, +10.0 ps
+loop requests, grants (140, 295)    117.4 ps, 263.3 ps    136.9 ps, 277.2 ps
+loop registers' skew (30 ps)        21.0 ps               13.7 ps
+drop, partition and top             0.858%, 1.905%        0.453%, 1.06%
+cells, partition and top            16,776 and 28,488     16,710 and 27,715
+hold buffers at the top             1,746 (t14)           1,438
+SLVT over all levels                12.1%                 10.8%
+==================================  ====================  ====================
+
+The partition of 1.2.1 is that of 1.1 (p13s), and its drop of 1.2.1 is judged
+at the Liberty power with nothing added. The power figures of 2.0 hold the
+1.2 mW that the limits add to each register file, so the design's own power
+is 19.1 mW in a partition and 101.0 mW at the top.
+
+Not changed, and what to know
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, registers and their behaviour cycle for cycle, the interface
+  document, the budgets, the floorplan, the power grid, the scan architecture
+  (the macros are not on chains) and the constraints.
+* The read gate opens on requests, so under contention a waiting VC clocks
+  its register files without reading them.
+* The top's repair after global route still adds about a thousand buffers
+  against the estimate, which run x1 traced to the estimate's wire
+  capacitance.
+
 Release 1.2.1
 -------------
 

@@ -560,3 +560,14 @@ each run is the file named in the last column.
      - 0
      - 3,994.1 + 1,226 and four partitions
      - release_2_0.rst
+   * - r6
+     - both
+     - 6da480f
+     - make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout beside the reference lock, release 2.0: SIGNOFF PASS for rtr_port and hutchel_rtr, lock compared, every script and the hand-off pass, layouts byte for byte those of p21 and t23
+     - +2.3 and +54.6
+     - 0
+     - +8.8 and +9.3
+     - as p21 and t23
+     - 0
+     - as p21 and t23
+     - release_2_0.rst

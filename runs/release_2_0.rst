@@ -57,6 +57,11 @@ enable register (with the inverter that synthesis put behind its QN) beside it
 -3.6 ps to -0.1 ps of setup at the slow corner (p20 to p21), and sign-off
 reads it positive (below).
 
+After the first clock tree the loop was timed again at both levels. In p21
+the worst setup path at the clock-tree stage is the loop's request output
+(``sa_e_port[0]``, +5.3 ps at the slow corner), and the top's flat timing of
+the 30 pairs follows below.
+
 The tree builder balanced the gated pins, gate included, with the registers,
 where release 1.1 had the register files 23 to 33 ps after the registers'
 mean. ``flow/scripts/gate_balance.tcl`` compares each gate's pins with the
@@ -192,9 +197,9 @@ setup, slow corner, ``shift``   +1,280.7 ps        +1,244.7 ps
 clock skew, clock slew          15.7 ps, 26.4 ps   19.8 ps, 27.9 ps
 ==============================  =================  =================
 
-The partition's setup is 4.5 ps below release 1.1's +6.8 ps, on the same
-class of path (a request register to ``sa_req``). Its hold rose from +0.5 ps
-to +8.8 ps.
+The partition's setup is 4.5 ps below release 1.1's +6.8 ps, on a grant's
+path to the crossbar's VC register (``u_logic.xb_src_vc[1]``). Its hold rose
+from +0.5 ps to +8.8 ps.
 
 Flat timing of t23 with p21 passes at setup +30.8 ps and hold +10.0 ps, with
 every partition pin class within its budget in all four placements and the
@@ -211,6 +216,28 @@ cycle, changes no output, and is caught by the gate check's bad input
 ``gate_check.read_test_enable_inverted``, which sign-off does not count. The
 top keeps its four survivors.
 
+Release run r6
+--------------
+
+r6 ran in a clean clone of the release commit 6da480f placed beside the
+reference lock, so sign-off compared the lock in the same run. ``make signoff
+SIGNOFF_FLAGS=--release`` took 4,076 s and every step passed, and ``make
+handoff`` took 708 s and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hutchel_rtr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat-timing pass   scan-shift-rtr_port pass   scan-shift-hutchel_rtr pass   bench pass
+   gate-check pass    targets pass               check-pin-order pass          xcheck pass
+   LIBERTY CHECK PASS   HANDOFF FILES PASS   SDC CHECK PASS
+
+Both final DEFs, both final netlists and the partition's abstract are byte for
+byte those of p21 and t23, and so are r6's figures. The hand-off's files equal
+the work tree's, the GDS files but for their dates. CI (``.ci/run`` on a clean
+clone with an empty HOME) gave 12 passed, 0 failed in 1,313 s on d6b3388,
+beside r6.
+
 What was not run or checked
 ---------------------------
 
@@ -218,5 +245,14 @@ What was not run or checked
   run measured power there.
 * ``test_mode`` at 1 with the gates is run only by the scan-shift checks,
   which do not read the register files.
+* The partition's +2.3 ps rests on sign-off's timer, whose worst path is a
+  grant's path to ``xb_src_vc``. The router puts its worst at a request
+  register's path to ``sa_last``, at -0.1 ps in the final report and -3.4 ps
+  on the delivered SDC. We did not trace the difference further than the
+  cell-delay correction that the hand-off notes describe.
+* The benches' own bad inputs (``make bench-cases``), now run on the sources
+  themselves for the cases of the link-event register, and the protocol
+  models (``make model``) were not run for 2.0; neither the bench nor the
+  protocol changed.
 * x1's comparison uses the router at the slow corner without the OCV derate,
   the same way for both readings. It is a trace, not a sign-off figure.
