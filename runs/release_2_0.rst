@@ -236,7 +236,7 @@ Both final DEFs, both final netlists and the partition's abstract are byte for
 byte those of p21 and t23, and so are r6's figures. The hand-off's files equal
 the work tree's, the GDS files but for their dates. CI (``.ci/run`` on a clean
 clone with an empty HOME) gave 12 passed, 0 failed in 1,313 s on d6b3388,
-beside r6.
+beside r6, and 12 passed in 1,168 s on f29902e, the commit that records r6.
 
 What was not run or checked
 ---------------------------
