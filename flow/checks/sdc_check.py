@@ -143,7 +143,7 @@ def one_reader(run, router_only, opensta_only, classes):
     return failures, notes
 
 
-def compare(run, sdc, reference, delivered, tolerance, classes=None):
+def compare(run, sdc, reference, delivered, tolerance, classes=None, margins=None):
     level, mode, corner = run.split()[:3]
     want_missing, want = slack_table(reference, level, mode, corner)
     have_missing, have = slack_table(delivered, level, mode, corner)
@@ -191,6 +191,16 @@ def compare(run, sdc, reference, delivered, tolerance, classes=None):
             (notes if open_timer else failures).append(
                 f"{apart_kind} slack: {run}: {kind} of {len(misses)} endpoints more than {tolerance:g} ps "
                 f"apart, the largest at {endpoint}: constraints {expected:.3f} ps, SDC {found:.3f} ps")
+    # MARGIN
+    # The router's own reading, from the constraints and from the delivered file, keeps the margin that
+    # the tile's integration is given.
+    if not open_timer:
+        for side, kind in enumerate(("setup", "hold")):
+            for source, slacks in (("the constraints", want), (Path(sdc).name, have)):
+                if worst(slacks, side) < margins[kind]:
+                    failures.append(f"FAIL margin: {run}: worst {kind} slack {worst(slacks, side):.3f} ps from "
+                                    f"{source}, below the margin of {margins[kind]:g} ps")
+
     if open_timer:
         for side, kind in enumerate(("setup", "hold")):
             expected, found = worst(want, side), worst(have, side)
@@ -220,6 +230,9 @@ def main():
     tolerance = settings["sdc"]["tolerance_ps"]
     try:
         classes = endpoint_classes(settings)
+        margins = {kind: settings["sdc"].get(f"{kind}_margin_ps") for kind in ("setup", "hold")}
+        if not all(isinstance(value, (int, float)) for value in margins.values()):
+            raise Unreadable("sdc.setup_margin_ps and sdc.hold_margin_ps must be numbers")
     except Unreadable as error:
         Path(arguments.report).write_text(f"FAIL settings: {error}\nSDC CHECK FAIL\n")
         print(f"FAIL settings: {error}\nSDC CHECK FAIL")
@@ -229,7 +242,9 @@ def main():
               f"is more than {tolerance:g} ps apart fails. In OpenSTA a worst setup or hold slack below 0 or "
               f"more than {tolerance:g} ps below the router's fails, an endpoint timed in one reader alone "
               f"fails unless the settings list its class (LISTED), and endpoint slacks that differ are listed "
-              f"as DIFFERS. Worst slacks in ps from the constraints, then from the SDC; apart is the largest "
+              f"as DIFFERS. In the router a worst setup slack below {margins['setup']:g} ps or a worst hold "
+              f"slack below {margins['hold']:g} ps, from the constraints or from the SDC, fails. "
+              f"Worst slacks in ps from the constraints, then from the SDC; apart is the largest "
               f"difference at one endpoint.",
               "",
               f"{'level':<12} {'mode':<6} {'corner':<6} {'reader':<8} {'timed':>6} {'untimed':>7} {'setup':>9} "
@@ -253,7 +268,7 @@ def main():
                 if table is None:
                     raise Unreadable("no OpenSTA table is given")
                 row, more, more_notes = compare(run, sdc, reference, table, tolerance,
-                                                classes if reader == "OpenSTA" else None)
+                                                classes if reader == "OpenSTA" else None, margins)
                 found += more
             except (Unreadable, OSError, ValueError) as error:
                 row = f"{'not read':>6}"
