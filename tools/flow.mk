@@ -104,24 +104,24 @@ picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(synth_lefs)
 # eqcheck refuses paths through a link, so it runs in the real folder of the build.
 EQCHECK_EXE := eqcheck
 
-# $(1) design, $(2) netlist
-eqcheck_folder = $(realpath build)/$(1)/equivalence
+# $(1) design, $(2) netlist, $(3) reference sources if not the design's own, $(4) folder if not equivalence
+eqcheck_folder = $(realpath build)/$(1)/$(or $(2),equivalence)
 equivalence_command = \
-  rm -rf $(call eqcheck_folder,$(1)) && mkdir -p $(call eqcheck_folder,$(1))/in && \
+  rm -rf $(call eqcheck_folder,$(1),$(4)) && mkdir -p $(call eqcheck_folder,$(1),$(4))/in && \
   $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(synth_cell_libs) $(LIB_NLDM)/fakeregfile_32x46.lib,--lib $(lib)) \
  $(foreach box,$(blackboxes_$(1)),--blackbox $(box)) \
-    --remove-port scan_out -o $(call eqcheck_folder,$(1))/in/ref.v $(call sources,$(1)) \
-    > build/$(1)/logs/eqcheck_reference.log 2>&1 && \
+    --remove-port scan_out -o $(call eqcheck_folder,$(1),$(4))/in/ref.v $(or $(3),$(call sources,$(1))) \
+    > build/$(1)/logs/$(or $(4),eqcheck)_reference.log 2>&1 && \
   sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(.*\) scan_out;$$/\1wire \2 scan_out;/' -e '/^ *assign scan_out\[/d' \
-    $(2) > $(call eqcheck_folder,$(1))/in/net.v && \
-  cp -r build/$(1)/synth/stages $(call eqcheck_folder,$(1))/in/stages && \
+    $(2) > $(call eqcheck_folder,$(1),$(4))/in/net.v && \
+  cp -r build/$(1)/synth/stages $(call eqcheck_folder,$(1),$(4))/in/stages && \
   sed -e 's|@TOP@|$(1)|' \
     -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(strip $(synth_cell_libs) $(LIB_NLDM)/fakeregfile_32x46.lib))|' \
     -e 's|@CLOCKS@|$(subst $(eval) ,$(comma) ,$(eqcheck_clocks_$(1)))|' \
     -e 's|@RESETS@|$(subst @, ,$(subst $(eval) ,$(comma) ,$(foreach r,$(eqcheck_resets_$(1)),$(r):@0)))|' \
     -e 's|@CONSTANTS@|scan_en: 0|' -e 's|@THREADS@|$(THREADS)|' \
-    tools/eqcheck.yaml.in > $(call eqcheck_folder,$(1))/job.yaml && \
-  cd $(call eqcheck_folder,$(1)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1 \
+    tools/eqcheck.yaml.in > $(call eqcheck_folder,$(1),$(4))/job.yaml && \
+  cd $(call eqcheck_folder,$(1),$(4)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1 \
     || { tail -5 eqcheck.log; false; }
 comma := ,
 eqcheck_clocks_rtr_port := core_clk
