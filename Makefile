@@ -236,6 +236,7 @@ include flow/checks/flat.mk flow/checks/scan.mk flow/checks/targets.mk
 include flow/checks/pins.mk
 include flow/checks/handoff.mk
 include flow/checks/gate_check.mk
+include flow/checks/wire_rc.mk
 include flow/checks/stage_cells.mk
 
 # The partition's drop is judged with its grid fed where the top's M7 straps reach it. The feed
