@@ -76,8 +76,9 @@ $(addprefix wire-fit-,$(DESIGNS)): wire-fit-%:
 
 # ENDPOINT SLACKS
 # Setup slack of every endpoint at the slow corner from the global route's estimate and from the
-# extraction, in one session. The median difference over every endpoint must stay within 3 ps; the
-# worst optimistic one is the setup margin that the repair after global route needs.
+# extraction, in one session. The median difference over every endpoint, over the partition pins
+# and over the loop's pairs must stay within 3 ps. The worst optimistic one at endpoints whose
+# extracted slack is under 50 ps is the setup margin that the repair after global route needs.
 $(addprefix endpoint-slacks-,$(DESIGNS)): endpoint-slacks-%:
 	@mkdir -p $(call wire_folder,$*) && rm -f $(call wire_folder,$*)/endpoint_slacks.*
 	@$(call wire_inputs,$*,$(call wire_values,$*))

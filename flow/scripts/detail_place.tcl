@@ -1,3 +1,9 @@
+# WIRE VALUES
+# The flow's detailed placement reads the platform's values over the level's own, so the level's
+# fitted values are read again for the reports below.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
 # VIEWS
 # The layout's database is passed on as DEF, for pictures and early sign-off.
 write_def $::env(RESULTS_DIR)/3_place.def

@@ -189,6 +189,10 @@ if {[llength $copies] == 0} {
     lappend partition_ports [get_full_name $port]
   }
 }
+# Endpoints whose extracted slack is under this are those that the repair after global route must
+# not leave short, so their worst optimistic difference is its margin.
+set near 50.0
+set close {}
 set all {}
 set boundary {}
 set unmatched {}
@@ -204,6 +208,9 @@ dict for {pin slack} $estimated {
   set on_boundary [expr {[lindex [split $pin /] 0] in $copies || $pin in $partition_ports}]
   lappend all $difference
   lappend differences [list $pin $difference]
+  if {[dict get $extracted $pin] < $near} {
+    lappend close $difference
+  }
   if {$on_boundary} {
     lappend boundary $difference
   }
@@ -247,7 +254,7 @@ say "Global route estimate with $::env(SLACK_RC)[expr {$::env(SLACK_CLOCK_LAYER)
 say "against the extraction $::env(SLACK_SPEF)"
 say "Difference: estimated less extracted slack in ps, above 0 where the estimate is optimistic."
 say ""
-say "The median over every endpoint is held within 3 ps; the other sets are shown, and marked beyond it."
+say "The median of each set is held within 3 ps."
 say ""
 say [format "%-22s %8s %10s %16s %10s %10s" set endpoints median "worst optimistic" p10 p90]
 set limit 3.0
@@ -257,6 +264,7 @@ lappend sets [expr {[llength $copies] ? "pins of the copies" : "output ports"}] 
 if {[llength $copies]} {
   lappend sets "loop pairs" $loop
 }
+lappend sets [format "extracted under %.0f ps" $near] $close
 foreach {name values} $sets {
   if {[llength $values] == 0} {
     lappend failures "$name: none compared"
@@ -268,11 +276,11 @@ foreach {name values} $sets {
   set worst [lindex $sorted end]
   say [format "%-22s %8d %+10.1f %+16.1f %+10.1f %+10.1f%s" $name $count $middle $worst \
     [lindex $sorted [expr {int(0.1 * ($count - 1))}]] [lindex $sorted [expr {int(0.9 * ($count - 1))}]] \
-    [expr {abs($middle) > $limit ? "  beyond 3 ps" : ""}]]
-  if {$name == "every endpoint"} {
-    if {abs($middle) > $limit} {
-      lappend failures [format "median: %s %+.1f ps, beyond %.0f ps" $name $middle $limit]
-    }
+    [expr {abs($middle) > $limit && ![string match "extracted under*" $name] ? "  beyond 3 ps" : ""}]]
+  if {abs($middle) > $limit && ![string match "extracted under*" $name]} {
+    lappend failures [format "median: %s %+.1f ps, beyond %.0f ps" $name $middle $limit]
+  }
+  if {[string match "extracted under*" $name]} {
     set margin [expr {max(0.0, $worst)}]
   }
 }
@@ -301,7 +309,8 @@ foreach problem $loop_problems {
 
 say ""
 if {[info exists margin]} {
-  say [format "Setup margin for the repair after global route: %.1f ps (worst optimistic difference)" $margin]
+  say [format "Setup margin for the repair after global route: %.1f ps (worst optimistic difference under %.0f ps)" \
+    $margin $near]
 }
 foreach failure $failures {
   say "FAIL $failure"

@@ -3,12 +3,12 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(PARTITION_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set design [[ord::get_db_block] getName]
+source [file join [file dirname [info script]] .. $design wire_rc.tcl]
 
 # CONSTRAINTS
 # The views are written without the input drivers of the partition's SDC, because the model would
 # count a driver's delay into every arc from an input.
-set design [[ord::get_db_block] getName]
 set view_sdc [file join $::env(VIEW_FOLDER) ${design}_views.sdc]
 set source [open $::env(PARTITION_SDC)]
 set target [open $view_sdc w]

@@ -10,6 +10,11 @@ from wire_correlation import Unreadable, follows_wire_values, read_nets, read_sp
 PULL = 1e-3
 # A layer or via that carries less than this share of the estimate keeps the platform's value.
 SMALL_SHARE = 1e-3
+# Median error per net that the global route's layer capacitance aims at. Per-net errors grow with
+# length, so at 0 the estimate read endpoint slack 3.3 and 4.2 ps low at the median (p23, t25), and
+# 1.5 and 0.7 ps low with 3% less capacitance on every layer. Fitted at -2.5% on release 2.0, the
+# partition of 2.1 came out at -3.0% (p25), so the aim keeps 1% inside the bound.
+ROUTE_CAPACITANCE_AIM = -0.020
 
 
 # FITS
@@ -102,8 +107,9 @@ def fit(args):
         [k for k, free in zip(layers + vias, free_r) if not free and k in vias]
     if kept:
         notes.append(f'Platform values kept for {", ".join(sorted(set(kept)))}: too little of the estimate.')
-    for fitted, free, columns, base, target in ((fitted_c, free_c, columns_c, base_c, capacitance),
-                                                 (fitted_r, free_r, columns_r, base_r, resistance)):
+    for fitted, free, columns, base, target in (
+            (fitted_c, free_c, columns_c, base_c, capacitance * (1 + ROUTE_CAPACITANCE_AIM)),
+            (fitted_r, free_r, columns_r, base_r, resistance)):
         fixed = base + columns[:, ~free] @ fitted[~free]
         fitted[free] = robust_fit(columns[:, free], fixed, target, fitted[free])
         fitted[free] *= median_scale(fixed, columns[:, free] @ fitted[free], target)
