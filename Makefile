@@ -46,7 +46,7 @@ scripts_floorplan := tools/flow.mk flow/scripts/floorplan.tcl flow/scripts/scan_
 scripts_macros := flow/scripts/macros.tcl
 scripts_taps := flow/scripts/taps.tcl
 scripts_pdn := flow/scripts/pdn.tcl flow/scripts/pins.tcl
-scripts_gpl := flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl
+scripts_gpl := flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl flow/scripts/port_registers.tcl
 scripts_resize := flow/scripts/repair.tcl
 scripts_dp := flow/scripts/detail_place.tcl
 
@@ -116,7 +116,7 @@ $(foreach s,$(LAYOUT_STAGES),$(eval $(call layout_stage_rules,$(s))))
 
 # TARGETS
 define design_targets
-.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) picture-$(1) equivalence-$(1)
+.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) picture-$(1) equivalence-$(1) equivalence-release-$(1)
 synth-$(1): $(call result,$(1),synth)
 floorplan-$(1): $(call result,$(1),pdn)
 gpl-$(1): $(call result,$(1),gpl)
@@ -127,7 +127,19 @@ picture-$(1): $(call result,$(1),dp)
 
 equivalence-$(1): $(call result,$(1),gpl)
 	@$$(call equivalence_command,$(1),build/$(1)/results/base/3_3_place_gp.v)
+
+# The same netlist against the RTL of the release before, from its commit: equal at every port,
+# cycle for cycle from reset, where a change of the RTL is meant to keep the function.
+equivalence-release-$(1): $(call result,$(1),gpl)
+	@rm -rf build/$(1)/release_rtl && mkdir -p build/$(1)/release_rtl
+	@git archive $(RELEASE_BEFORE) rtl | tar -x -C build/$(1)/release_rtl
+	@$$(call equivalence_command,$(1),build/$(1)/results/base/3_3_place_gp.v, \
+	  $$(addprefix build/$(1)/release_rtl/,$$(call sources,$(1))),equivalence_release)
+	@echo "$(1): the netlist through global placement is equivalent to the RTL of $(RELEASE_BEFORE)"
 endef
+
+# Release whose function the RTL keeps (2.0)
+RELEASE_BEFORE := 6da480f
 
 $(foreach d,$(DESIGNS),$(eval $(call design_targets,$(d))))
 
@@ -153,8 +165,10 @@ endef
 $(eval $(call routed_targets,rtr_port))
 
 # TOP LEVEL
-# The top's own scripts by stage, hashed with the shared ones
-scripts_floorplan_hutchel_rtr := flow/scripts/top_outline.tcl
+# Each level's own scripts by stage, hashed with the shared ones. A level's wire values are read at
+# every stage, so a new fit redoes the level from its floorplan.
+scripts_floorplan_hutchel_rtr := flow/scripts/top_outline.tcl flow/hutchel_rtr/wire_rc.tcl
+scripts_floorplan_rtr_port := flow/rtr_port/wire_rc.tcl
 scripts_macros_hutchel_rtr := flow/scripts/top_macros.tcl tools/layout_settings_top.tcl
 scripts_pdn_hutchel_rtr := flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 scripts_gpl_hutchel_rtr := flow/scripts/top_global_place.tcl flow/scripts/top_global_place_done.tcl
@@ -188,7 +202,7 @@ $(partition_database):
 	$(MAKE) --no-print-directory place-rtr_port
 
 $(partition_abstract)/rtr_port.lef: $(partition_database) $(call constraints,rtr_port) \
-    flow/scripts/top_abstract.tcl
+    flow/scripts/top_abstract.tcl flow/rtr_port/wire_rc.tcl
 	$(call run_stage,hutchel_rtr,abstract,$(call abstract_command,$<,$(call constraints,rtr_port),$(partition_abstract)))
 
 # The routed views are named by their full path too, so that the top never runs the partition's stages.
@@ -201,12 +215,14 @@ $(PARTITION_VIEWS)/rtr_port_slow.lib: $(partition_lef) ;
 
 # The partition's slow view with every arc held to its budget, for the top's flow. The requests and
 # buffer read data are sized for 20 fF of the spine's wires, so those pins also keep their budget's
-# load, and the grants and the crossbar's outputs reach the copies within a 40 ps transition. A view
-# written again with the same content keeps the old file, so that the top's stages don't rerun.
+# load, and the grants and the crossbar's outputs reach the copies within a 40 ps transition. The
+# view credits the top's setup margin at every pin. A view written again with the same content
+# keeps the old file, so that the top's stages don't rerun.
 $(CURDIR)/build/hutchel_rtr/budget/rtr_port_slow.lib: $(PARTITION_VIEWS)/rtr_port_slow.lib signoff/rtr_port.toml \
-    signoff/rtr_port.limits.toml flow/scripts/budget_view.py Makefile
+    signoff/rtr_port.limits.toml flow/scripts/budget_view.py flow/hutchel_rtr/config.mk Makefile
 	python3 flow/scripts/budget_view.py --view $< --budgets signoff/rtr_port.toml \
-	  --limits signoff/rtr_port.limits.toml --held 'sa_*' 'xb_src_*' 'xb_dst_*' --input-slew 40 --out $@.new
+	  --limits signoff/rtr_port.limits.toml --held 'sa_*' 'xb_src_*' 'xb_dst_*' --input-slew 40 \
+	  --credit $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' flow/hutchel_rtr/config.mk) --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The flow's merge reads the partition's GDS into a layout that holds the library cells and vias of

@@ -54,6 +54,12 @@ override export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export M6_TRACK_OFFSET = 0.020
 export SKIP_REPORT_METRICS = 1
 
+# WIRE VALUES
+# Resistance and capacitance of the placement and global-route estimates, fitted to this level's
+# extraction (make wire-fit-LEVEL) in place of the platform's, which put net capacitance 5 to 12%
+# above the extracted one.
+export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))wire_rc.tcl
+
 # Partitions own chains 0 to 31; the top's core domain has 32 to 54 and its AXI domain 55.
 export SCAN_CHAINS = core_clk 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 axi_clk 55
 export SCAN_CHAIN_LIMIT = 400
@@ -95,6 +101,9 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_done.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_repair.tcl
+export PLACEMENT_SETUP_SLACK_MARGIN = 12
+# Buffer given back to a port that setup repair left without one
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 
 # CLOCK TREE
@@ -104,8 +113,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 # much earlier. The cells, layers and skew limit are the partition's.
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+# Cells that may delay a copy's clock pin towards the top's mean arrival (clock_balance.tcl)
+export BLOCK_BALANCE_BUFFERS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so timing is repaired only once the constraints
@@ -115,7 +126,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # The local port's loop paths are held to the loop's split by the repair, not by sign-off.
 export REPAIR_GUARD_SDC = $(dir $(DESIGN_CONFIG))repair_guard.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 12
 export HOLD_SLACK_MARGIN = 10
 # Sign-off's extraction read one 40 um net of the spine at 334 ps against the 320 ps slew limit
 # where the flow had it within, so every repair keeps 15% of the slew limit in hand.
@@ -126,8 +137,15 @@ export SLEW_MARGIN = 15
 export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2-M4 0.20 M6 0.10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
+# The global route's estimate puts the clock tree 15 to 17 ps late at every register and copy pin,
+# unevenly, so it shows hold misses that the routed wire does not have: with a hold margin of 0 there,
+# t27 took 352 hold buffers at global route (t25 333, most on the local port's and the scan paths).
+# The repair there mends only misses beyond 20 ps, and the routed hold repair the rest on extracted
+# wires (179 buffers in t28).
+export GLOBAL_ROUTE_HOLD_SLACK_MARGIN = -20
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
 export ROUTED_HOLD_SLACK_MARGIN = 5
+export ROUTED_SETUP_SLACK_MARGIN = 12
 
 # FINISHING
 # The GDS takes in the routed partition's own.

@@ -34,6 +34,12 @@ export M6_TRACK_OFFSET = 0.020
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export SKIP_REPORT_METRICS = 1
 
+# WIRE VALUES
+# Resistance and capacitance of the placement and global-route estimates, fitted to this level's
+# extraction (make wire-fit-LEVEL) in place of the platform's, which put net capacitance 5 to 12%
+# above the extracted one.
+export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))wire_rc.tcl
+
 # Scan chains per clock domain: clock port, then the indexes of scan_in and scan_out
 export SCAN_CHAINS = core_clk 0 1 2 3 4 5 6 7
 export SCAN_CHAIN_LIMIT = 400
@@ -70,33 +76,45 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The allocator's outputs leave from their registers, which stand beside the pins in the fastest
+# scan flop.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_registers.tcl
+export PORT_REGISTERS_HELD = sa_*
+export PORT_REGISTER_CELL = SDFHx4_ASAP7_75t_SL
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # The feedthroughs' buffers stay beside their pins once placed there.
 export PORT_BUFFERS_HELD = ft_*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
+export PLACEMENT_SETUP_SLACK_MARGIN = 12
+# Buffer given back to a port that setup repair left without one
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 
 # CLOCK TREE
-# LVT buffers up to BUFx12f, the trunk estimated and routed on M5 and M6, and a skew bound so that
+# SLVT buffers up to BUFx12f, the trunk estimated and routed on M5 and M6, and a skew bound so that
 # the builder spends no skew on timing: registers at the ports are held within 30 ps of the mean.
+# A port path is timed from the reference register's early clock to its own register's late one, so
+# it loses about a sixth of the tree beyond their common buffer. SLVT took the tree from 190 to 175 ps
+# and the allocator's ports gained 5 ps.
 export MIN_CLK_ROUTING_LAYER = M5
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -max_skew 25
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so timing is repaired only once the constraints
-# are read again on the tree, at both corners. The register files need 50 ps of hold at their inputs,
-# and the grants reach their read enables within 240 ps at the slow corner: with 15 ps of hold margin
-# and 10 of setup, the repair could meet neither there.
+# are read again on the tree, at both corners. Every repair keeps 12 ps of setup in hand, so that the
+# level keeps the 10 ps that the tile's integration is given. The register files need 50 ps of hold
+# at their inputs, and the grants reach their read enables within 240 ps at the slow corner, so the
+# hold margin is 8 ps: at 10 ps the read enables kept 6 ps of setup.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 # Boundary ports towards the spine keep a guard band for the derate on the copy's own tree, which
 # cancels here and not in flat timing.
 export REPAIR_GUARD_SDC = $(dir $(DESIGN_CONFIG))repair_guard.sdc
-export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 8
 
 # ROUTING
 # The platform's quarter of each layer kept back left 320 tracks of overflow, most of it on M6 over
@@ -104,8 +122,13 @@ export HOLD_SLACK_MARGIN = 10
 export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2-M4 0.20 M6 0.10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
+# Of the endpoints with less than 50 ps of extracted slack, the global route's estimate read the
+# worst 28 ps (p24) and 30 ps (p25) better than its routed wire, at feedthrough outputs both times
+# (make endpoint-slacks-rtr_port), so the repair after it keeps that much.
+export GLOBAL_ROUTE_SETUP_SLACK_MARGIN = 30
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
 export ROUTED_HOLD_SLACK_MARGIN = 5
+export ROUTED_SETUP_SLACK_MARGIN = 12
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

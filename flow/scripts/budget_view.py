@@ -16,6 +16,9 @@ from pathlib import Path
 # On the pins that --held names, an output may drive only the load that the partition is sized for
 # (the budget's load_ff), and an input gets no slower a transition than --input-slew, so that the
 # top's repair buffers a long wire at the pin instead of leaving its delay in the partition's share.
+# Each held figure is --credit below the budget, the setup margin that the top's repair keeps: the
+# partition keeps its own margin inside the budget, so the top's share is repaired to its budget and
+# the spine's own paths to the margin.
 
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 
@@ -68,6 +71,7 @@ def main():
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--held", nargs="*", default=[])
     parser.add_argument("--input-slew", type=float, default=40.0)
+    parser.add_argument("--credit", type=float, required=True, help="ps below each budget, the top's setup margin")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -131,14 +135,14 @@ def main():
                 if inside is None:
                     unbudgeted.add(pin)
                 else:
-                    group = raise_tables(group, ["rise_constraint", "fall_constraint"], inside - latency)
+                    group = raise_tables(group, ["rise_constraint", "fall_constraint"], inside - latency - args.credit)
                     counts["setup"] += 1
             elif kind == "rising_edge" and related == args.clock and direction == "output":
                 inside, _ = port_budget(ports, pin, "output")
                 if inside is None:
                     unbudgeted.add(pin)
                 else:
-                    group = raise_tables(group, ["cell_rise", "cell_fall"], latency + inside)
+                    group = raise_tables(group, ["cell_rise", "cell_fall"], latency + inside - args.credit)
                     counts["output"] += 1
             elif kind == "combinational" and direction == "output":
                 outside_out, _ = port_budget(ports, pin, "output")
@@ -147,7 +151,8 @@ def main():
                     unbudgeted.add(f"{related} to {pin}")
                 else:
                     # what the cycle leaves between the two pins: inside_in + inside_out - cycle
-                    group = raise_tables(group, ["cell_rise", "cell_fall"], inside_in + outside_out - cycle)
+                    group = raise_tables(group, ["cell_rise", "cell_fall"],
+                                         inside_in + outside_out - cycle - args.credit)
                     counts["feedthrough"] += 1
             rebuilt += group
         pieces.append(text[position:start])
@@ -163,7 +168,8 @@ def main():
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("".join(pieces))
-    print(f"Budget view {args.out.name}: cycle {cycle:.0f} ps, mean clock arrival inside {latency:.1f} ps, "
+    print(f"Budget view {args.out.name}: cycle {cycle:.0f} ps, credit {args.credit:.1f} ps, "
+          f"mean clock arrival inside {latency:.1f} ps, "
           f"{counts['setup']} setup, {counts['output']} clock-to-output and {counts['feedthrough']} "
           f"feedthrough arcs held to their budgets, {counts['loads']} output loads and {counts['slews']} input "
           f"transitions limited")

@@ -70,7 +70,9 @@ foreach clock [dict keys $means] {
 # A block's registers sit its view's clock tree path behind its clock pin. The tree builder reached
 # the copies' pins so early that their registers came 27 ps before the top's mean at the slow corner,
 # which the budgets of every boundary path then paid for. Clock buffers go in front of each early
-# block's clock pin as long as each brings its registers' mean arrival nearer the top's.
+# block's clock pin as long as each brings its registers' mean arrival nearer the top's. Each buffer
+# is the one of BLOCK_BALANCE_BUFFERS that brings it nearest: with the partition's faster tree the
+# copies came 11 to 15 ps early, and the LVT buffer alone overshot by more.
 proc view_tree_latency {master} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {![string match [$master getName]* [file tail $file]]} {
@@ -101,6 +103,7 @@ proc pin_arrival {pin corner} {
   utl::error FLW 972 "No arrival of core_clk at [get_full_name $pin]"
 }
 
+set block_balance_buffers $::env(BLOCK_BALANCE_BUFFERS)
 set top_mean [mean_clock_arrival core_clk slow]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -116,15 +119,27 @@ foreach inst [$block getInsts] {
   while {$top_mean - ([pin_arrival $clock_pin slow] + $latency) > 0} {
     set before [expr {$top_mean - [pin_arrival $clock_pin slow] - $latency}]
     set box [[sta::sta_to_db_pin $clock_pin] getBBox]
-    insert_buffer -buffer_cell $balance_buffer -load_pins $clock_pin \
-      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-      -buffer_name clock_balance_[$inst getName] -net_name clock_balance_[$inst getName]
-    estimate_parasitics -placement
-    if {abs($top_mean - [pin_arrival $clock_pin slow] - $latency) >= $before} {
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set best ""
+    set best_miss $before
+    foreach cell $block_balance_buffers {
+      insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location \
+        -buffer_name clock_balance_[$inst getName] -net_name clock_balance_[$inst getName]
+      estimate_parasitics -placement
+      set miss [expr {abs($top_mean - [pin_arrival $clock_pin slow] - $latency)}]
       undo_balance_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] \
         -filter "direction == output"]]
+      if {$miss < $best_miss} {
+        set best $cell
+        set best_miss $miss
+      }
+    }
+    if {$best == ""} {
       break
     }
+    insert_buffer -buffer_cell $best -load_pins $clock_pin -location $location \
+      -buffer_name clock_balance_[$inst getName] -net_name clock_balance_[$inst getName]
+    estimate_parasitics -placement
     incr added
     if {$added > 10} {
       utl::error FLW 973 "Clock buffers in front of [$inst getName] do not delay it ($added added)"

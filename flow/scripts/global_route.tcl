@@ -10,3 +10,13 @@ source $::env(FASTROUTE_TCL)
 foreach {layer share} $::env(GLOBAL_ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# REPAIR MARGINS
+# The repair after global route times the global route's estimate. A level may give it margins of
+# its own, which stand in for the flow's.
+foreach kind {SETUP HOLD} {
+  if {[info exists ::env(GLOBAL_ROUTE_${kind}_SLACK_MARGIN)]} {
+    set ::env(${kind}_SLACK_MARGIN) $::env(GLOBAL_ROUTE_${kind}_SLACK_MARGIN)
+    utl::report "Repair after global route: [string tolower $kind] margin $::env(${kind}_SLACK_MARGIN) ps"
+  }
+}
