@@ -20,8 +20,10 @@ synth_cell_libs = $(foreach vt,$(SYNTH_VTS), \
 synth_lefs = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
-# DFFHQx4 and DFFLQx4 have no scan twin, and the flow makes scan flops of the rest.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+# DFFHQx4 and DFFLQx4 have no scan twin, and the flow makes scan flops of the rest. FAx1 times its sum
+# output from its own carry output, an arc that the router's timing views leave out, so a path through
+# it read up to 17 ps short in the partition's Liberty (p28).
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* FAx1*
 SYNTH_EFFORT ?= medium
 
 # $(1) design, $(2) sources, $(3) constraints, $(4) black boxes
