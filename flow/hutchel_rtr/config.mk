@@ -23,7 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW
 export GDS_ALLOW_EMPTY = fake.*
 export SDC_FILE = $(PROJECT_DIR)/constraints/hutchel_rtr/func.sdc
 
-export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL* FAx1*
 
 # FLOORPLAN
 # The outline is worked out from the partition's abstract when the floorplan starts. Across: a strip

@@ -17,8 +17,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 export SDC_FILE = $(PROJECT_DIR)/constraints/rtr_port/func.sdc
 
-# Flops without a scan twin stay out, as do the platform's small drives.
-export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+# Flops without a scan twin stay out, as do the platform's small drives and the full adder, whose sum
+# output is timed from its carry output, an arc that the partition's timing views leave out.
+export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL* FAx1*
 
 # FLOORPLAN
 # Core at 59.4% of the synthesized cells (1,808 um2 with 32 repair entries) and the twelve macros
