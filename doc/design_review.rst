@@ -6,7 +6,8 @@ it, and its faults are listed below as R1 to R14. A second review of the
 reset and error handling found S1 to S4, and S5 covers the link partners after
 a short reset. The review of release 1.2's link-event register, an ECO on the
 routed top of release 1.1, found E1 to E4. The review of release 2.0's
-register-file clock gating found G1 to G8. Every finding is fixed as the
+register-file clock gating found G1 to G8, and that of release 2.1's timing
+margin and wire estimates C1 to C6. Every finding is fixed as the
 specification now states it.
 Bench runs are runs of the top-level testbench, selected by ``+test=``.
 
@@ -338,3 +339,63 @@ Bench runs are runs of the top-level testbench, selected by ``+test=``.
      - Restated from release 1.1's measured power and the outline fixed at
        RTL freeze.
      - none needed
+   * - C1
+     - The WNS target for the correlation was met already in x1 by chance:
+       the global route's estimate read -23.5 ps and the routed wire
+       -26.3 ps, while per endpoint the estimate was a median of 17 to 18 ps
+       low at the copies' pins and TNS read -1,944 ps against -27.5 ps.
+     - serious
+     - Slack is compared per endpoint on one netlist, over every endpoint,
+       over the partition pins and over the loop's 30 pairs, each median held
+       within 3 ps. The worst optimistic difference at endpoints with less
+       than 50 ps of extracted slack is the setup margin of the repair after
+       global route.
+     - ``make endpoint-slacks-LEVEL`` on x1 (fails), p21 and t23, and on
+       the 2.1 layouts p28 and t29 (run record "Release 2.1: timing margin and an
+       estimate correlated with extraction")
+   * - C2
+     - Scaling per layer does not reach the placement estimate, which the
+       main repair, the gate placement and the clock balance read.
+     - serious
+     - Three fits: the placement estimate's signal values, the global
+       route's per-layer values and the clock value, each reported with its
+       median error per net. The router prices clock nets by the layer
+       values and the signal value, so the clock value reaches no estimate
+       there.
+     - ``make wire-correlation-LEVEL`` on p21 and t23 with the platform's
+       values and on the 2.1 layouts with the fitted ones; ``make
+       wire-fit-LEVEL``
+   * - C3
+     - The margin was judged on the timer that is optimistic at the
+       partition's worst port: at ``sa_last[1]`` the router read -3.4 ps and
+       OpenSTA +20.6 ps on the delivered SDC.
+     - serious
+     - +10 ps of setup in sign-off and in the router, from the constraints
+       and from every delivered SDC, at every level, mode and corner. The
+       request fields are held inverted beside their pins, the partition's
+       tree is SLVT and every repair keeps 12 ps.
+     - the locked goal on ``setup_slack_ns``; the hand-off SDC check, which
+       fails below +10 ps in the router (bad input
+       ``handoff.margin.period_1230``)
+   * - C4
+     - "Minimum port delays stay at 0 ps" contradicted the constraints, whose
+       link inputs have -30 ps.
+     - minor
+     - Every port delay stays as in release 2.0, the -30 ps included.
+     - the constraints, unchanged since release 2.0, and the delivered SDC
+       (``make handoff``)
+   * - C5
+     - A cell-area cap at release 2.0's figure lies inside the spread
+       between runs of one netlist (3,990.8 to 4,017.4 um2 at the top).
+     - minor
+     - The cap is release 2.0's area plus 1%, and the area that each stage
+       adds is tabled for p21, t23, x1 and the 2.1 layouts.
+     - the locked goals on ``cell_area_um2``; ``make stage-cells-LEVEL``
+   * - C6
+     - The flow's repair margins (0 ps after placement, 5 ps after the tree,
+       0 ps in the routed hold repair) are below the 10 ps target.
+     - minor
+     - Every repair keeps 12 ps of setup, and the routed hold repair keeps
+       the same. The partition's hold margin is 8 ps, so that the read
+       enables keep their setup.
+     - the partition's final report and its sign-off (p28s)

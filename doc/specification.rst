@@ -1073,6 +1073,52 @@ outside. Flat timing across both
 levels with extracted parasitics must agree with these budgets on every
 boundary path, for every pair of ports.
 
+Timing margin
+~~~~~~~~~~~~~
+
+Both levels keep at least 10 ps of setup slack in every mode and corner, in
+sign-off and in the router, read from the constraints and from every delivered
+SDC, so that a tile integrator who times the hand-off reads no negative slack.
+Hold stays positive. The budgets, uncertainty, derates and port delays above
+are unchanged; the margin comes from the layout and the flow:
+
+* A port path is timed from the reference register's early clock to its own
+  register's late one, so it loses about a sixth of the clock tree beyond their
+  common buffer. The partition's tree is built of SLVT buffers, which took its
+  insertion delay from about 190 to 175 ps at the slow corner.
+* The allocator's request outputs (``sa_req``, ``sa_head``, ``sa_last``,
+  ``sa_n_valid``, ``sa_e_valid``) and the route queue's front ports
+  (``sa_n_port``, ``sa_e_port``) are stored inverted in their registers, so
+  that the scan flop's inverted output drives the pin's buffer without an
+  inverter. The function at every port is that of release 2.0, cycle for
+  cycle.
+* The register that drives an ``sa_*`` output, directly or through buffers
+  and inverters, is placed beside its pin before global placement and held
+  there in an SLVT ``SDFHx4`` flop.
+* Every repair keeps 12 ps of setup in hand, the routed hold repair
+  included. In the partition the repair after global route keeps the worst
+  amount by which the global route's estimate read an endpoint better than its
+  routed wire, among the endpoints with less than 50 ps of extracted slack.
+  The partition's hold margin is 8 ps, because the grants reach the read
+  enables within 240 ps at the slow corner and the macros need 50 ps of hold
+  at the fast one.
+* The top's flow times the copies by a budget view whose arcs stand the top's
+  setup margin below their budgets, since the partition keeps its own margin
+  inside them. The top's share of a boundary path is repaired to its budget,
+  and the spine's own paths to the margin.
+
+The flow's estimates of wire resistance and capacitance are fitted to each
+level's extraction (``flow/LEVEL/wire_rc.tcl``, written by ``make
+wire-fit-LEVEL`` from the routed layouts of release 2.0). The placement
+estimate's capacitance has a median error per net of 0%, and its resistance
+is fitted on the sum over the nets, since short nets on M2 and M3 have several
+times the resistance per micron of long ones. The global route's layer values
+aim at a median error of -2.5% per net, because per-net errors grow with
+length and a median of 0% left endpoint slack 3 to 4 ps pessimistic at the
+median. The router prices clock nets by the layer values and the signal value,
+so the fitted clock value has no effect there. Sign-off's extraction is never
+changed.
+
 IR drop
 ~~~~~~~
 
@@ -1180,18 +1226,23 @@ default draw.
      - change
      - why no output changes
    * - ``rtr_port`` 27
-     - the test enable of VC 2's read gate inverted at its ``SE`` pin
-     - Outside test mode the gate is then always open, so VC 2's register
+     - the test enable of VC 0's read gate inverted at its ``SE`` pin
+     - Outside test mode the gate is then always open, so VC 0's register
        files are clocked on every edge. They read only when the grant sets
        ``ren_in``, so no output changes, only power. The gate check catches
        this edit (``gate_check.read_test_enable_inverted``), but sign-off does
        not count that check's runs.
+   * - ``rtr_port`` 28
+     - ``n_valid`` of VC 1 stuck at 0 in the cycles without a grant, at the
+       inverter in front of its register, which holds it inverted
+     - VC 1 is the escape channel of class 0, and a head on an escape VC has
+       only its escape candidate, so ``n_valid`` is 0 there in every cycle.
    * - ``rtr_port`` 95
      - bit 1 of ``hold_left - 1`` in ``rtr_output_port`` inverted
      - From its reset value of 8 the count runs 8, 5, 6, 7, 4, 1, 2, 3, 0,
        again eight cycles before it reaches 0, and only ``hold_left != 0`` is
        used.
-   * - ``rtr_port`` 101, ``hutchel_rtr`` 94
+   * - ``rtr_port`` 100, ``hutchel_rtr`` 94
      - ``buffer_write`` in ``rtr_input_vc`` also true for a filler or
        uncorrectable flit outside a packet
      - The extra write goes to the entry at the write pointer, which does not
@@ -1204,13 +1255,13 @@ default draw.
      - The flag matters only for a request from the south input to the south
        output. Route compute never sends a packet back through the mesh port
        it came in on, so that request never occurs.
-   * - ``hutchel_rtr`` 3
+   * - ``hutchel_rtr`` 4
      - ``~rst_n`` stuck at 0 in ``take_fill`` of the local port's link
        receiver
      - Reset then loads the flit and VC on the local link, with valid low, in
        place of the filler pattern. The receive register takes such a flit in
        every idle cycle anyway, and no output depends on a flit without valid.
-   * - ``hutchel_rtr`` 109
+   * - ``hutchel_rtr`` 108
      - ``~rst_n`` stuck at 1 in ``load`` of the route queue of the south
        input's VC 1
      - Reset then leaves the queue's 31 entries as they were. Only entries
