@@ -419,6 +419,10 @@ def check_chains(check, settings, design):
             if not inputs:
                 buffers = [inst for inst, pin in members
                            if pin == "A" and inst != "PIN" and BUFFER.match(design["components"][inst]["master"])]
+                # A chain's last flop may also drive a port of its own through that port's buffer, as the
+                # allocator's registers beside their pins do, so the buffer that drives scan_out is taken.
+                if len(buffers) > 1:
+                    buffers = [inst for inst in buffers if end in design["nets"].get(terminal.get((inst, "Y")), [])]
                 if end not in members and len(buffers) == 1:
                     net = terminal.get((buffers[0], "Y"))
                     continue
