@@ -571,3 +571,278 @@ each run is the file named in the last column.
      - 0
      - as p21 and t23
      - release_2_0.rst
+   * - e1
+     - rtr_port
+     - before 5def354
+     - clock tree of p21 with ``-max_slew 55``: six levels, insertion 187 to 205 ps
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as p21
+     - release_2_1.rst
+   * - e2
+     - rtr_port
+     - before 5def354
+     - clock tree of p21 with ``-useful_skew 15``: the same tree as p21
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as p21
+     - release_2_1.rst
+   * - e3
+     - rtr_port
+     - before 5def354
+     - final, inverted copies of the request registers, margins 12 ps setup and 10 ps hold, platform values
+     - -5.6
+     - -14.2
+     - +5.8
+     - 12 tiles
+     - 0
+     - 2,432.5 + 1,226
+     - release_2_1.rst
+   * - e4
+     - rtr_port
+     - before 5def354
+     - final, the copies held beside the pins
+     - -14.1
+     - -255.5
+     - +9.3
+     - 18 tiles
+     - 0
+     - 2,429.8 + 1,226
+     - release_2_1.rst
+   * - e5
+     - rtr_port
+     - before 5def354
+     - final, the copies with an SLVT tree and a hold margin of 6 ps
+     - +9.7
+     - 0
+     - +6.1
+     - not kept
+     - 0
+     - 2,439.5 + 1,226
+     - release_2_1.rst
+   * - e6
+     - rtr_port
+     - before 5def354
+     - final, the request fields stored inverted beside the pins, SLVT tree, hold margin 8 ps, platform values
+     - +14.3
+     - 0
+     - +7.2
+     - 9 tiles
+     - 0
+     - 2,373.8 + 1,226
+     - release_2_1.rst
+   * - p22
+     - rtr_port
+     - before 5def354
+     - final and views, first fit of the wire values
+     - +16.8
+     - 0
+     - +8.6
+     - 13 tiles
+     - 0
+     - 2,432.7 + 1,226
+     - release_2_1.rst
+   * - p23
+     - rtr_port
+     - before 5def354
+     - final and views, placement resistance fitted on the sum
+     - +15.7
+     - 0
+     - +8.3
+     - 6 tiles
+     - 0
+     - 2,417.8 + 1,226
+     - release_2_1.rst
+   * - p24
+     - rtr_port
+     - before 5def354
+     - final and views, the global route's capacitance at -2.5%
+     - +16.6
+     - 0
+     - +7.3
+     - 8 tiles
+     - 0
+     - 2,413.2 + 1,226
+     - release_2_1.rst
+   * - p25
+     - rtr_port
+     - before 5def354
+     - final and views, margin after global route 28 ps; sign-off ``electrical`` failed on 27 ports without a buffer
+     - +19.9
+     - 0
+     - +7.3
+     - 13 tiles
+     - 0
+     - 2,419.7 + 1,226
+     - release_2_1.rst
+   * - p26
+     - rtr_port
+     - before 5def354
+     - final, port buffers held through the repairs
+     - +8.0
+     - 0
+     - +4.7
+     - 21 tiles
+     - 0
+     - 2,373.8 + 1,226
+     - release_2_1.rst
+   * - p27
+     - rtr_port
+     - before 5def354
+     - final, port buffers given back after setup repair
+     - +4.6
+     - 0
+     - +5.8
+     - 8 tiles
+     - 0
+     - 2,373.3 + 1,226
+     - release_2_1.rst
+   * - p28
+     - rtr_port
+     - 6c57d82
+     - final and views, the output port's state stored inverted; p28s SIGNOFF PASS (+17.2 ps, hold +5.2 ps); the hand-off's Liberty check failed on ten arcs
+     - +14.0
+     - 0
+     - +7.5
+     - 17 tiles
+     - 0
+     - 2,387.6 + 1,226
+     - release_2_1.rst
+   * - p29
+     - rtr_port
+     - 4284168
+     - final and views without FAx1; flat timing, scan shift, targets and hand-off pass
+     - +23.0
+     - 0
+     - +5.2
+     - 11 tiles
+     - 0
+     - 2,397.3 + 1,226
+     - release_2_1.rst
+   * - p29s
+     - rtr_port
+     - 4284168
+     - whole sign-off of p29 with ``--record``: SIGNOFF PASS (28 checks), power 33.5 mW, drop 0.526%
+     - +25.8
+     - 0
+     - +4.1
+     - 11 tiles
+     - 0
+     - 2,397.3 + 1,226
+     - release_2_1.rst
+   * - t24
+     - hutchel_rtr
+     - before 5def354
+     - final on p22's views, fitted values, margin 12 ps; 430 cells added after global route
+     - -2.3
+     - -39.9
+     - +9.7
+     - 1,693 tiles
+     - 0
+     - 3,994.8 + 1,226 and four partitions
+     - release_2_1.rst
+   * - t25
+     - hutchel_rtr
+     - before 5def354
+     - final on p23's views, tree without the double-spacing rule; loop skew 30.9 ps
+     - -1.2
+     - -64.4
+     - +10.0
+     - 1,619 tiles
+     - 0
+     - 4,009.1 + 1,226 and four partitions
+     - release_2_1.rst
+   * - t25b
+     - hutchel_rtr
+     - before 5def354
+     - final, t25 at a margin of 5 ps
+     - +0.9
+     - 0
+     - +8.9
+     - 1,665 tiles
+     - 0
+     - 4,023.8 + 1,226 and four partitions
+     - release_2_1.rst
+   * - t26
+     - hutchel_rtr
+     - before 5def354
+     - final on p24's views, copies balanced with three buffers, hold after global route to 0 ps; over the area goal
+     - +6.8
+     - 0
+     - +10.3
+     - 1,071 tiles
+     - 0
+     - 4,043.5 + 1,226 and four partitions
+     - release_2_1.rst
+   * - t27
+     - hutchel_rtr
+     - before 5def354
+     - final on p25's views, the budget view credits the margin; flat timing and targets pass
+     - +5.2
+     - 0
+     - +9.3
+     - 1,350 tiles
+     - 0
+     - 3,993.3 + 1,226 and four partitions
+     - release_2_1.rst
+   * - t28
+     - hutchel_rtr
+     - before 5def354
+     - final, hold after global route repaired beyond 20 ps only; 167 buffers there
+     - +22.5
+     - 0
+     - +9.5
+     - 1,301 tiles
+     - 0
+     - 3,992.2 + 1,226 and four partitions
+     - release_2_1.rst
+   * - t29
+     - hutchel_rtr
+     - 6c57d82
+     - final on p28's views; t29s stopped once t30 replaced it
+     - +22.5
+     - 0
+     - +8.3
+     - 1,619 tiles
+     - 0
+     - 3,962.2 + 1,226 and four partitions
+     - release_2_1.rst
+   * - t30
+     - hutchel_rtr
+     - 4284168
+     - final on p29's views; flat timing, scan shift, benches, gate check, targets, pin order, four-state check and hand-off pass; 469 buffers after global route
+     - +12.6
+     - 0
+     - +5.7
+     - 1,005 tiles
+     - 0
+     - 3,996.0 + 1,226 and four partitions
+     - release_2_1.rst
+   * - t30s
+     - hutchel_rtr
+     - 4284168
+     - whole sign-off of t30 with p29s's report and ``--record``: SIGNOFF PASS (29 checks), power 173.0 mW, drop 1.06%
+     - +54.1
+     - 0
+     - +5.2
+     - 1,005 tiles
+     - 0
+     - 3,996.0 + 1,226 and four partitions
+     - release_2_1.rst
+   * - r7
+     - both
+     - bde6ae3
+     - make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout beside the reference lock, release 2.1: SIGNOFF PASS for rtr_port and hutchel_rtr, lock compared, every script and the hand-off pass, layouts byte for byte those of p29 and t30
+     - +25.8 and +54.1
+     - 0
+     - +4.1 and +5.2
+     - as p29 and t30
+     - 0
+     - as p29 and t30
+     - release_2_1.rst
