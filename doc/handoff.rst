@@ -32,35 +32,34 @@ layout, and it stops with a message when one of them is missing.
    * - ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` of ``hutchel_rtr``
      - ``make final-hutchel_rtr``
 
-Release 2.0's hand-off is built from the routed databases of p21 and t23, at
-commit 6da480f, whose flow and design are those of 171221b. The figures of
+Release 2.1's hand-off is built from the routed databases of p29 and t30, at
+commit bde6ae3, whose flow and design are those of 4284168. The figures of
 this document come from that build unless they name another run. Flat timing
-of t23 with p21 reads setup +30.8 ps and hold +10.0 ps. The views that go to
-the tile will be written by release run r6, a clean clone of the release
-commit that runs ``make signoff SIGNOFF_FLAGS=--release`` and then ``make
-handoff``. That run has not finished, and no figure here comes from it.
-Release 1.2.1's hand-off was built in release run r5 from p13 and the ECO'd
-top of e2 (run record "Release 1.2.1: rerouted nets and the shift SDC").
+of t30 with p29 reads setup +35.8 ps and hold +5.7 ps. The views that go to
+the tile are written by release run r7, a clean clone of the release commit
+that runs ``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff``
+(run record "Release 2.1: timing margin and an estimate correlated with
+extraction"). Release 2.0's hand-off was built in release run r6 from p21 and
+t23.
 
-``make handoff`` on p21 and t23 ran every step below and took 9 min 57 s,
-each session on four threads:
+``make handoff`` on p29 and t30 ran every step below and took 8 min 2 s,
+each session on four threads, beside a sign-off run:
 
 ==============================================  ========
 step                                            time
 ==============================================  ========
-top's timing views, three sessions              22 s
-plain SDC of both levels, twelve sessions       32 s
-timing of both levels, six sessions             24 s
-timing of the delivered SDC, twelve sessions    29 s
-delivered SDC in OpenSTA, twelve sessions       422 s
+top's timing views, three sessions              16 s
+plain SDC of both levels, twelve sessions       27 s
+timing of both levels, six sessions             17 s
+timing of the delivered SDC, twelve sessions    26 s
+delivered SDC in OpenSTA, twelve sessions       347 s
 Liberty check                                   10 s
-files check                                     48 s
-SDC check                                       7 s
+files check                                     31 s
+SDC check                                       4 s
 ==============================================  ========
 
-The SDC steps take 68 s in the router. OpenSTA's sessions take 26 to 50 s
-each and most of the target's time. In release run r5 ``make handoff`` took
-10 min 17 s, with the digest rule of 1.2.1 in the files check (50 s).
+OpenSTA's sessions take most of the target's time. In release run r6 ``make
+handoff`` took 11 min 48 s.
 
 Views of the top
 ----------------
@@ -239,32 +238,31 @@ times the rewritten file as it times the constraints, and the ``func`` files
 are not touched.
 
 The helper picks the reference register at the corner that is loaded, and it
-picks a different register at each corner (p21 and t23):
+picks a different register at each corner (p29 and t30):
 
 ===============  ===========  ===============================================
 level            clock        reference register (``.../CLK``), slow / fast /
                               typ
 ===============  ===========  ===============================================
-``rtr_port``     core_clk     ``u_logic.g_vc[2].u_vc.u_queue.storage[45]``,
-                              ``u_logic.g_vc[0].u_vc.u_queue.storage[254]``,
-                              ``u_logic.g_vc[0].u_vc.u_queue.storage[147]``
-``hutchel_rtr``  core_clk     ``u_local.u_translate.g_dimension[1].``
-                              ``g_entry[12].threshold_q[1]``,
-                              ``u_config.g_entry[28].x_q[7]``,
-                              ``u_config.g_entry[10].y_q[1]``
-``hutchel_rtr``  axi_clk      ``u_axi_slave.wdata_q[15]``,
-                              ``u_axi_slave.wdata_q[7]``,
-                              ``u_axi_slave.wstrb_q[0]``
+``rtr_port``     core_clk     ``u_logic.u_translate.g_dimension[1].``
+                              ``g_entry[25].threshold_q[8]``,
+                              ``u_logic.g_vc[1].u_vc.u_queue.storage[188]``,
+                              ``u_logic.g_vc[3].u_vc.u_queue.storage[189]``
+``hutchel_rtr``  core_clk     ``u_wbus_pipe.stage1_q[401]``,
+                              ``u_local.g_vc[3].u_vc.u_queue.storage[307]``,
+                              ``u_wbus_pipe.stage1_q[225]``
+``hutchel_rtr``  axi_clk      ``u_axi_slave.rdata_q[16]``,
+                              ``u_axi_slave.rdata_q[30]``,
+                              ``u_axi_slave.resp_q[0]``
 ===============  ===========  ===============================================
 
-Both modes pick the same registers. At the top each corner's ``core_clk``
-register stands behind a clock gate (the gate of a translation entry at the
-slow corner and of a ``u_config`` entry at the others), which is one more
-reason for the rewrite of ``test_mode`` above. One file for a mode does not
-serve all three corners. With the slow corner's register in the fast
-corner's file (the case ``slow_reference_register`` below), the partition's
-worst ``func`` setup slack moved from +60.0 to +62.8 ps, its hold slack from
-+9.5 to +10.0 ps, and endpoints by up to 3.4 ps (p21). The hand-off
+Both modes pick the same registers. In release 2.0 each corner's ``core_clk``
+register at the top stood behind a clock gate, which is one more reason for
+the rewrite of ``test_mode`` above. One file for a mode does not serve all
+three corners. With the slow corner's register in the fast corner's file (the
+case ``slow_reference_register`` below), the partition's worst ``func`` setup
+slack moved from +67.9 to +65.0 ps, its hold slack from +3.6 to +0.7 ps, and
+endpoints by up to 12.7 ps (p29). The hand-off
 therefore has a file for each mode and corner, ``LEVEL_MODE_CORNER.sdc``, and
 the tile reads the file of the scene that it times. It reads that file alone
 and sources nothing else. In our timer, the loads that an SDC sets are timed
@@ -303,15 +301,15 @@ build. The step depends on the partition's GDS, so a new partition GDS merges
 the top again. The partition's own GDS is not touched.
 
 The files check reads the top's GDS with KLayout's Python module and compares
-it with the partition's. On the top of t23 merged with this step, and p21, it
+it with the partition's. On the top of t30 merged with this step, and p29, it
 finds:
 
 * It has one top cell, ``hutchel_rtr``, and a cell ``rtr_port`` placed four
   times: R0 at (4.32, 0), MY at (248.94, 0), MX at (4.32, 124.2) and R180 at
   (248.94, 124.2).
-* The shapes of ``rtr_port`` itself and its 223,565 cell placements are the
+* The shapes of ``rtr_port`` itself and its 230,180 cell placements are the
   same as in ``rtr_port.gds``.
-* Every one of the 212 cells below ``rtr_port`` holds each of its shapes as
+* Every one of the 225 cells below ``rtr_port`` holds each of its shapes as
   many times as in ``rtr_port.gds``.
 * The die boundary (layer 235/0) is 253.26 x 124.2 um in the top and
   90.612 x 59.94 um in the partition, as in the abstracts.
@@ -355,7 +353,7 @@ Checks
 ------
 
 ``make check-handoff`` runs three checks, and the hand-off is good only when
-all three end in PASS. On the views of p21 and t23 all three pass (LIBERTY
+all three end in PASS. On the views of p29 and t30 all three pass (LIBERTY
 CHECK PASS, HANDOFF FILES PASS, SDC CHECK PASS).
 
 The Liberty check (``flow/checks/liberty_check.py``) compares every arc of
@@ -383,14 +381,14 @@ read, or a table timed for another level, corner or point, fails the check. A
 timing session that fails or runs past its 30 minutes leaves no table, and the
 check stops there.
 
-The largest difference on the views of p21 and t23 is 5.5 ps, and the
+The largest difference on the views of p29 and t30 is 0.7 ps, and the
 smallest fault that the check must find is the driving cell counted into the
-arcs, about 25 ps. 10 ps lies between the two. At each corner the top's
-largest difference is on a late clock-to-output arc, and the partition's on
-the hold arc of a rising ``cfg_my_y[5]``, where the Liberty reads 4.1 to
-5.5 ps below the routed timing. On the views of release run r5 the
-partition's largest difference was 1.4 ps, on the hold arc of
-``cfg_my_y[2]``. The report gives each difference to 0.1 ps, so some rows
+arcs, about 25 ps. 10 ps lies between the two. On the views of p28 and t29 the
+check failed on ten setup arcs of ``cfg_my_y``, whose worst path ran through a
+full adder (FAx1) from its carry output to its sum output: the view leaves
+that arc of the cell out, and read those arcs up to 17.2 ps short. Release 2.1
+uses no FAx1. On the views of p21 and t23 the largest difference was 5.5 ps,
+on the hold arc of a rising ``cfg_my_y[5]``. The report gives each difference to 0.1 ps, so some rows
 below name more than one port.
 
 .. list-table::
@@ -454,10 +452,11 @@ same shapes on every layer, each as often, and the same cells at the same
 points. Library cells that repeat or share some shapes stay apart, and the
 register file's empty cell is left out.
 
-Release 2.0 is a new build of both levels from the RTL, with clock gating
-added to the register files in the partition and in the spine, on the
-outlines of release 1.2.1. Every view of both folders is therefore written
-anew and differs from 1.2.1's. ``[[files.new]]`` in
+Release 2.1 is a new build of both levels with the function of release 2.0,
+with the allocator's state held inverted beside its pins, new repair margins
+and clock-tree cells, and fitted wire estimates, on the outlines of release
+1.2.1. Every view of both folders is therefore written anew and differs from
+2.0's. ``[[files.new]]`` in
 ``flow/checks/handoff.toml`` lists the views with that reason, and the report
 repeats it. A view that no entry lists, an entry without a reason and an
 entry whose pattern matches no view fail the check. The digest rule of
@@ -545,41 +544,40 @@ partition and 3,195 of the top untimed in ``shift`` (release run r4 of 1.2),
 all behind clock gates but the ``CON`` pins, and read up to 192 ps more hold
 slack at registers whose worst path starts behind a gate.
 
-On the views of p21 and t23 every file reads without a warning. In ``shift``
-both readers' worst slacks at the top agree within 0.025 ps, and the
-partition's hold within 0.02 ps. OpenSTA's worst slacks lie between 0.016 ps
-below the router's (the top's setup in ``shift`` at the typical corner,
-1,244.912 ps against 1,244.928 ps) and 27.6 ps above them (the top's setup in
-``func`` at the typical corner, 287.773 ps against 260.172 ps). The table of
-both readings is ``build/handoff/check/sdc.txt``.
+On the views of p29 and t30 every file reads without a warning. In ``shift``
+both readers' worst slacks at the top agree within 0.05 ps. OpenSTA's worst
+slacks lie between 0.10 ps below the router's (the partition's hold in
+``func`` at the slow corner, 22.183 ps against 22.284 ps) and 23.9 ps above
+them (the top's setup in ``func`` at the typical corner, 291.727 ps against
+267.819 ps). The table of both readings is ``build/handoff/check/sdc.txt``.
 
 The delivered files reproduce the constraints to the 6 decimals they are
-written with, and on the databases of p21 and t23 every endpoint agreed
+written with, and on the databases of p29 and t30 every endpoint agreed
 exactly. A reference register taken at another corner moves endpoint slacks
-by up to 3.4 ps (p21), and the other slack cases below move them by more.
+by up to 12.7 ps (p29), and the other slack cases below move them by more.
 0.5 ps lies between rounding and the smallest error that matters.
 
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
 level         mode   corner  timed   untimed  setup       SDC         hold     SDC      apart
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
-``rtr_port``  func   slow    7,699   0        -3.397      -3.397      +21.954  +21.954  0.000
-``rtr_port``  func   fast    7,699   0        +60.032     +60.032     +9.535   +9.535   0.000
-``rtr_port``  func   typ     7,699   0        +37.706     +37.706     +16.692  +16.692  0.000
-``rtr_port``  shift  slow    7,699   72       +1,256.603  +1,256.603  +21.954  +21.954  0.000
-``rtr_port``  shift  fast    7,699   72       +1,320.032  +1,320.032  +9.535   +9.535   0.000
-``rtr_port``  shift  typ     7,699   72       +1,297.706  +1,297.706  +16.692  +16.692  0.000
-``hutchel``   func   slow    13,636  1,045    +30.823     +30.823     +23.101  +23.101  0.000
-``hutchel``   func   fast    13,636  1,045    +328.601    +328.601    +9.961   +9.961   0.000
-``hutchel``   func   typ     13,636  1,045    +260.172    +260.172    +17.234  +17.234  0.000
-``hutchel``   shift  slow    13,636  1,183    +1,244.339  +1,244.339  +23.101  +23.101  0.000
-``hutchel``   shift  fast    13,636  1,183    +1,246.255  +1,246.255  +9.961   +9.961   0.000
-``hutchel``   shift  typ     13,636  1,183    +1,244.928  +1,244.928  +17.234  +17.234  0.000
+``rtr_port``  func   slow    7,648   0        +21.769     +21.769     +22.284  +22.284  0.000
+``rtr_port``  func   fast    7,648   0        +67.866     +67.866     +3.642   +3.642   0.000
+``rtr_port``  func   typ     7,648   0        +52.367     +52.367     +17.280  +17.280  0.000
+``rtr_port``  shift  slow    7,648   72       +1,281.769  +1,281.769  +22.284  +22.284  0.000
+``rtr_port``  shift  fast    7,648   72       +1,327.866  +1,327.866  +3.642   +3.642   0.000
+``rtr_port``  shift  typ     7,648   72       +1,312.367  +1,312.367  +17.280  +17.280  0.000
+``hutchel``   func   slow    13,600  1,045    +35.760     +35.760     +19.438  +19.438  0.000
+``hutchel``   func   fast    13,600  1,045    +324.476    +324.476    +5.688   +5.688   0.000
+``hutchel``   func   typ     13,600  1,045    +267.819    +267.819    +13.052  +13.052  0.000
+``hutchel``   shift  slow    13,600  1,183    +1,245.211  +1,245.211  +19.438  +19.438  0.000
+``hutchel``   shift  fast    13,600  1,183    +1,246.448  +1,246.448  +5.688   +5.688   0.000
+``hutchel``   shift  typ     13,600  1,183    +1,245.423  +1,245.423  +13.052  +13.052  0.000
 ============  =====  ======  ======  =======  ==========  ==========  =======  =======  =====
 
 The slacks are in ps, first from the constraints and then from the delivered
 SDC, and apart is the largest difference at one endpoint. ``hutchel`` stands
 for ``hutchel_rtr``. The table is the router's part of the SDC check's report
-on the views of p21 and t23. The untimed endpoints have no slack. The top's
+on the views of p29 and t30. The untimed endpoints have no slack. The top's
 are the 1,024 weight-bus feedthrough outputs of the four copies, whose paths
 the partition's Liberty carries as arcs through the copy, the write clock
 pins of the local port's twelve register files and the nine unread AXI
@@ -589,21 +587,14 @@ its 72 gates' ``SE`` pins. These figures come from the router's timing of the
 routed database with its own extraction, not from sign-off's, so they are not
 the sign-off slacks of the README.
 
-Note that the partition's worst setup slack in ``func`` at the slow corner is
-negative here. The router times ``sa_last[1]`` at -3.397 ps from the
-constraints and from the delivered ``rtr_port_func_slow.sdc`` alike, as this
-line of ``sdc.txt`` shows, while sign-off of the same layout (p21s) reads
-+2.3 ps:
-
-.. code-block:: text
-
-   rtr_port     func   slow   router     7699       0    -3.397    -3.397    21.954    21.954   +0.000  agree
-
-The SDC check passes on it, because it holds the router's reading of each
-file to the router's reading of the constraints, and OpenSTA's worst slack to
-at least 0 ps and no more than 0.5 ps below the router's from the
-constraints. No limit applies to the router's own worst slack, and OpenSTA's
-worst there is +1.104 ps.
+The SDC check holds the router's reading of each file to the router's reading
+of the constraints, OpenSTA's worst slack to at least 0 ps and no more than
+0.5 ps below the router's from the constraints, and, from release 2.1 on, the
+router's own worst setup slack to at least +10 ps and its worst hold slack to
+at least 0 ps, from the constraints and from each file. The partition's
+worst is +21.769 ps in ``func`` at the slow corner. Release 2.0's partition
+read -3.397 ps there (p21), which this rule fails, as the SDC check of that
+hand-off shows when it is run again with the rule.
 
 Each check has a bad input in ``tests/cases``, and
 ``make check-handoff-cases`` runs them on copies of the hand-off's files. A
@@ -618,14 +609,14 @@ case is caught only by a failure that the hand-off as built does not show.
    * - ``handoff.arcs.setup_late_50ps.rtr_port_slow.lib.py``
      - the setup arc of ``cfg_tbl_dim`` for a falling input 50 ps later along
        its row of 0 ps clock slew, a port that is not the worst of its group
-     - caught: Liberty 308.2 ps, timed 258.2 ps
+     - caught: Liberty 397.0 ps, timed 347.0 ps
    * - ``handoff.supplies.vdd_pin_dropped.hutchel_rtr.lef.sed``
      - the VDD pin taken out of the top's abstract
      - caught: no VDD pin of USE POWER, and the pins rule fails too
    * - ``handoff.gds.library_cells_twice.hutchel_rtr.gds.py``
      - every cell below ``rtr_port`` holds its shapes twice, as the flow's
        merge wrote them
-     - caught: 211 cells repeat shapes (25,755 shapes more than in
+     - caught: 224 cells repeat shapes (27,660 shapes more than in
        ``rtr_port.gds``)
    * - ``handoff.pins.pin_moved.rtr_port.lef.sed``
      - the M4 pin ``cfg_connect[0]`` of the partition's abstract moved one
@@ -651,24 +642,24 @@ case is caught only by a failure that the hand-off as built does not show.
      - caught: line 7 names a path, and runs ``source``
    * - ``handoff.slack.period_1240.hutchel_rtr_func_slow.sdc.sed``
      - ``core_clk`` at 1240 ps instead of 1250 ps
-     - caught: setup of 13,632 endpoints apart, ``s_axi_rdata[28]`` 1036.4 ps
-       against 1016.4 ps
+     - caught: setup of 13,596 endpoints apart, ``scan_out[55]`` 1042.3 ps
+       against 1022.3 ps
    * - ``handoff.delays.stat_output_dropped.rtr_port_shift_fast.sdc.sed``
      - the maximum output delay of ``stat_corrected[0]`` taken out
      - caught: 1 output port without a delay against 0, and its setup untimed
    * - ``handoff.endpoints.test_mode_held_at_gates.rtr_port_shift_slow.sdc.sed``
      - ``test_mode`` held at 1 at the port again, as the constraints hold it,
        so that every clock gate's ``SE`` pin is held
-     - caught in OpenSTA: 2,150 endpoints timed in the router alone in no
+     - caught in OpenSTA: 3,050 endpoints timed in the router alone in no
        listed class
    * - ``handoff.slack.reference_pin_dropped.rtr_port_func_typ.sdc.sed``
      - every input delay without its reference register, so that it counts
        from the ideal clock edge
-     - caught: setup of 2,614 endpoints apart
+     - caught: setup of 2,645 endpoints apart
    * - ``handoff.slack.slow_reference_register.rtr_port_func_fast.sdc.py``
      - the slow corner's reference register in the fast corner's file
-     - caught: setup of 3,048 endpoints apart,
-       ``u_logic.u_output.tx_flit[113]`` 165.1 ps against 161.7 ps
+     - caught: setup of 2,537 endpoints apart, ``rx_credit[3]`` 350.1 ps
+       against 337.3 ps
    * - ``handoff.read.clock_bracket_open.hutchel_rtr_shift_typ.sdc.sed``
      - the closing bracket of ``create_clock`` taken out, so that the timer
        cannot read the file
@@ -680,16 +671,20 @@ case is caught only by a failure that the hand-off as built does not show.
        no table, while the router drops the line with a warning and agrees
    * - ``handoff.worst.period_1230.hutchel_rtr_func_slow.sdc.sed``
      - the clock period taken 20 ps below 1.25 ns
-     - caught in OpenSTA by its worst slack: setup 18.812 ps against the
-       router's 30.823 ps from the constraints, and the router fails the
+     - caught in OpenSTA by its worst slack: setup 16.150 ps against the
+       router's 35.760 ps from the constraints, and the router fails the
        same file on its endpoints' slack
+   * - ``handoff.margin.period_1230.rtr_port_func_slow.sdc.sed``
+     - the partition's clock period taken 20 ps below 1.25 ns
+     - caught: the router's worst setup slack from the file 1.769 ps, below
+       the margin of 10 ps
 
 A ``.sed`` case is a sed script. A ``.py`` case reads the file and writes the
 edited copy, for a GDS or for an edit that must find its values in the file
 as built, so that it holds on the next layout too. The results above are from
-``make check-handoff-cases`` on the views that ``make handoff`` wrote from p21
-and t23. It ran all 16 cases together and caught every one (16 bad hand-off
-inputs, 0 not caught) in 16 min 38 s. An output delay dropped from the file
+``make check-handoff-cases`` on the views that ``make handoff`` wrote from p29
+and t30. It ran all 17 cases together and caught every one (17 bad hand-off
+inputs, 0 not caught) in 14 min 15 s. An output delay dropped from the file
 (``stat_output_dropped``) is seen by the router's reading alone, since
 OpenSTA's count of ports without delays stays at 0 for it. The cases
 ``stat_output_dropped`` and ``delay_on_missing_port`` name a port, which
@@ -714,7 +709,7 @@ What is not checked
   A stock OpenROAD (26Q2) read p12's ``rtr_port_func_slow.sdc`` once by hand,
   on p12's ``6_final.def`` and ``6_final.spef``, with no warning, and gave
   setup +12.345 ps and hold +28.418 ps against +12.390 and +28.431 ps in the
-  router. No other timer has read the files of p21 and t23, and ``make
+  router. No other timer has read the files of p29 and t30, and ``make
   handoff`` does not repeat that run.
 * The SDC check compares worst slacks by endpoint. A changed port delay goes
   unseen where the port's paths are the worst at no endpoint, before or after

@@ -17,31 +17,34 @@ table (Runs):
 ======  ===========  ==================================================
 run     level        what these notes take from it
 ======  ===========  ==================================================
-t23     top          final layout and DEF (pins, grid, outline), flat
+t30     top          final layout and DEF (pins, grid, outline), flat
                      timing of both levels, clock trees, scan shift,
                      hand-off views
-t23s    top          whole sign-off of t23's layout (clocks, power, drop,
+t30s    top          whole sign-off of t30's layout (clocks, power, drop,
                      slack)
-p21     partition    final layout under t23, hand-off views
-p21s    partition    whole sign-off of p21 with the top's feed
+p29     partition    final layout under t30, hand-off views
+p29s    partition    whole sign-off of p29 with the top's feed
 ======  ===========  ==================================================
 
-Release 2.0 delivers t23 and p21, a new build of both levels from the RTL.
-The delivered views are built in release run r6 (run record "Release 2.0:
-register-file clock gating"). ``LINK_EVENT``, which release 1.2 added by an
-ECO, is now part of the RTL, and software sees it at ``0x014`` (interface
-document, section Registers). Each VC buffer now clocks its three register
-files through a read gate and a write gate, 40 gates in the block (see the
-specification, section Register-file clock gating). The ports, the registers
-and the behaviour cycle for cycle are those of release 1.2, so the tile sees
-the gates only as lower power (see Power).
+Release 2.1 delivers t30 and p29, a new build of both levels with the
+function of release 2.0. The delivered views are built in release run r7 (run
+record "Release 2.1: timing margin and an estimate correlated with
+extraction"). Every level now keeps at least 10 ps of setup slack in every
+mode and corner, read by sign-off and by the router from the constraints and
+from the delivered SDC (see Timing), so a tile that times our views reads no
+negative slack inside them. The ports, the registers and the behaviour cycle
+for cycle are those of release 2.0 and 1.2; ``LINK_EVENT`` is at ``0x014``
+(interface document, section Registers), and each VC buffer clocks its three
+register files through a read gate and a write gate, 40 gates in the block
+(specification, section Register-file clock gating).
 
 The outlines, the pins and the pin order are those of release 1.2.1. The
 hand-off's pins rule holds both abstracts to 1.2.1's pins and outlines, and
-``make check-pin-order`` holds t23's DEF to the pin order, so every pin, layer,
-outline and grid figure below, read from t23, holds for 1.2.1 too.
+``make check-pin-order`` holds t30's DEF to the pin order, so every pin, layer,
+outline and grid figure below, read from t23 of release 2.0, holds for t30 and
+1.2.1 too.
 
-The outline of t23 is 253.26 x 124.2 um. It holds the four copies of the
+The outline of t30 is 253.26 x 124.2 um. It holds the four copies of the
 partition, 90.612 x 59.94 um each, two on either side of a 63.396 um spine,
 with a 4.32 um channel between the two copies of a side and a 3.24 um strip of
 port buffers between each copy and the west or east edge.
@@ -119,29 +122,29 @@ Inside the block each clock has its own tree:
 
 * ``core_clk`` runs from its pin down the spine's centre line to the spine's
   sinks and to one clock pin on the inner edge of each copy. Each copy has its
-  own tree behind that pin, 184.9 ps at the slow corner (p21s).
+  own tree behind that pin, 176.4 ps at the slow corner (p29s).
 * ``axi_clk`` feeds only the AXI engine at the spine's north end. Clock
   buffers at its root bring its mean arrival near that of ``core_clk``,
-  because the tree builder balances each clock alone. In t23s it arrives
-  3.5 ps before ``core_clk`` at the slow corner and 10.2 ps before it at the
+  because the tree builder balances each clock alone. In t30s it arrives
+  0.6 ps after ``core_clk`` at the slow corner and 1.3 ps before it at the
   fast corner.
 
 =============================  ========  ========  ========  =====
 figure                         slow      typical   fast      run
 =============================  ========  ========  ========  =====
-``core_clk``, mean arrival     339.1 ps  252.9 ps  204.5 ps  t23s
+``core_clk``, mean arrival     286.8 ps  210.5 ps  167.5 ps  t30s
 at the registers
-``axi_clk``, mean arrival      335.6 ps  247.0 ps  194.2 ps  t23s
-clock skew                     19.8 ps                       t23s
-skew at port registers         8.2 ps    8.3 ps    8.5 ps    t23s
-(``core_clk``, 1,348 of them)
-clock slew                               27.9 ps             t23s
-copies' registers against the  +1.3 to             +4.6 to   t23
-spine's mean                   +3.2 ps             +6.2 ps
+``axi_clk``, mean arrival      287.4 ps  211.4 ps  166.2 ps  t30s
+clock skew                     19.3 ps                       t30s
+skew at port registers         9.2 ps    9.2 ps    8.9 ps    t30s
+(``core_clk``, 1,345 of them)
+clock slew                               31.1 ps             t30s
+copies' registers against the  -12.8 to            +8.8 to   t30
+spine's mean                   -1.0 ps             +12.1 ps
 =============================  ========  ========  ========  =====
 
 To the tile the block is one sink of each clock, with an insertion delay of
-about 339 ps (``core_clk``) and 336 ps (``axi_clk``) at the slow corner. Every
+about 287 ps (``core_clk`` and ``axi_clk``) at the slow corner. Every
 port budget below counts from the mean arrival at our registers, so the tile's
 own registers on our ports must be balanced to our clock pin plus that
 latency. Neighbouring routers have the same latency and must be balanced to
@@ -239,12 +242,15 @@ pin.
      - 1,250 ps to the synchronizers
      - 1,250 ps to the synchronizers
 
-Sign-off of t23's layout meets every budget in both modes (t23s). In ``func``
-setup is +54.6 ps at the slow corner and hold +9.3 ps at the fast corner. In
-``shift`` setup is +4,502.1 ps and hold +9.3 ps. The resets' paths to their
-synchronizers keep at least +1,244.7 ps in both modes. Flat timing of t23 with
-the partition of p21 holds every partition pin to its budget as well, with
-setup +30.8 ps at the slow corner and hold +10.0 ps at the fast one.
+Sign-off of t30's layout meets every budget in both modes (t30s). In ``func``
+setup is +54.1 ps at the slow corner and hold +5.2 ps at the fast corner. In
+``shift`` setup is +4,548.9 ps and hold +5.2 ps. The resets' paths to their
+synchronizers keep at least +1,245.6 ps in both modes. The router reads the
+block at +35.8 ps of setup and +5.7 ps of hold from our constraints and from
+the delivered SDC, and the partition at +21.8 and +3.6 ps (``make handoff``).
+Flat timing of t30 with the partition of p29 holds every partition pin to its
+budget as well, with setup +35.8 ps at the slow corner and hold +5.7 ps at the
+fast one.
 
 A path from one router to the next has 1,250 - 40 = 1,210 ps. Each router
 keeps 1,210 - 680 = 530 ps inside for its half, so the tile's wire between the
@@ -357,14 +363,14 @@ bits                   in, west edge     through                             out
                                          ``u_port_south``
 =====================  ================  ==================================  ================
 
-The heights are those of t23. Bit 0 and bit 256 are nearest mid-height on
+The heights are those of t30. Bit 0 and bit 256 are nearest mid-height on
 both edges, and every bit leaves within 0.5 um of the height at which it
 enters (0.47 um at most, bits 83 and 231), so a bus that runs on eastward
 keeps its order. The copies carry the bus as unregistered, buffered
 feedthroughs, and the stages are the only registers on it. Each ``wbus_in``
 pin drives a ``BUFx4_ASAP7_75t_R`` port buffer beside it. Each side has
-560 ps outside our pins. Inside, flat timing of t23 with p21 reads 631.7 ps
-before the west copies' ``ft_outer_in`` pins and 615.6 ps after the east
+560 ps outside our pins. Inside, flat timing of t30 with p29 reads 636.6 ps
+before the west copies' ``ft_outer_in`` pins and 622.4 ps after the east
 copies' ``ft_outer_out`` pins, against the 640 ps of the partition budgets,
 so both strips keep within their 80 ps.
 
@@ -394,18 +400,18 @@ Only the M9 straps are supply pins in the abstract (see the Hutchel-RTR
 hand-off views, section Abstract of the top). Sign-off takes each supply as
 ideal on every one of its 35 M9 pin shapes, and on nothing else, so the drop
 figures assume that the tile holds every M9 strap at the rail along its whole
-length (t23s). The partition's drop assumes the feed that the top gives it, at
-363 points a rail where the top's M7 straps reach its M6 straps (p21s).
+length (t30s). The partition's drop assumes the feed that the top gives it, at
+363 points a rail where the top's M7 straps reach its M6 straps (p29s).
 
 ==========================  ===============  ===============  =====
 figure                      value            limit            run
 ==========================  ===============  ===============  =====
-power on the workload,      173.0 mW         232 mW           t23s
+power on the workload,      173.0 mW         232 mW           t30s
 typical corner
-of which each copy          33.5 mW          44.4 mW          p21s
-static drop, top            1.06% (7.41 mV)  2%               t23s
-static drop, partition      0.453%           1%               p21s
-                            (3.17 mV)
+of which each copy          33.5 mW          44.4 mW          p29s
+static drop, top            1.06% (7.41 mV)  2%               t30s
+static drop, partition      0.526%           1%               p29s
+                            (3.68 mV)
 ==========================  ===============  ===============  =====
 
 With its clocks gated, a register file draws about 1.03 to 1.05 mW of
@@ -414,21 +420,21 @@ Liberty power on the workload. Sign-off adds the specification's estimate of
 the specification, section IR drop), so the drop is judged at about 2.25 mW a
 macro. The power figures above hold these additions, 72 mW at the top and
 14.4 mW in each copy. Without them the block draws 101.0 mW and each copy
-19.1 mW (t23s, p21s). The macro's timing and power views are typical only, so
+19.1 mW (t30s, p29s). The macro's timing and power views are typical only, so
 the power and the drop are estimates. The top's worst point is on ``VSS`` in
 ``u_port_west`` (x 49.6, y 28.6 um), and ``VDD`` reads 1.01% (7.09 mV) in
-``u_port_south``. With the partition's own drop (0.437% on ``VSS`` and 0.453%
-on ``VDD`` in p21s) the block keeps each rail within the specification's 3%,
-at 1.50% on ``VSS`` and 1.47% on ``VDD``. The tile's own drop up to our M9
-straps comes on top. Both t23s and p21s end in SIGNOFF PASS.
+``u_port_south``. With the partition's own drop (0.526% on ``VSS`` and 0.475%
+on ``VDD`` in p29s) the block keeps each rail within the specification's 3%,
+at 1.58% on ``VSS`` and 1.49% on ``VDD``. The tile's own drop up to our M9
+straps comes on top. Both t30s and p29s end in SIGNOFF PASS.
 
 Layers and keep-outs
 --------------------
 
 Signals route on M1 to M7 and the grid uses M8 and M9. ``make targets``
-finds signal wire up to M7 and supply up to M9 in t23's DEF, and sign-off
+finds signal wire up to M7 and supply up to M9 in t30's DEF, and sign-off
 found no net above M7, no supply above M9 and signal wire on M2 to M7 only
-(t23s).
+(t30s).
 
 * The whole outline (0, 0 to 253.26, 124.2 um in t23) is a keep-out for the
   tile's cells and wires on M1 to M9. No tile wire can cross the block, so
@@ -449,7 +455,7 @@ Scan and test
 
 Every functional flop but the two synchronizer flops of each reset is in a
 chain. The chains are stitched by synthesis and shift through the routed
-netlist of t23 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
+netlist of t30 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
 
 ==========  =================================  =========  ============  =========
 chains      registers                          clock      flops each    ports
@@ -473,7 +479,7 @@ What the tile provides
 
 * ``core_clk`` and ``axi_clk`` at our north-edge pins, aligned within 10 ps,
   with its own registers on our ports balanced to our insertion delay (about
-  339 ps for ``core_clk`` at the slow corner, t23s).
+  287 ps for ``core_clk`` at the slow corner, t30s).
 * ``core_rst_n`` and ``axi_rst_n``, asserted while the clocks start.
 * Both supplies on every M9 strap, over its whole length.
 * A channel beside the west and east edges for the link and bus wires, with
@@ -493,7 +499,7 @@ Hand-off views
 ``make handoff`` builds the views below into the build area from the routed
 databases of both levels and checks them. The Hutchel-RTR hand-off views
 document gives each file, where it comes from and what was checked on it. The
-views of t23 and p21 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
+views of t30 and p29 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
 PASS, SDC CHECK PASS).
 
 ===================  ==========================================================
@@ -522,7 +528,7 @@ the clock gates' ``SE`` pins, whose checks are off, because OpenSTA passes no
 rising edge through an ASAP7 clock gate held open there. A timer that reads
 ``-reference_pin`` as OpenSTA 3.1.0 does finds up to 42 ps more slack at the
 ports whose delay is referred to a register's clock pin than our router does
-(views of t23 and p21, hand-off notes, section Checks).
+(views of t30 and p29, hand-off notes, section Checks).
 
 Timing through the register-file macros rests on a typical-only model, so
 every view's figures through them are estimates until a full set of corners is

@@ -1,6 +1,95 @@
 Hutchel-RTR release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 keeps at least 10 ps of setup slack at both levels, in sign-off and
+in the router, from the constraints and from every delivered SDC, and the flow
+estimates wires with values fitted to this design's extraction. It has the
+function of release 2.0 and is a new build of both levels on the outlines,
+partition placements, pins and pin order of release 2.0.
+
+================  ==========================================================
+item              value
+================  ==========================================================
+release commit    bde6ae3 (design, constraints and flow; later commits
+                  change documents and the floorplan check's scan tracing,
+                  which CI runs)
+release run       r7, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+                  handoff`` from a clean checkout beside the reference lock
+                  (runs/release_2_1.rst): SIGNOFF PASS for ``rtr_port`` and
+                  ``hutchel_rtr``, every script and the hand-off pass
+deciding runs     p29s (partition) and t30s (top), on the layouts p29 and t30
+RTL               release 2.0's function, with the allocator's request fields,
+                  the route queue's front ports and the output port's
+                  ``out_free``, ``out_credit`` and ``down`` held inverted in
+                  their registers
+outline           unchanged: 253.26 x 124.2 um
+================  ==========================================================
+
+What changed from 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* The registers that drive the allocator's pins hold their values inverted,
+  so the scan flop's inverted output drives the pin's buffer with no inverter
+  on the way. Ports and registers behave as in 2.0 cycle for cycle, and the
+  partition's netlist is proved equal to 2.0's RTL.
+* The flow places those registers beside their pins before global placement,
+  builds the partition's clock tree of SLVT buffers, repairs every stage to 12
+  ps of setup, the routed hold repair included, and gives back a port buffer
+  that setup repair took out. Synthesis and layout leave out the full adder
+  FAx1, whose sum is timed from its own carry output, an arc that the timing
+  views drop.
+* The wire values of both estimates are fitted to release 2.0's extraction
+  and committed with their generator (``make wire-fit-LEVEL``), and the flow
+  compares estimates and endpoint slacks with the routed wire (``make
+  wire-correlation-LEVEL``, ``make endpoint-slacks-LEVEL``).
+* The top's budget view credits the top's setup margin at the copies' pins,
+  the copies' clock pins are balanced with the nearest of three buffers, the
+  clock tree has no double-spacing rule, and the repair after global route
+  mends only hold misses beyond 20 ps.
+* The limits add goals on setup slack (at least 10 ps) and cell area (2,439
+  and 4,034 um2). The hand-off's SDC check holds the router to +10 ps of
+  setup and 0 ps of hold.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ====================  ====================
+item                                2.0 (p21s, t23s)      2.1 (p29s, t30s)
+==================================  ====================  ====================
+partition setup, hold (sign-off)    +2.3 ps, +8.8 ps      +25.8 ps, +4.1 ps
+partition setup, hold (router)      -3.4 ps, +9.5 ps      +21.8 ps, +3.6 ps
+top setup, hold (sign-off)          +54.6 ps, +9.3 ps     +54.1 ps, +5.2 ps
+top setup, hold (router)            +30.8 ps, +10.0 ps    +35.8 ps, +5.7 ps
+top setup (``shift``)               +1,244.7 ps           +1,245.6 ps
+flat timing setup, hold             +30.8 ps, +10.0 ps    +35.8 ps, +5.7 ps
+loop requests, grants (140, 295)    136.9 ps, 277.2 ps    107.7 ps, 248.1 ps
+loop registers' skew (30 ps)        13.7 ps               24.6 ps
+cell area, partition and top        2,414.8, 3,994.1 um2  2,397.3, 3,996.0 um2
+power, partition and top            33.5, 173.0 mW        33.5, 173.0 mW
+drop, partition and top             0.453%, 1.06%         0.526%, 1.06%
+cells, partition and top            16,710 and 27,715     16,495 and 28,339
+SLVT over all levels                10.8%                 12.5%
+==================================  ====================  ====================
+
+The router's figures are the hand-off's reading from the constraints and from
+the delivered SDC, the worst over every mode and corner.
+
+Not changed, and what to know
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, registers and their behaviour cycle for cycle, the interface
+  document, the budgets and port delays (with -30 ps on the partition's link
+  inputs), the floorplan, the power grid, the scan architecture and the
+  constraints.
+* Hold is thinner than in 2.0 (+4.1 ps in the partition's sign-off), with the
+  partition's hold margin at 8 ps so that the read enables keep their setup.
+* The top's endpoint slacks from the global route's estimate stay outside 3 ps
+  at the copies' pins and over the loop, and its repair after global route
+  added 469 buffers in t30; both stand in the pending list.
+
 Release 2.0
 -----------
 
