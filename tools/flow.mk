@@ -112,7 +112,7 @@ equivalence_command = \
   rm -rf $(call eqcheck_folder,$(1),$(4)) && mkdir -p $(call eqcheck_folder,$(1),$(4))/in && \
   $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(synth_cell_libs) $(LIB_NLDM)/fakeregfile_32x46.lib,--lib $(lib)) \
  $(foreach box,$(blackboxes_$(1)),--blackbox $(box)) \
-    --remove-port scan_out -o $(call eqcheck_folder,$(1),$(4))/in/ref.v $(or $(3),$(call sources,$(1))) \
+    $(eqcheck_remove_$(1)) -o $(call eqcheck_folder,$(1),$(4))/in/ref.v $(or $(3),$(call sources,$(1))) \
     > build/$(1)/logs/$(or $(4),eqcheck)_reference.log 2>&1 && \
   sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(.*\) scan_out;$$/\1wire \2 scan_out;/' -e '/^ *assign scan_out\[/d' \
     $(2) > $(call eqcheck_folder,$(1),$(4))/in/net.v && \
@@ -121,7 +121,7 @@ equivalence_command = \
     -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(strip $(synth_cell_libs) $(LIB_NLDM)/fakeregfile_32x46.lib))|' \
     -e 's|@CLOCKS@|$(subst $(eval) ,$(comma) ,$(eqcheck_clocks_$(1)))|' \
     -e 's|@RESETS@|$(subst @, ,$(subst $(eval) ,$(comma) ,$(foreach r,$(eqcheck_resets_$(1)),$(r):@0)))|' \
-    -e 's|@CONSTANTS@|scan_en: 0|' -e 's|@THREADS@|$(THREADS)|' \
+    -e 's|@CONSTANTS@|$(eqcheck_constants_$(1))|' -e 's|@THREADS@|$(THREADS)|' \
     tools/eqcheck.yaml.in > $(call eqcheck_folder,$(1),$(4))/job.yaml && \
   cd $(call eqcheck_folder,$(1),$(4)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1 \
     || { tail -5 eqcheck.log; false; }
@@ -130,6 +130,13 @@ eqcheck_clocks_rtr_port := core_clk
 eqcheck_resets_rtr_port := core_rst_n
 eqcheck_clocks_hutchel_rtr := core_clk axi_clk
 eqcheck_resets_hutchel_rtr := core_rst_n axi_rst_n
+# Scan is held off at both levels and its outputs taken off; the port logic alone has no scan.
+eqcheck_constants_rtr_port := scan_en: 0
+eqcheck_constants_hutchel_rtr := scan_en: 0
+eqcheck_remove_rtr_port := --remove-port scan_out
+eqcheck_remove_hutchel_rtr := --remove-port scan_out
+eqcheck_clocks_rtr_port_logic := core_clk
+eqcheck_resets_rtr_port_logic := core_rst_n
 
 # PARTITION VIEWS AT THE TOP
 # An abstract and a timing view a corner of a placed partition, each corner in a session of its own.
