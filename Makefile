@@ -143,6 +143,46 @@ RELEASE_BEFORE := 6da480f
 
 $(foreach d,$(DESIGNS),$(eval $(call design_targets,$(d))))
 
+# UNITS AGAINST THE RELEASE BEFORE
+# Where the proof of a whole level against the release before stays undecided, the module that holds
+# every change of the RTL is proved alone. It is synthesized from this RTL with every input free,
+# the port index too, so that the partition's four copies and the top's local port are all one
+# case, and held against the RTL of the release before at every port, cycle for cycle from reset.
+# UNIT_BAD names a file of tests/cases that stands in for one source of this RTL: the check must
+# then fail.
+UNITS := rtr_port_logic
+SOURCES_rtr_port_logic = $(filter-out rtl/rtr_port.sv,$(call json_files,$(call design_json,rtr_port)))
+SDC_rtr_port_logic := constraints/rtr_port_logic/unit.sdc
+blackboxes_rtr_port_logic :=
+unit_sources = $(if $(UNIT_BAD),$(foreach f,$(call sources,$(1)),$(if $(filter $(notdir $(f)),$(notdir $(UNIT_BAD))),$(UNIT_BAD),$(f))),$(call sources,$(1)))
+
+.PHONY: $(addprefix equivalence-release-unit-,$(UNITS))
+$(addprefix equivalence-release-unit-,$(UNITS)): equivalence-release-unit-%:
+	@rm -rf build/$* && mkdir -p build/$*/synth build/$*/logs build/$*/release_rtl
+	@$(call synth_command,$*,$(call unit_sources,$*),$(call constraints,$*),$(blackboxes_$*))
+	@git archive $(RELEASE_BEFORE) rtl | tar -x -C build/$*/release_rtl
+	@$(call equivalence_command,$*,build/$*/synth/netlist.v, \
+	  $(addprefix build/$*/release_rtl/,$(call sources,$*)),equivalence_release)
+	@echo "$*: this RTL, synthesized alone, is equivalent to the RTL of $(RELEASE_BEFORE)"
+
+# Bad inputs: each case edits one file of this RTL, named by its second field, and the unit must
+# then be found not equivalent, with the check's verdict, not an error of the run.
+EQUIVALENCE_CASES := $(notdir $(wildcard tests/cases/equivalence.*))
+.PHONY: check-equivalence-cases
+check-equivalence-cases: $(addprefix case-,$(EQUIVALENCE_CASES))
+case-equivalence.%.rtl.sed:
+	@mkdir -p $(CI_OUT)/cases/equivalence
+	@$(call edit_case,equivalence.$*.rtl.sed,rtl/$(word 1,$(subst ., ,$*)).sv,$(CI_OUT)/cases/equivalence/$(word 1,$(subst ., ,$*)).sv)
+	@log=$(CI_OUT)/cases/equivalence.$*.log; \
+	if $(MAKE) --no-print-directory equivalence-release-unit-rtr_port_logic \
+	  UNIT_BAD=$(CI_OUT)/cases/equivalence/$(word 1,$(subst ., ,$*)).sv > $$log 2>&1; then \
+	  echo "NOT CAUGHT equivalence.$*.rtl.sed: found equivalent, see $$log"; false; \
+	elif verdict=$$(grep -m 1 'Verdict: NOT-EQUIVALENT (exit 1)' build/rtr_port_logic/equivalence_release/eqcheck.log); then \
+	  echo "caught equivalence.$*.rtl.sed: $${verdict#*Verdict: }" | cut -c 1-160; \
+	else \
+	  echo "NOT CAUGHT equivalence.$*.rtl.sed: no verdict of difference, see $$log"; false; \
+	fi
+
 # Routed layout, its picture, and the partition's views for the level above
 define routed_targets
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) picture-routed-$(1)

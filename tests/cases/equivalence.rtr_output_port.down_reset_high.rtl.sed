@@ -1,0 +1,2 @@
+# The output's down state, held inverted, resets to the value that reads as down.
+s/down_n <= 1'b1;/down_n <= 1'b0;/
