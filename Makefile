@@ -405,7 +405,7 @@ CI_THREADS := 8
 CI_OUT := build/ci
 # The benches' bad inputs take about 15 minutes of builds, so make bench-cases runs outside CI.
 CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
-  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck gate-check
+  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck gate-check unit-equivalence
 
 .PHONY: ci check-cases ci-mesh ci-xcheck
 ci:
@@ -464,6 +464,13 @@ ci-xcheck:
 	tb/run.sh xcheck
 
 ci-gate-check: gate-check
+
+# The port logic against the release before: its bad inputs first, then the proof itself, whose
+# folder the bad inputs share.
+ci-unit-equivalence:
+	@$(MAKE) --no-print-directory -k check-equivalence-cases; status=$$?; \
+	$(MAKE) --no-print-directory equivalence-release-unit-rtr_port_logic || status=1; \
+	exit $$status
 
 ci-equivalence-%: equivalence-%
 	@echo "$* netlist after global placement proved equal to the RTL"
