@@ -1,6 +1,8 @@
 # TOOLS
 # gatesyn synthesizes, laypnr runs every OpenROAD step of the flow, openroad draws pictures.
+# Exported, so that the bench's script finds the platform's cell models where the shell has no FLOW_HOME.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SYNTH_EXE := gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
