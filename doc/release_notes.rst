@@ -14,8 +14,9 @@ partition placements, pins and pin order of release 2.0.
 item              value
 ================  ==========================================================
 release commit    bde6ae3 (design, constraints and flow; later commits
-                  change documents and the floorplan check's scan tracing,
-                  which CI runs)
+                  change documents, the floorplan check's scan tracing and
+                  add the port logic's proof against 2.0's RTL, which CI
+                  runs)
 release run       r7, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
                   handoff`` from a clean checkout beside the reference lock
                   (runs/release_2_1.rst): SIGNOFF PASS for ``rtr_port`` and
@@ -33,8 +34,11 @@ What changed from 2.0
 
 * The registers that drive the allocator's pins hold their values inverted,
   so the scan flop's inverted output drives the pin's buffer with no inverter
-  on the way. Ports and registers behave as in 2.0 cycle for cycle, and the
-  partition's netlist is proved equal to 2.0's RTL.
+  on the way. Ports and registers behave as in 2.0 cycle for cycle. The
+  partition's netlist is proved equal to 2.0's RTL, and so is the port logic
+  alone, which holds every change and serves the top's local port too (run
+  u1). The top's netlist as a whole is not proved against 2.0's RTL in one
+  check (runs/release_2_1.rst, section "After the release").
 * The flow places those registers beside their pins before global placement,
   builds the partition's clock tree of SLVT buffers, repairs every stage to 12
   ps of setup, the routed hold repair included, and gives back a port buffer

@@ -346,8 +346,9 @@ What failed or went unchecked
 * The margin after global route is taken at endpoints under 50 ps of extracted
   slack, not over every endpoint, where the worst difference (54.8 ps in p29)
   lies at endpoints with more than 50 ps of slack.
-* The top's netlist was not proved equal to release 2.0's RTL: the check ended
-  undecided after 1,281 s. The partition's was proved.
+* The top's netlist was not proved equal to release 2.0's RTL in one check:
+  the check ended undecided after 1,281 s. The partition's was proved, and
+  after the release the port logic alone (section "After the release").
 * The partition's hold in sign-off fell from +8.8 to +4.1 ps, with the hold
   margin at 8 ps, and the top's from +9.3 to +5.2 ps.
 * The top's global route marks more congested tiles than t23 (1,005 after
@@ -358,3 +359,34 @@ What failed or went unchecked
   protocol did not change.
 * p28s and t29s were run on p28 and t29 before the full adder was left out;
   t29s was stopped once t30 replaced t29.
+
+After the release
+-----------------
+
+These runs came after the release commit and change no design, constraint or
+flow file.
+
+u1, the port logic against release 2.0's RTL (commit 1d78b3e, ``make
+equivalence-release-unit-rtr_port_logic THREADS=4``). The RTL of 2.1 differs
+from 2.0's in ``rtr_input_vc``, ``rtr_route_queue`` and ``rtr_output_port``.
+Only ``rtr_port_logic`` instantiates them: once in each copy of the partition
+and once as the top's local port. The unit is synthesized alone by the
+project's synthesis script, with a clock-only SDC
+(``constraints/rtr_port_logic/unit.sdc``), to 2,754.3 um2 and 2,987 flops. It
+is then proved against 2.0's RTL of the same module with ``port_index`` free,
+so one proof serves all five instances. Mode: from a reset of three cycles,
+with registers free (not paired), the reference's x values free to take
+any value (as in the partition's check) and the twelve register files
+compared at their pins. Verdict: equivalent, in 7 s. The three bad inputs in
+``tests/cases/equivalence.*`` edit one changed module each: a reset value and
+a stored value left uninverted. Each is found NOT-EQUIVALENT (exit 1) by ``make
+check-equivalence-cases``, and CI runs both as step ``unit-equivalence``.
+
+The top's own netlist against the top's RTL is sign-off's ``equiv`` check,
+which passed in t30s. Put together, the two give the top 2.0's function only
+by argument: a unit equal from its own reset, placed where the reset reaches it
+through the reset pipe. No single check proves the top's netlist against 2.0's
+RTL.
+
+R8_SECTION
+
