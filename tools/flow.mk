@@ -139,6 +139,12 @@ eqcheck_remove_rtr_port := --remove-port scan_out
 eqcheck_remove_hutchel_rtr := --remove-port scan_out
 eqcheck_clocks_rtr_port_logic := core_clk
 eqcheck_resets_rtr_port_logic := core_rst_n
+eqcheck_clocks_rtr_output_port := clk
+eqcheck_resets_rtr_output_port := rst_n
+eqcheck_clocks_rtr_route_queue := clk
+eqcheck_resets_rtr_route_queue := rst_n
+eqcheck_clocks_rtr_link_rx := clk
+eqcheck_resets_rtr_link_rx := rst_n
 
 # PARTITION VIEWS AT THE TOP
 # An abstract and a timing view a corner of a placed partition, each corner in a session of its own.
