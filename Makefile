@@ -148,22 +148,75 @@ $(foreach d,$(DESIGNS),$(eval $(call design_targets,$(d))))
 # every change of the RTL is proved alone. It is synthesized from this RTL with every input free,
 # the port index too, so that the partition's four copies and the top's local port are all one
 # case, and held against the RTL of the release before at every port, cycle for cycle from reset.
-# UNIT_BAD names a file of tests/cases that stands in for one source of this RTL: the check must
-# then fail.
-UNITS := rtr_port_logic
+# UNIT_BAD names an edited copy of one source of this RTL that stands in for it.
+UNITS := rtr_port_logic rtr_output_port rtr_route_queue rtr_link_rx
 SOURCES_rtr_port_logic = $(filter-out rtl/rtr_port.sv,$(call json_files,$(call design_json,rtr_port)))
-SDC_rtr_port_logic := constraints/rtr_port_logic/unit.sdc
-blackboxes_rtr_port_logic :=
+SOURCES_rtr_output_port := rtl/rtr_sizes_pkg.sv rtl/rtr_secded_pkg.sv rtl/rtr_output_port.sv
+SOURCES_rtr_route_queue := rtl/rtr_sizes_pkg.sv rtl/rtr_route_queue.sv
+SOURCES_rtr_link_rx := rtl/rtr_sizes_pkg.sv rtl/rtr_secded_pkg.sv rtl/rtr_link_rx.sv
+$(foreach u,$(UNITS),$(eval SDC_$(u) := constraints/units/$(u).sdc)$(eval blackboxes_$(u) :=))
 unit_sources = $(if $(UNIT_BAD),$(foreach f,$(call sources,$(1)),$(if $(filter $(notdir $(f)),$(notdir $(UNIT_BAD))),$(UNIT_BAD),$(f))),$(call sources,$(1)))
+# $(1) unit
+unit_synth = rm -rf build/$(1) && mkdir -p build/$(1)/synth build/$(1)/logs build/$(1)/release_rtl && \
+  $(call synth_command,$(1),$(call unit_sources,$(1)),$(call constraints,$(1)),$(blackboxes_$(1)))
 
 .PHONY: $(addprefix equivalence-release-unit-,$(UNITS))
 $(addprefix equivalence-release-unit-,$(UNITS)): equivalence-release-unit-%:
-	@rm -rf build/$* && mkdir -p build/$*/synth build/$*/logs build/$*/release_rtl
-	@$(call synth_command,$*,$(call unit_sources,$*),$(call constraints,$*),$(blackboxes_$*))
+	@$(call unit_synth,$*)
 	@git archive $(RELEASE_BEFORE) rtl | tar -x -C build/$*/release_rtl
 	@$(call equivalence_command,$*,build/$*/synth/netlist.v, \
 	  $(addprefix build/$*/release_rtl/,$(call sources,$*)),equivalence_release)
 	@echo "$*: this RTL, synthesized alone, is equivalent to the RTL of $(RELEASE_BEFORE)"
+
+# MUTANTS PROVED
+# A mutant that sign-off's draw leaves alive, applied by hand to one file
+# (tests/cases/mutant.UNIT.FILE.NAME.rtl.sed), is proved unseen at the ports of the unit that holds
+# it: the unit synthesized with the edit is equal to the edited RTL, so synthesis kept the edit, and
+# to this RTL, so no input sequence from reset tells them apart. A module proved so changes no
+# output in any instance. A mutant that either proof does not settle stays an argued survivor; the
+# target then fails and names it. The bad inputs (tests/cases/mutant_bad.*) are edits that change
+# an output, which must not be proved.
+MUTANT_CASES := $(notdir $(wildcard tests/cases/mutant.*))
+MUTANT_BAD_CASES := $(notdir $(wildcard tests/cases/mutant_bad.*))
+.PHONY: mutant-proofs check-mutant-proof-cases
+mutant-proofs:
+	@mkdir -p $(CI_OUT)/mutants; status=0; for case in $(MUTANT_CASES); do \
+	  $(MAKE) --no-print-directory prove-$$case > $(CI_OUT)/mutants/$$case.log 2>&1 || status=1; \
+	  grep -m 1 -E '^(proved|NOT PROVED) ' $(CI_OUT)/mutants/$$case.log || tail -n 1 $(CI_OUT)/mutants/$$case.log; \
+	done; exit $$status
+check-mutant-proof-cases:
+	@mkdir -p $(CI_OUT)/mutants; status=0; for case in $(MUTANT_BAD_CASES); do \
+	  log=$(CI_OUT)/mutants/$$case.log; \
+	  if $(MAKE) --no-print-directory prove-$$case > $$log 2>&1; then \
+	    echo "NOT CAUGHT $$case: proved, see $$log"; status=1; \
+	  elif grep -q "^NOT PROVED .*against this RTL NOT-EQUIVALENT (exit 1)" $$log; then \
+	    echo "caught $$case: $$(grep -m 1 '^NOT PROVED' $$log | sed 's/.*: //')"; \
+	  else \
+	    echo "NOT CAUGHT $$case: no verdict of difference, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+# $* is KIND.UNIT.FILE.NAME
+prove-%.rtl.sed:
+	@mkdir -p $(CI_OUT)/mutants
+	@$(call edit_case,$*.rtl.sed,rtl/$(word 3,$(subst ., ,$*)).sv,$(CI_OUT)/mutants/$(word 3,$(subst ., ,$*)).sv)
+	@unit=$(word 2,$(subst ., ,$*)); edited=$(CI_OUT)/mutants/$(word 3,$(subst ., ,$*)).sv; \
+	$(MAKE) --no-print-directory unit-synth-$$unit UNIT_BAD=$$edited && \
+	verdict() { grep -o -m 1 'Verdict: [A-Z-]* (exit [0-9])' build/$$unit/$$1/eqcheck.log || echo "no verdict"; }; \
+	$(MAKE) --no-print-directory unit-equal-$$unit UNIT_REFERENCE=$$edited \
+	  UNIT_FOLDER=equivalence_mutant_edited > /dev/null 2>&1; with_edit=$$(verdict equivalence_mutant_edited); \
+	$(MAKE) --no-print-directory unit-equal-$$unit UNIT_FOLDER=equivalence_mutant_this > /dev/null 2>&1; \
+	this=$$(verdict equivalence_mutant_this); \
+	if [ "$$with_edit" = "Verdict: EQUIVALENT (exit 0)" ] && [ "$$this" = "Verdict: EQUIVALENT (exit 0)" ]; then \
+	  echo "proved $*: unseen at the ports of $$unit"; \
+	else \
+	  echo "NOT PROVED $*: against the edited RTL $${with_edit#Verdict: }, against this RTL $${this#Verdict: }"; false; \
+	fi
+unit-synth-%:
+	@$(call unit_synth,$*)
+# $(UNIT_REFERENCE) stands in for its file among this RTL's sources in the reference.
+unit-equal-%:
+	@$(call equivalence_command,$*,build/$*/synth/netlist.v, \
+	  $(foreach f,$(call sources,$*),$(if $(filter $(notdir $(f)),$(notdir $(UNIT_REFERENCE))),$(UNIT_REFERENCE),$(f))),$(UNIT_FOLDER))
 
 # Bad inputs: each case edits one file of this RTL, named by its second field, and the unit must
 # then be found not equivalent, with the check's verdict, not an error of the run.
@@ -465,10 +518,11 @@ ci-xcheck:
 
 ci-gate-check: gate-check
 
-# The port logic against the release before: its bad inputs first, then the proof itself, whose
-# folder the bad inputs share.
+# The port logic against the release before: its bad inputs and those of the mutant proofs first,
+# then the proof itself, whose folder the bad inputs share.
 ci-unit-equivalence:
 	@$(MAKE) --no-print-directory -k check-equivalence-cases; status=$$?; \
+	$(MAKE) --no-print-directory check-mutant-proof-cases || status=1; \
 	$(MAKE) --no-print-directory equivalence-release-unit-rtr_port_logic || status=1; \
 	exit $$status
 
