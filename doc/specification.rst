@@ -1214,10 +1214,22 @@ caught (``make check-gate-cases``).
 Sign-off draws mutants at both levels. The mutants below survive every run.
 Each was applied by hand to a copy of the RTL and simulated, and by reading
 the RTL we found no input sequence that changes an output of the design, for
-the reasons given. That is an argument, not a proof: sign-off's own proof did
-not finish for them, and a proof by induction of ``rtr_port`` 95 timed out
-after 5 minutes. They stay counted as misses. The numbers are those of the
-default draw.
+the reasons given. Sign-off's own proof did not finish for them. ``make
+mutant-proofs`` applies three of them to the RTL
+(``tests/cases/mutant.*``) and tries to prove the unit that holds each equal
+to the unedited RTL. The unit is synthesized with the edit and proved equal
+both to the edited RTL and to this RTL, from reset, with every input free.
+``rtr_port`` 95 is proved unseen at the output port's own ports, and so in
+every instance. The other two are not proved. The proofs at their module's
+ports end with a difference, at the route queue's ``follow`` (108) and at the
+link receiver's decoded destination (4). The argument in the table is that
+nothing reads these values while their valid flag is low, and a proof at the
+module's ports cannot use that. In the port logic, the proof compares the
+register files at their pins, and there mutant 4 changes a write-data pin. Every
+mutant except 95 rests on argument alone, and all of them, 95 included, stay
+counted as misses in sign-off. The bad inputs ``tests/cases/mutant_bad.*`` are
+edits that change an output, and ``make check-mutant-proof-cases`` requires
+that they are not proved. The numbers are those of the default draw.
 
 .. list-table::
    :header-rows: 1
@@ -1241,7 +1253,8 @@ default draw.
      - bit 1 of ``hold_left - 1`` in ``rtr_output_port`` inverted
      - From its reset value of 8 the count runs 8, 5, 6, 7, 4, 1, 2, 3, 0,
        again eight cycles before it reaches 0, and only ``hold_left != 0`` is
-       used.
+       used. Proved: ``rtr_output_port`` with the edit is equal to the
+       unedited module at its ports (``make mutant-proofs``).
    * - ``rtr_port`` 100, ``hutchel_rtr`` 94
      - ``buffer_write`` in ``rtr_input_vc`` also true for a filler or
        uncorrectable flit outside a packet

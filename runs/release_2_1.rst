@@ -372,7 +372,7 @@ from 2.0's in ``rtr_input_vc``, ``rtr_route_queue`` and ``rtr_output_port``.
 Only ``rtr_port_logic`` instantiates them: once in each copy of the partition
 and once as the top's local port. The unit is synthesized alone by the
 project's synthesis script, with a clock-only SDC
-(``constraints/rtr_port_logic/unit.sdc``), to 2,754.3 um2 and 2,987 flops. It
+(``constraints/units/rtr_port_logic.sdc``), to 2,754.3 um2 and 2,987 flops. It
 is then proved against 2.0's RTL of the same module with ``port_index`` free,
 so one proof serves all five instances. Mode: from a reset of three cycles,
 with registers free (not paired), the reference's x values free to take
@@ -387,6 +387,25 @@ which passed in t30s. Put together, the two give the top 2.0's function only
 by argument: a unit equal from its own reset, placed where the reset reaches it
 through the reset pipe. No single check proves the top's netlist against 2.0's
 RTL.
+
+u2, surviving mutants proved unseen (commit 43b538f, ``make mutant-proofs
+THREADS=4``). Each mutant is applied by hand to one file. The unit that holds it
+is synthesized with the edit and proved equal to the edited RTL and to this
+RTL. ``rtr_port`` 95 (bit 1 of the output's quiet count) is proved at the ports
+of ``rtr_output_port``, so no instance shows it. Three tries end with a
+difference, so those mutants are not proved:
+
+* ``hutchel_rtr`` 108 at the route queue's ports, on ``follow``;
+* ``hutchel_rtr`` 4 at the link receiver's ports, on ``decode_x``;
+* ``hutchel_rtr`` 4 in the port logic, at a register file's write-data pin,
+  which the proof compares whatever the write enable.
+
+The other mutants were not tried: 27 and 100/94 change a register file's
+pins, and 28 and 1 depend on route compute at the level above. The bad inputs
+``tests/cases/mutant_bad.*`` change an output: the output's down state at reset,
+and bit 0 of the quiet count. ``make check-mutant-proof-cases`` finds both not
+equivalent against this RTL. Each proof took 5 to 27 s. Sign-off still counts
+every survivor, 95 included, as a miss.
 
 R8_SECTION
 
