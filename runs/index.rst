@@ -846,3 +846,36 @@ each run is the file named in the last column.
      - 0
      - as p29 and t30
      - release_2_1.rst
+   * - u1
+     - rtr_port_logic
+     - 1d78b3e
+     - the port logic synthesized alone and proved against release 2.0's RTL: equivalent; three bad inputs not equivalent
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,754.3 (synthesis)
+     - release_2_1.rst
+   * - u2
+     - units
+     - 43b538f
+     - surviving mutants proved unseen: rtr_port 95 proved, hutchel_rtr 108 and 4 not proved; two bad inputs not proved
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_2_1.rst
+   * - r8
+     - both
+     - bde6ae3
+     - r7 again on a new machine: make signoff SIGNOFF_FLAGS=--release (1,604 s) and make handoff (254 s), SIGNOFF PASS for rtr_port and hutchel_rtr, lock and record compared, every script and the hand-off pass
+     - +25.8 and +54.1
+     - 0
+     - +4.1 and +5.2
+     - as p29 and t30
+     - 0
+     - as p29 and t30
+     - release_2_1.rst

@@ -407,5 +407,22 @@ and bit 0 of the quiet count. ``make check-mutant-proof-cases`` finds both not
 equivalent against this RTL. Each proof took 5 to 27 s. Sign-off still counts
 every survivor, 95 included, as a miss.
 
-R8_SECTION
+r8, release 2.1 again on a new machine of the same kind (the same tool
+versions, signoff 1.6d). The run used the clean clone of bde6ae3 beside the
+reference lock, with ``build/`` empty. ``make signoff SIGNOFF_FLAGS=--release``
+took 1,604 s and every step passed. ``make handoff`` took 254 s and passed
+(LIBERTY CHECK PASS, HANDOFF FILES PASS, SDC CHECK PASS).
+
+.. code-block:: text
+
+   SIGNOFF PASS rtr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hutchel_rtr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check compared r8's sign-off figures with runs/signoff.csv
+(p29s, t30s) and found them equal. The layouts of p29, t30 and r7 were not on
+this machine, so r8's files were not compared with theirs byte for byte. CI
+(``.ci/run`` in a clean clone with an empty environment and HOME) then gave
+13 passed, 0 failed on 268a343 in 673 s. It had first failed its mesh and
+four-state steps on 092bdf9, which did not export ``FLOW_HOME`` (fixed in
+e775f03).
 
