@@ -94,6 +94,12 @@ layout_result_dp := 3_place.odb
 layout_command = $(call layout_make,$(1)) $(layout_steps_$(2)) \
   > build/$(1)/logs/$(2).log 2>&1 || { tail -40 build/$(1)/logs/$(2).log; false; }
 
+# SPARE LIST
+# $(1) database, $(2) list, $(3) edit of the database for a bad input
+spare_list_command = SPARE_DB=$(1) SPARE_LIST=$(2) SPARE_EDIT=$(3) \
+  $(LAYOUT_EXE) -no_init -no_splash -exit flow/scripts/spare_list.tcl > $(2).log 2>&1 \
+  || { tail -5 $(2).log; false; }
+
 # PICTURES
 # A database of the layout tool is passed to openroad as DEF.
 # $(1) design, $(2) DEF, $(3) picture
