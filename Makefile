@@ -44,7 +44,7 @@ settings_part_dp := place
 
 scripts_floorplan := tools/flow.mk flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl
 scripts_macros := flow/scripts/macros.tcl
-scripts_taps := flow/scripts/taps.tcl
+scripts_taps := flow/scripts/taps.tcl flow/scripts/spares.tcl
 scripts_pdn := flow/scripts/pdn.tcl flow/scripts/pins.tcl
 scripts_gpl := flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl flow/scripts/port_registers.tcl
 scripts_resize := flow/scripts/repair.tcl
@@ -95,6 +95,20 @@ define run_stage
 @start=$$(date +%s); $(3) && echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"
 endef
 
+# SPARE CHECK
+# The taps stage lays the spare cells. From there on, each stage's spare list must equal the taps
+# stage's, or the stage fails and its result is removed.
+spare_stages := taps pdn gpl resize dp cts grt route final
+spare_database = build/$(1)/results/base/$(if $(filter final,$(2)),6_final.odb,$(layout_result_$(2)))
+
+# $(1) design, $(2) stage, $(3) list, $(4) edit of the database for a bad input
+spare_check = mkdir -p build/$(1)/spares && \
+  $(call spare_list_command,$(call spare_database,$(1),$(2)),$(or $(3),build/$(1)/spares/$(2).tsv),$(4)) && \
+  { [ $(2) = taps ] && [ -z "$(3)" ] || \
+    diff build/$(1)/spares/taps.tsv $(or $(3),build/$(1)/spares/$(2).tsv) > $(or $(3),build/$(1)/spares/$(2).tsv).diff || \
+    { echo "$(1) $(2): the spare list differs from the one that the taps stage laid"; \
+      head -6 $(or $(3),build/$(1)/spares/$(2).tsv).diff; false; }; }
+
 .SECONDARY:
 .PHONY: FORCE
 
@@ -110,6 +124,7 @@ build/%/stamps/$(1).sha256: FORCE
 
 build/%/results/base/$(layout_result_$(1)): build/%/stamps/$(1).sha256 $(call result,%,$(previous_$(1)))
 	$$(call run_stage,$$*,$(1),$$(call layout_command,$$*,$(1)))
+	$(if $(filter $(1),$(spare_stages)),@$$(call spare_check,$$*,$(1)) || { rm -f $$@; false; })
 endef
 
 $(foreach s,$(LAYOUT_STAGES),$(eval $(call layout_stage_rules,$(s))))

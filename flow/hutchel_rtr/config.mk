@@ -75,11 +75,34 @@ export LOCAL_PORT_STRIP = 3.6
 export MACRO_PLACE_HALO = 1.0 1.0
 export ALLOCATOR_BAND = 8.0
 export XBAR_FENCE_DENSITY = 0.45
+# The AXI slave with its reset synchronizer, and under it the configuration's read-data registers,
+# each in a box this deep under the AXI pins.
+export AXI_BOX_DEPTH = 4.32
+export AXI_SLAVE_CELLS = u_axi_slave.* u_axi_reset_sync.* u_axi_reset_pipe.*
+export CONFIG_READ_REGISTERS = u_config.rdata_q*
 
 # TAPS AND POWER
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
+
+# SPARE CELLS
+# As in the partition, and also two clusters with AXI-clock flops in the AXI slave's box and four with
+# four core-clock flops each in the box of the configuration's read-data registers. The strips get
+# clusters without flops at SPARE_STRIP_PITCH.
+export SPARE_VT = R
+export SPARE_REACH = 12
+export SPARE_SAMPLE = 0.54
+export SPARE_CELL_MARGIN = 0.6
+export SPARE_PHASES = 6
+export SPARE_FILL_SAMPLES = 60
+export SPARE_CANDIDATE_STEP = 4
+export SPARE_SEARCH = 6
+export SPARE_KEEPOUT_PINS = sa_*
+export SPARE_KEEPOUT = 4
+export SPARE_STRIP_PITCH = 19.44
+export SPARE_BOXES = axi_slave axi 2 config_read config 4
+
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PDN_TOP_LAYER = M9
 export PDN_PARTITIONS = rtr_port

@@ -58,6 +58,26 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
+
+# SPARE CELLS
+# Clusters of spare gates and scan flops for metal-only fixes, laid after the taps, with every row
+# within SPARE_REACH of one. The rows are sampled every SPARE_SAMPLE um, and a sample counts as reached
+# SPARE_CELL_MARGIN inside the reach, for the samples' spacing and a cell's size. A cluster takes the
+# free sites nearest its spot within SPARE_SEARCH. Clusters stay SPARE_KEEPOUT clear of the request
+# pins, whose registers stand beside them.
+export SPARE_VT = R
+export SPARE_REACH = 12
+export SPARE_SAMPLE = 0.54
+export SPARE_CELL_MARGIN = 0.6
+export SPARE_PHASES = 6
+export SPARE_FILL_SAMPLES = 60
+export SPARE_CANDIDATE_STEP = 4
+export SPARE_SEARCH = 6
+export SPARE_KEEPOUT_PINS = sa_*
+export SPARE_KEEPOUT = 4
+export SPARE_STRIP_PITCH = 19.44
+export SPARE_BOXES =
+
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PDN_TOP_LAYER = M6
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pins.tcl

@@ -18,3 +18,5 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Rows [llength [$block getRows]], taps $taps"
+
+source [file join [file dirname [info script]] spares.tcl]

@@ -144,3 +144,19 @@ dict for {name inst} $candidates {
   [dict get $groups $side] addInst $inst
 }
 utl::report "Strips: [dict size $candidates] cells that serve the edge ports, $unplaced without a side"
+
+# The spare clusters laid in a strip are members of its fence.
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [$inst getGroup] != "NULL"} {
+    continue
+  }
+  set x [lindex [$inst getLocation] 0]
+  dict for {side span} $sides {
+    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+      [dict get $groups $side] addInst $inst
+      incr spares
+    }
+  }
+}
+utl::report "Strips: $spares spare cells"

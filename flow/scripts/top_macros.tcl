@@ -316,3 +316,41 @@ foreach inst $copies {
   utl::report [format "Crossbar to %s: %d cells, %.1f um2, in %.3f %.3f %.3f %.3f" $name \
     [llength [$group getInsts]] $area {*}$box]
 }
+
+# AXI SLAVE AND CONFIGURATION READ DATA
+# The AXI slave takes a box under the AXI pins, and the configuration's read-data registers a box of
+# the same width under it. The boxes hold their members in and keep no other cell out, and they let
+# the spare cells of each clock domain be laid beside these registers before placement.
+set axi_west $core_east
+set axi_east $core_west
+foreach bterm [$block getBTerms] {
+  if {[string match s_axi_* [$bterm getName]]} {
+    set axi_west [expr {min($axi_west, [microns [[$bterm getBBox] xMin]])}]
+    set axi_east [expr {max($axi_east, [microns [[$bterm getBBox] xMax]])}]
+  }
+}
+set axi_west [snap_down $axi_west $site]
+set axi_east [snap_up $axi_east $site]
+set box_depth [snap_up $::env(AXI_BOX_DEPTH) $row_height]
+set boxes [list \
+  axi_slave $::env(AXI_SLAVE_CELLS) [list $axi_west [expr {$core_north - $box_depth}] $axi_east $core_north] \
+  config_read $::env(CONFIG_READ_REGISTERS) \
+    [list $axi_west [expr {$core_north - 2 * $box_depth}] $axi_east [expr {$core_north - $box_depth}]]]
+foreach {name patterns box} $boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && [$inst getGroup] == "NULL"} {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      }
+    }
+  }
+  utl::report [format "Box %s: %d cells, %.1f um2, in %.3f %.3f %.3f %.3f" $name \
+    [llength [$group getInsts]] $area {*}$box]
+}
