@@ -76,8 +76,9 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export ALLOCATOR_BAND = 8.0
 export XBAR_FENCE_DENSITY = 0.45
 # The AXI slave with its reset synchronizer, and under it the configuration's read-data registers,
-# each in a box this deep under the AXI pins.
+# each in a box this deep under the AXI pins, as wide as those pins run (109.3 to 143.8 um).
 export AXI_BOX_DEPTH = 4.32
+export AXI_BOX_WIDTH = 34.56
 export AXI_SLAVE_CELLS = u_axi_slave.* u_axi_reset_sync.* u_axi_reset_pipe.*
 export CONFIG_READ_REGISTERS = u_config.rdata_q*
 

@@ -357,12 +357,15 @@ proc place_cluster {kind x y} {
 }
 
 # STRIPS
-# Buffers, inverters and simple gates only, centred in the strip at SPARE_STRIP_PITCH
-set strip_pitch [expr {round($::env(SPARE_STRIP_PITCH) * $dbu)}]
+# Buffers, inverters and simple gates only, centred in the strip and spread evenly along it, at most
+# SPARE_STRIP_PITCH apart
+set strip_pitch [expr {$::env(SPARE_STRIP_PITCH) * $dbu}]
 foreach strip $strips {
   lassign $strip x0 y0 x1 y1
   set width [dict get $kinds strip width]
-  for {set y [expr {$y0 + $strip_pitch / 2}]} {$y < $y1} {incr y $strip_pitch} {
+  set count [expr {int(ceil(($y1 - $y0) / $strip_pitch))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set y [expr {$y0 + round(($index + 0.5) * ($y1 - $y0) / $count)}]
     if {![place_cluster strip [expr {($x0 + $x1) / 2 - round($width * $dbu / 2)}] $y]} {
       utl::error FLW 972 "No room for a spare cluster in the strip at [microns $y] um"
     }

@@ -320,17 +320,11 @@ foreach inst $copies {
 # AXI SLAVE AND CONFIGURATION READ DATA
 # The AXI slave takes a box under the AXI pins, and the configuration's read-data registers a box of
 # the same width under it. The boxes hold their members in and keep no other cell out, and they let
-# the spare cells of each clock domain be laid beside these registers before placement.
-set axi_west $core_east
-set axi_east $core_west
-foreach bterm [$block getBTerms] {
-  if {[string match s_axi_* [$bterm getName]]} {
-    set axi_west [expr {min($axi_west, [microns [[$bterm getBBox] xMin]])}]
-    set axi_east [expr {max($axi_east, [microns [[$bterm getBBox] xMax]])}]
-  }
-}
-set axi_west [snap_down $axi_west $site]
-set axi_east [snap_up $axi_east $site]
+# the spare cells of each clock domain be laid beside these registers before placement. The pins are
+# placed only with the power grid, centred on the spine, so the boxes take the pins' width
+# (AXI_BOX_WIDTH) about the spine's centre.
+set axi_west [snap_down [expr {($spine_west + $spine_east - $::env(AXI_BOX_WIDTH)) / 2}] $site]
+set axi_east [snap_up [expr {($spine_west + $spine_east + $::env(AXI_BOX_WIDTH)) / 2}] $site]
 set box_depth [snap_up $::env(AXI_BOX_DEPTH) $row_height]
 set boxes [list \
   axi_slave $::env(AXI_SLAVE_CELLS) [list $axi_west [expr {$core_north - $box_depth}] $axi_east $core_north] \
