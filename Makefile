@@ -568,7 +568,7 @@ ci-floorplan:
 
 # BAD INPUTS
 # Each file of tests/cases is named CHECK.RULE.NAME and must make its check fail on RULE.
-CASES := $(notdir $(wildcard tests/cases/floorplan.* tests/cases/flow_gate.*))
+CASES := $(notdir $(wildcard tests/cases/floorplan.* tests/cases/flow_gate.* tests/cases/spares.*))
 
 ci-check-cases: check-cases
 
@@ -598,6 +598,17 @@ case-flow_gate.%.tcl:
 
 case-flow_gate.%.sdc:
 	@$(call expect_failure,flow_gate.$*.sdc,$(call gate_run,rtr_port,$(call constraints,rtr_port) tests/cases/flow_gate.$*.sdc,,))
+
+# A spare case edits the placed partition and must change its spare list.
+case-spares.%.tcl:
+	@log=$(CI_OUT)/cases/spares.$*.log; \
+	if ( $(call spare_check,rtr_port,gpl,$(CURDIR)/$(CI_OUT)/cases/spares.$*.tsv,$(CURDIR)/tests/cases/spares.$*.tcl) ) > $$log 2>&1; then \
+	  echo "NOT CAUGHT spares.$*.tcl, see $$log"; false; \
+	elif grep -q 'spare list differs' $$log; then \
+	  echo "caught spares.$*.tcl: $$(grep -m 1 '^[<>]' $$log | cut -f 1,2)"; \
+	else \
+	  echo "NOT CAUGHT spares.$*.tcl, no difference reported, see $$log"; false; \
+	fi
 
 case-floorplan.%.def.sed:
 	@$(call edit_case,floorplan.$*.def.sed,$(early_rtr_port),$(CI_OUT)/cases/floorplan.$*.def)
