@@ -100,6 +100,8 @@ spare_list_command = SPARE_DB=$(1) SPARE_LIST=$(2) SPARE_EDIT=$(3) \
   $(LAYOUT_EXE) -no_init -no_splash -exit flow/scripts/spare_list.tcl > $(2).log 2>&1 \
   || { tail -5 $(2).log; false; }
 
+include tools/spares.mk
+
 # PICTURES
 # A database of the layout tool is passed to openroad as DEF.
 # $(1) design, $(2) DEF, $(3) picture
