@@ -57,6 +57,15 @@ $(eval $(call handoff_copy,hutchel_rtr/rtr_port.v,rtr_port,6_final.v))
 $(eval $(call handoff_copy,hutchel_rtr/hutchel_rtr.spef,hutchel_rtr,6_final.spef))
 $(eval $(call handoff_copy,hutchel_rtr/rtr_port.spef,rtr_port,6_final.spef))
 
+# Spare lists, written with the spare report (flow/checks/spares.mk)
+define handoff_spares
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_spares.tsv
+$(HANDOFF)/$(1)/$(1)_spares.tsv: build/$(1)/spare_list.tsv
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+$(foreach level,rtr_port hutchel_rtr,$(eval $(call handoff_spares,$(level))))
+
 # TOP VIEWS
 # The partition's view script writes the top's timing views too, one corner a session, from the
 # functional constraints. It reads the database and parasitics from one folder and writes beside

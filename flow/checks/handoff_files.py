@@ -211,6 +211,41 @@ def check_new(settings, levels, folder, problems):
             problems.fail("new", f"{level}/{unlisted[0]} and {len(unlisted) - 1} more views are in no files.new entry")
 
 
+# SPARE LIST
+# Each level's spare cells, one a row, must be the spare instances of its netlist.
+SPARE_COLUMNS = ["instance", "cell", "function", "clock", "x_um", "y_um", "orient"]
+SPARE_FUNCTIONS = {"flop", "tie_lo", "inv", "nand2", "nor2", "aoi21", "oai21", "aoi22", "oai22", "xor2", "buf"}
+
+
+def check_spares(level, path, netlist_path, problems):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != SPARE_COLUMNS:
+        problems.fail("spares", f"{level}: {path.name} does not begin with the columns {' '.join(SPARE_COLUMNS)}")
+        return
+    listed = set()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(SPARE_COLUMNS) or fields[2] not in SPARE_FUNCTIONS:
+                raise ValueError
+            float(fields[4]), float(fields[5])
+        except ValueError:
+            problems.fail("spares", f"{level}: {path.name} line {number} is no spare cell: {line[:80]}")
+            return
+        listed.add(fields[0])
+    if not listed:
+        problems.fail("spares", f"{level}: {path.name} lists no spare cell")
+        return
+    instances = set(re.findall(r"\b(spare_r\d+_c\d+_[a-z0-9_]+?_\d+)\s*\(", Path(netlist_path).read_text()))
+    if listed != instances:
+        missing = sorted(instances - listed)
+        extra = sorted(listed - instances)
+        problems.fail("spares", f"{level}: {path.name} lists {len(listed)} spares, the netlist holds {len(instances)}; "
+                                f"missing {missing[:3]}, not in the netlist {extra[:3]}")
+        return
+    problems.say(f"{level:<12} spare list of {len(listed)} cells, as in the netlist")
+
+
 # LEF PINS
 # A level's abstract must hold the pins of the table written from an earlier release's abstract,
 # with the same outline, names, directions, uses, layers and shapes.
@@ -411,6 +446,8 @@ def main():
                 raise ValueError(f"--pins names {level}, which is neither {' nor '.join(levels)}")
             check_pins(level, table, path_of(level, f"{level}.lef"), problems)
         check_new(settings, levels, folder, problems)
+        for level in levels:
+            check_spares(level, path_of(level, f"{level}_spares.tsv"), path_of(level, f"{level}.v"), problems)
         check_gds(settings, levels, path_of, lefs, problems)
     except (OSError, ValueError, KeyError, StopIteration) as error:
         problems.fail("read", f"{type(error).__name__}: {error}")

@@ -34,7 +34,7 @@ set step_stage {
   6_final            "final"
 }
 set stage_order {
-  "netlist" "port buffers" "global placement" "repair after placement" "detailed placement"
+  "netlist" "spares" "port buffers" "global placement" "repair after placement" "detailed placement"
   "clock tree" "hold repair" "setup repair after the tree" "repair after global route"
   "detailed route" "fill" "final"
 }
@@ -121,8 +121,11 @@ proc read_cells {file} {
 }
 
 # NAMES
-# Name up to the first digit
+# Name up to the first digit. Spares are named by their cluster's row and column.
 proc name_prefix {name} {
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[dict exists $::netlist $name]} {
     return "(netlist)"
   }
@@ -137,6 +140,9 @@ set repair_prefixes {rebuffer remap load_slew max_cap max_length split wire clon
 # every removal and resize in it counts as setup repair. An added cell of an unknown name stays in
 # a stage of its own.
 proc change_stage {step prefix added} {
+  if {$prefix == "spare"} {
+    return spares
+  }
   if {$step == "3_3_place_gp"} {
     if {$added && $prefix in {input output port_buffer}} {
       return "port buffers"
@@ -266,6 +272,7 @@ foreach note $notes {
   lappend lines "note: $note"
 }
 lappend lines "Taps, fill, decaps and macros are counted apart. Area is the change in um2, resizes included."
+lappend lines "The taps stage lays the spares (spare_*), which are a stage of their own at every step."
 lappend lines ""
 
 set format "%-18s %-30s %-28s %7s %7s %7s %7s %10s"
@@ -279,7 +286,9 @@ set total_area 0
 set stage_sums [dict create]
 dict for {step file} $databases {
   set stages [list [dict get $step_stage $step]]
-  if {$step == "3_3_place_gp"} {
+  if {$step == "2_floorplan"} {
+    lappend stages "spares"
+  } elseif {$step == "3_3_place_gp"} {
     lappend stages "port buffers"
   } elseif {$step == "4_cts"} {
     lappend stages "clock tree" "hold repair"
@@ -368,6 +377,19 @@ if {$total_cells != $final_cells || $total_area != $final_area} {
     $total_cells [um2 $total_area] $final_file $final_cells [um2 $final_area]]
 } else {
   lappend lines [format "check: the table sums to %s's %d cells and %.2f um2" $final_file $final_cells [um2 $final_area]]
+}
+
+# Spares change at no step after the first
+set spare_changes 0
+dict for {key counts} $rows {
+  if {[lindex $key 1] == "spares" && [lindex $key 0] != [lindex $databases 0]} {
+    incr spare_changes [expr {[dict get $counts added] + [dict get $counts removed] + [dict get $counts resized]}]
+  }
+}
+if {$spare_changes} {
+  lappend failures "FAIL spares: $spare_changes spare cells change after [lindex $databases 0]"
+} else {
+  lappend lines "check: no step after [lindex $databases 0] changes a spare"
 }
 
 # Against the stage report, where found
