@@ -75,10 +75,13 @@ export LOCAL_PORT_STRIP = 3.6
 export MACRO_PLACE_HALO = 1.0 1.0
 export ALLOCATOR_BAND = 8.0
 export XBAR_FENCE_DENSITY = 0.45
-# The AXI slave with its reset synchronizer, and under it the configuration's read-data registers,
-# each in a box this deep under the AXI pins, as wide as those pins run (109.3 to 143.8 um).
+# The AXI slave with its reset synchronizer in a box under the AXI pins, as wide as those pins run
+# (109.3 to 143.8 um), and under its centre the configuration's read-data registers. With the
+# registers free across the AXI box's width (t31), 10 spare flops and 46 gates stood within 12 um of
+# them, against the 19 and 58 of release 1.2's LINK_EVENT change.
 export AXI_BOX_DEPTH = 4.32
 export AXI_BOX_WIDTH = 34.56
+export CONFIG_READ_BOX_WIDTH = 12.96
 export AXI_SLAVE_CELLS = u_axi_slave.* u_axi_reset_sync.* u_axi_reset_pipe.*
 export CONFIG_READ_REGISTERS = u_config.rdata_q*
 
@@ -88,7 +91,7 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 
 # SPARE CELLS
-# As in the partition, and also two clusters with AXI-clock flops in the AXI slave's box and four with
+# As in the partition, and also two clusters with AXI-clock flops in the AXI slave's box and five with
 # four core-clock flops each in the box of the configuration's read-data registers. The strips get
 # clusters without flops at SPARE_STRIP_PITCH.
 export SPARE_VT = R
@@ -102,7 +105,7 @@ export SPARE_SEARCH = 6
 export SPARE_KEEPOUT_PINS = sa_*
 export SPARE_KEEPOUT = 4
 export SPARE_STRIP_PITCH = 19.44
-export SPARE_BOXES = axi_slave axi 2 config_read config 4
+export SPARE_BOXES = axi_slave axi 2 config_read config 5
 
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PDN_TOP_LAYER = M9

@@ -33,7 +33,7 @@ dict set kinds config cells [list \
   core_clk:flop:SDFHx1 core_clk:flop:SDFHx1 tie_lo:TIELOx1 core_clk:flop:SDFHx1 core_clk:flop:SDFHx1 \
   inv:INVx2 inv:INVx2 nand2:NAND2x1 nand2:NAND2x1 nor2:NOR2x1 nor2:NOR2x1 \
   aoi21:AOI21x1 oai21:OAI21x1 aoi22:AOI22x1 oai22:OAI22x1 xor2:XOR2x2 buf:BUFx4f]
-dict set kinds config width 2.7
+dict set kinds config width 3.1
 dict set kinds axi cells [list \
   axi_clk:flop:SDFHx1 tie_lo:TIELOx1 axi_clk:flop:SDFHx1 inv:INVx2 \
   inv:INVx2 nand2:NAND2x1 nand2:NAND2x1 nor2:NOR2x1 nor2:NOR2x1 \

@@ -318,18 +318,20 @@ foreach inst $copies {
 }
 
 # AXI SLAVE AND CONFIGURATION READ DATA
-# The AXI slave takes a box under the AXI pins, and the configuration's read-data registers a box of
-# the same width under it. The boxes hold their members in and keep no other cell out, and they let
+# The AXI slave takes a box under the AXI pins, and the configuration's read-data registers a narrower
+# box under its centre, so that the spare flops laid there are within reach of all of them. The boxes hold their members in and keep no other cell out, and they let
 # the spare cells of each clock domain be laid beside these registers before placement. The pins are
 # placed only with the power grid, centred on the spine, so the boxes take the pins' width
 # (AXI_BOX_WIDTH) about the spine's centre.
 set axi_west [snap_down [expr {($spine_west + $spine_east - $::env(AXI_BOX_WIDTH)) / 2}] $site]
 set axi_east [snap_up [expr {($spine_west + $spine_east + $::env(AXI_BOX_WIDTH)) / 2}] $site]
+set read_west [snap_down [expr {($spine_west + $spine_east - $::env(CONFIG_READ_BOX_WIDTH)) / 2}] $site]
+set read_east [snap_up [expr {($spine_west + $spine_east + $::env(CONFIG_READ_BOX_WIDTH)) / 2}] $site]
 set box_depth [snap_up $::env(AXI_BOX_DEPTH) $row_height]
 set boxes [list \
   axi_slave $::env(AXI_SLAVE_CELLS) [list $axi_west [expr {$core_north - $box_depth}] $axi_east $core_north] \
   config_read $::env(CONFIG_READ_REGISTERS) \
-    [list $axi_west [expr {$core_north - 2 * $box_depth}] $axi_east [expr {$core_north - $box_depth}]]]
+    [list $read_west [expr {$core_north - 2 * $box_depth}] $read_east [expr {$core_north - $box_depth}]]]
 foreach {name patterns box} $boxes {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
