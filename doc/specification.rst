@@ -1167,9 +1167,107 @@ Chains hold at most 400 flops each, and the core and AXI domains never share a
 chain. Each partition has eight chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, which reach the top's ``scan_in[8p+7:8p]`` and
 ``scan_out[8p+7:8p]`` for port *p*. The top has 24 chains of its own on bits
-55 to 32, of which bit 55 is the ``axi_clk`` chain. A partition has 2,983
-flops after synthesis, within the 3,200 that eight chains hold. The RTL has
-the scan ports only, and synthesis stitches the chains.
+55 to 32, of which bit 55 is the ``axi_clk`` chain. A partition's chains hold
+3,018 flops, 31 of them spares, in chains of 377 and 378, within the 3,200 that
+eight chains hold. The top's 23 core chains hold 215 or
+216 flops and its AXI chain 103, spares included. The RTL has the scan ports
+only, and the layout flow stitches the chains by location after global
+placement.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found after
+the masks are made can be made in the metal layers alone (section Metal-only
+ECOs). A spare cell is placed, tied and unused. Its name is
+``spare_rRRR_cCCCC_FUNCTION_N``, where ``RRR`` and ``CCCC`` are the row and
+site column of its cluster's lower left corner counted from the core's, so one
+pattern finds every spare and its cluster.
+
+Cells are laid in clusters, each with its own ``TIELOx1`` whose net
+(``spare_rRRR_cCCCC_tie_lo``) ties every spare input of the cluster. Outputs
+are unloaded. The mix follows what the netlists use and what a fix needs. A
+fix is most often a gate in a cone or a register. NAND2, NOR2 and the inverter
+build any function. AOI21, OAI21, AOI22 and OAI22 with an inverter stand in
+for the AND-OR forms that synthesis uses most (``AO32`` 1,970 times in a
+partition, ``AO21``, ``AO221``), XOR2 serves compares and parity, and the
+buffer drives a long net. The flop is the design's own register, ``SDFHx1``
+in RVT with a synchronous reset built in logic, so a spare flop can replace a
+functional one. Every spare is RVT.
+
+=========  =====================================================  ========
+kind       cells                                                  area
+=========  =====================================================  ========
+full       1 ``SDFHx1`` on ``core_clk``, ``TIELOx1``, 2            1.50 um2
+           ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+           ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``,
+           ``BUFx4f``
+config     as full with 4 ``SDFHx1`` on ``core_clk`` and two       2.77 um2
+           each of ``NAND2x1`` and ``NOR2x1``
+axi        as full with 2 ``SDFHx1`` on ``axi_clk`` and two        2.04 um2
+           each of ``NAND2x1`` and ``NOR2x1``
+strip      ``TIELOx1``, 2 ``INVx2``, ``NAND2x1``, ``NOR2x1``,       0.57 um2
+           2 ``BUFx4f``
+=========  =====================================================  ========
+
+Placement
+~~~~~~~~~
+
+Every standard cell of a level, fenced ones included, must lie within 12 um
+(Manhattan, from the cell's centre to the cluster's outline) of a cluster that
+holds the functions it may need. A strip cell needs only a strip cluster.
+Clusters are laid by the floorplan step right after the taps, before any logic
+is placed, on free sites found by query from the rows, the taps, the macros'
+blockages and the fences. A cluster lies wholly inside one fence, as a member
+of its group and counted in its density, or outside all of them.
+
+- A staggered lattice with row pitch *P* and column pitch 2\ *P*, alternate
+  rows offset by *P*, brings every point within *P* of a lattice point. The
+  rows are sampled every 0.54 um, and a sample counts as reached within
+  11.4 um of a cluster's outline (12 um less the samples' spacing and half a
+  cell). With the two-row clusters (0.54 um tall) that gives *P* = 11.61 um
+  (43 rows) and columns 23.22 um apart, about one cluster for every 270 um2 of
+  rows. Of 36 shifts of the lattice, the one that lands most points on rows
+  and leaves the fewest samples open is used.
+- Samples that the lattice leaves open (beside macros, in the pin channels,
+  at the core's edges) get further clusters, each where it reaches the most
+  open samples.
+- Clusters stay 4 um clear of the request pins (``sa_*``) of a level and of
+  its copies, whose registers stand beside them.
+- At the top, each strip gets strip clusters centred in it and spread evenly
+  along it at most 19.44 um apart (7 a strip). The AXI slave and its reset
+  registers are held in a box under the AXI pins (34.56 x 4.32 um), with two
+  axi clusters in it, and these are the only AXI-clock spare flops. The
+  configuration's read-data registers are held in a box 12.96 um wide under
+  its centre, with five config clusters, so that a core-clock fix beside them
+  (release 1.2's ``LINK_EVENT`` took 19 flops and 58 gates within 9.5 um)
+  finds at least that many within 12 um. Both boxes keep no other cell out.
+
+Each partition copy is the same hardened block, so all four mirrored copies
+hold the same spares at the same places of their own view.
+
+===============  ========  =====  =====  =========  =======================
+level            clusters  cells  flops  area       share of 2.1's cell area
+===============  ========  =====  =====  =========  =======================
+``rtr_port``     31        372    31     46.6 um2   1.9% of 2,397.3 um2
+``hutchel_rtr``  73        837    76     104.0 um2  2.6% of 3,996.0 um2
+===============  ========  =====  =====  =========  =======================
+
+At the top 52 clusters are full, 14 strip, 5 config and 2 axi.
+
+Keeping them
+~~~~~~~~~~~~
+
+Combinational spares, their tie cells and tie nets are ``dont_touch`` and
+FIXED from creation, so no buffer removal, sizing or repair touches them.
+Spare flops are FIXED but not ``dont_touch``, because the tree builder and the
+scan stitch must connect them. Each is a sink of its domain's clock on an
+ungated branch, and the stitch takes it into a chain of its own domain with D
+tied and SI and SE on the chain. An ECO that uses one rewires D and QN only,
+and keeps its clock and chain. After every layout stage from the taps on, the
+flow lists each spare's name, cell, location, orientation, placement status,
+``dont_touch`` and tied pins, and fails the stage, removing its result, when
+the list differs from the one the taps stage laid.
 
 Protocol models
 ---------------
