@@ -362,6 +362,7 @@ include flow/checks/handoff.mk
 include flow/checks/gate_check.mk
 include flow/checks/wire_rc.mk
 include flow/checks/stage_cells.mk
+include flow/checks/eco.mk
 include flow/checks/spares.mk
 
 # The partition's drop is judged with its grid fed where the top's M7 straps reach it. The feed
