@@ -144,6 +144,9 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 # Cells that may delay a copy's clock pin towards the top's mean arrival (clock_balance.tcl)
 export BLOCK_BALANCE_BUFFERS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+# A copy more than this early takes a buffer that leaves it up to the second figure late (ps)
+export BLOCK_BALANCE_EARLY = 5
+export BLOCK_BALANCE_LATE = 15
 
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so timing is repaired only once the constraints

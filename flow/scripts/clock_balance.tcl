@@ -70,9 +70,10 @@ foreach clock [dict keys $means] {
 # A block's registers sit its view's clock tree path behind its clock pin. The tree builder reached
 # the copies' pins so early that their registers came 27 ps before the top's mean at the slow corner,
 # which the budgets of every boundary path then paid for. Clock buffers go in front of each early
-# block's clock pin as long as each brings its registers' mean arrival nearer the top's. Each buffer
-# is the one of BLOCK_BALANCE_BUFFERS that brings it nearest: with the partition's faster tree the
-# copies came 11 to 15 ps early, and the LVT buffer alone overshot by more.
+# block's clock pin as long as each brings its registers' mean arrival nearer the top's, or the
+# block is well early (below). Each buffer is the one of BLOCK_BALANCE_BUFFERS that brings it
+# nearest: with the partition's faster tree the copies came 11 to 15 ps early, and the LVT buffer
+# alone overshot by more.
 proc view_tree_latency {master} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {![string match [$master getName]* [file tail $file]]} {
@@ -121,7 +122,7 @@ foreach inst [$block getInsts] {
     set box [[sta::sta_to_db_pin $clock_pin] getBBox]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     set best ""
-    set best_miss $before
+    set best_miss ""
     foreach cell $block_balance_buffers {
       insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location \
         -buffer_name clock_balance_[$inst getName] -net_name clock_balance_[$inst getName]
@@ -129,12 +130,18 @@ foreach inst [$block getInsts] {
       set miss [expr {abs($top_mean - [pin_arrival $clock_pin slow] - $latency)}]
       undo_balance_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] \
         -filter "direction == output"]]
-      if {$miss < $best_miss} {
+      if {$best_miss == "" || $miss < $best_miss} {
         set best $cell
         set best_miss $miss
       }
     }
-    if {$best == ""} {
+    # A copy that is early by more than BLOCK_BALANCE_EARLY takes the buffer even when that leaves it
+    # as far late, up to BLOCK_BALANCE_LATE. Its inputs pay for what it is early, and the tightest of
+    # them, the weight bus's outer inputs, missed their 640 ps by 1.1 ps in flat timing with the
+    # north copy 9.2 ps early (t33), while its outputs had 9 ps and more to spare.
+    set early_limit $::env(BLOCK_BALANCE_EARLY)
+    set late_limit $::env(BLOCK_BALANCE_LATE)
+    if {$best == "" || !($best_miss < $before || ($before > $early_limit && $best_miss <= $late_limit))} {
       break
     }
     insert_buffer -buffer_cell $best -load_pins $clock_pin -location $location \
