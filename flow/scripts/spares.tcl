@@ -401,9 +401,11 @@ set bucket [expr {$reach + round(2.0 * $dbu)}]
 proc box_distance {x y cx cy half_x half_y} {
   return [expr {max(0, abs($x - $cx) - $half_x) + max(0, abs($y - $cy) - $half_y)}]
 }
+# An AXI cluster holds no core-clock flop, so it reaches no sample: in t34 two configuration
+# registers by the AXI slave's box stood 12.7 um from the nearest core-clock spare flop.
 proc reaches {cluster x y} {
   global reach
-  if {[lindex $cluster 1] == "strip" && ![in_strip $x $y]} {
+  if {[lindex $cluster 1] == "axi" || ([lindex $cluster 1] == "strip" && ![in_strip $x $y])} {
     return 0
   }
   lassign $cluster name kind cx cy group half_x half_y
