@@ -6,9 +6,10 @@ it, and its faults are listed below as R1 to R14. A second review of the
 reset and error handling found S1 to S4, and S5 covers the link partners after
 a short reset. The review of release 1.2's link-event register, an ECO on the
 routed top of release 1.1, found E1 to E4. The review of release 2.0's
-register-file clock gating found G1 to G8, and that of release 2.1's timing
-margin and wire estimates C1 to C6. Every finding is fixed as the
-specification now states it.
+register-file clock gating found G1 to G8, that of release 2.1's timing
+margin and wire estimates C1 to C6, and that of release 2.2's spare cells and
+metal-only ECO stage M1 to M5. Every finding is fixed as the specification
+now states it.
 Bench runs are runs of the top-level testbench, selected by ``+test=``.
 
 .. list-table::
@@ -399,3 +400,62 @@ Bench runs are runs of the top-level testbench, selected by ``+test=``.
        the same. The partition's hold margin is 8 ps, so that the read
        enables keep their setup.
      - the partition's final report and its sign-off (p28s)
+   * - M1
+     - Spare flops off the scan chains fail the floorplan check and the
+       scan-shift tracer, which want every scan flop on exactly one chain, and
+       a register that a later ECO takes from the spares would be unscanned.
+     - serious
+     - Spare flops are stitched by location into chains of their own clock
+       domain, D tied and SI and SE on the chain, every chain at most 400
+       flops (partition 377 and 378, top 215 and 216, AXI 103).
+     - the floorplan check in CI (``make ci-floorplan``) and ``make
+       scan-shift-rtr_port scan-shift-hutchel_rtr`` on p32 and t35, which
+       shift through the spares
+   * - M2
+     - ``dont_touch`` on a spare flop stops the tree builder (ODB-0370) and
+       hold repair on its SI net, and without it buffer removal takes an
+       unloaded spare.
+     - serious
+     - Combinational spares, their ties and tie nets are ``dont_touch`` and
+       FIXED from creation; spare flops are FIXED without it. After every
+       layout stage from the taps on, the spare list is compared with the
+       taps stage's and the stage fails on a difference.
+     - the comparison in every stage of p32 and t35, and the bad inputs
+       ``spares.removed.tcl`` and ``spares.resized.tcl``, both caught (CI's
+       bad inputs)
+   * - M3
+     - The 12 um reach cannot be met at the top outside the fences: a strip
+       cell is at least 90.6 um from a cluster across a copy, and a cell at
+       the allocator band's mid-height 14.1 um from one outside it.
+     - serious
+     - Clusters are laid inside the allocator band and the crossbar fences as
+       members of their groups, and each strip gets seven strip clusters
+       (buffers, inverters, NAND2, NOR2, tie) at most 19.44 um apart. Reach is
+       measured over every top-level cell, fenced ones included.
+     - ``make spare-report-hutchel_rtr`` on t35 (reach per level, per clock
+       domain and per fence)
+   * - M4
+     - The spine's north end offers only AXI flops where core-clock ECOs
+       land: release 1.2's ``LINK_EVENT`` took 19 core-clock flops and 58
+       gates within 9.5 um of the configuration's read-data registers.
+     - serious
+     - The read-data registers are held in a box under the AXI slave's box,
+       with four clusters of four core-clock flops in it; AXI spare flops
+       stand only in the AXI slave's box. The top's spares take 2.6% of its
+       cell area (105.5 um2), within the goal of 4,134 um2.
+     - ``make spare-report-hutchel_rtr`` on t35 (the configuration block's
+       count and the reach per clock domain)
+   * - M5
+     - A partition ECO never reached the top: the top read the partition's
+       views and GDS from the base, routing every net moved 351 untouched
+       nets in release 1.2, and a moved cell fails ``placement`` before
+       ``base_layers`` shows anything.
+     - serious
+     - A two-level stage: the partition's ECO variant, and a top variant on
+       its views and GDS with ``[frozen]`` on the released top; untouched
+       nets held as special wires and rerouted nets counted; flat timing and
+       loop skew on the pair. Bad patches swap a cell's threshold voltage in
+       place and add a cell, each failing ``base_layers``.
+     - the trial ECO through both levels and its two bad patches (``make
+       eco-trial check-eco-cases``; run record "Release 2.2: spare cells
+       for metal-only ECOs")

@@ -105,6 +105,13 @@ All files are in ``build/handoff/hutchel_rtr``.
      - parasitics inside the partition, read once for each copy
      - ``6_final.spef`` of ``make final-rtr_port``, copied
      - every corner
+   * - ``hutchel_rtr_spares.tsv``
+     - the top's own spare cells, one a line: instance, cell, function and
+       place, for a metal-only ECO (integration notes, section Spare cells and
+       metal-only ECOs)
+     - ``6_final.odb``, by ``flow/scripts/spare_report.tcl``; the files check
+       holds it to the netlist's spare instances
+     - all
    * - ``hutchel_rtr_{func,shift}_{slow,fast,typ}.sdc``
      - the top's constraints as plain SDC
      - ``constraints/hutchel_rtr`` read on ``6_final.odb`` with
@@ -147,6 +154,11 @@ the views that the top was built and signed off with.
      - parasitics
      - ``6_final.spef`` of ``make final-rtr_port``, copied
      - every corner
+   * - ``rtr_port_spares.tsv``
+     - the partition's spare cells, as for the top, in the R0 view of the
+       partition
+     - ``6_final.odb`` of the partition, by ``flow/scripts/spare_report.tcl``
+     - all
    * - ``rtr_port_{func,shift}_{slow,fast,typ}.sdc``
      - the partition's budgets, which the abstract's timing was built to,
        as plain SDC

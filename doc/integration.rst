@@ -474,6 +474,58 @@ controls must be held at 0. In ``shift`` both are 1, ``test_mode`` opens every
 clock gate, both clocks run at 10 ns with their rising edges aligned, and both
 resets are held high. Only these two modes are constrained.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 2.2 both levels hold spare clusters in their base layers: 31 in
+each copy of the partition (372 cells, 46.6 um2) and 74 in the top's own area
+(849 cells, 105.5 um2), every standard cell within 12 um of a cluster with
+the functions it may need (specification, section Spare cells). Their names
+are ``spare_rRRR_cCCCC_FUNCTION_N``, and the hand-off's spare list gives each
+one's cell, function and place. Spare flops sit on the scan chains of their
+own clock, so they shift with the rest.
+
+A fix after the base layers are made is a metal-only ECO on the released
+routed database, written as a patch of one edit a line:
+
+==========================================  ==================================
+edit                                        meaning
+==========================================  ==================================
+``net NAME``                                a new net
+``gate LABEL FUNCTION PIN=NET ...``         the nearest free spare of
+                                            FUNCTION, its pins on these nets
+``insert NEW_NET FUNCTION NET``             the nearest free one-input spare,
+                                            driven by NET, takes NET's loads
+                                            onto NEW_NET
+``connect INST PIN NET``                    a pin moved to a net (INST may be
+                                            a gate's label)
+``cut INST PIN``                            a pin taken off its net
+==========================================  ==================================
+
+A spare is free while every data input is still on its cluster's tie net, and
+the nearest is counted from the mean place of the pins it joins. ``make
+eco-rtr_port ECO_VARIANT=NAME ECO_PATCH_rtr_port=PATCH`` applies the patch in
+three sessions of the router: the edit, a route of only the changed nets in a
+scratch design where every other net is held as special wiring, and the splice
+of their wiring into the released database with a design-rule check, a
+comparison of every held net with the release and extraction. No clock net
+moves. The variant's database, DEF, netlist, parasitics, GDS and (for the
+partition) timing views and abstract stand in ``build/LEVEL/results/NAME``.
+``make eco-hutchel_rtr`` then carries a partition ECO to the top, whose own
+layout stays as released and whose GDS takes the partition's of the variant,
+and ``make eco-flat-timing`` times the pair.
+
+Sign-off of a variant reads ``signoff/rtr_port_eco.toml`` and
+``signoff/hutchel_rtr_eco.toml`` with ``-D variant=NAME``. Their ``[frozen]``
+starts from the released DEF: the partition keeps ``base_layers``, ``pins``,
+``pin_order`` and ``outline``, and the top ``netlist``, ``placement``,
+``base_layers`` and ``clock_tree``. For a functional change the resynthesized
+netlist becomes ``files.synth``. The sign-off command refuses a start that
+equals the final layout, which a partition's ECO leaves at the top, so ``make
+eco-top-unchanged`` compares the top's DEF with the released one in its place
+(signoff/pending). The trial e3 and its bad patches are in the run record
+"Release 2.2: spare cells for metal-only ECOs".
+
 What the tile provides
 ----------------------
 
@@ -521,6 +573,8 @@ partition views      GDS, abstract, Liberty, netlist, parasitics and budgets
                      of ``rtr_port``
 pin order            the pin order table, generated from the top's final
                      DEF and held to it at sign-off
+spare lists          each level's spare cells (instance, cell, function,
+                     place), checked against its netlist
 ===================  ==========================================================
 
 In the ``shift`` files, ``test_mode``'s constant sits on its loads other than

@@ -1237,7 +1237,8 @@ of its group and counted in its density, or outside all of them.
 - At the top, each strip gets strip clusters centred in it and spread evenly
   along it at most 19.44 um apart (7 a strip). The AXI slave and its reset
   registers are held in a box under the AXI pins (34.56 x 4.32 um), with two
-  axi clusters in it, and these are the only AXI-clock spare flops. The
+  axi clusters in it, and these are the only AXI-clock spare flops. An axi
+  cluster holds no core-clock flop, so it counts for no row in the cover. The
   configuration's read-data registers are held in a box 12.96 um wide under
   its centre, with five config clusters, so that a core-clock fix beside them
   (release 1.2's ``LINK_EVENT`` took 19 flops and 58 gates within 9.5 um)
@@ -1250,10 +1251,10 @@ hold the same spares at the same places of their own view.
 level            clusters  cells  flops  area       share of 2.1's cell area
 ===============  ========  =====  =====  =========  =======================
 ``rtr_port``     31        372    31     46.6 um2   1.9% of 2,397.3 um2
-``hutchel_rtr``  73        837    76     104.0 um2  2.6% of 3,996.0 um2
+``hutchel_rtr``  74        849    77     105.5 um2  2.6% of 3,996.0 um2
 ===============  ========  =====  =====  =========  =======================
 
-At the top 52 clusters are full, 14 strip, 5 config and 2 axi.
+At the top 53 clusters are full, 14 strip, 5 config and 2 axi.
 
 Keeping them
 ~~~~~~~~~~~~
