@@ -879,3 +879,135 @@ each run is the file named in the last column.
      - 0
      - as p29 and t30
      - release_2_1.rst
+   * - b21
+     - both
+     - c265951
+     - release 2.1 rebuilt on this machine from its commit as the baseline of 2.2, final reports only
+     - +23.0 and +12.6
+     - 0
+     - +5.2 and +5.7
+     - not read
+     - 0
+     - 2,397.3 and 3,996.0 (as p29 and t30)
+     - release_2_2.rst
+   * - p30
+     - rtr_port
+     - fe9c58e (before)
+     - final report; first spares, 35 clusters of three rows with reach to the centre (58.7 um2); repair after global route ended at 9.3 ps with 105 hold misses at the read enables
+     - +13.4
+     - 0
+     - +5.0
+     - not read
+     - 0
+     - 2,483.7 + 1,226
+     - release_2_2.rst
+   * - p31
+     - rtr_port
+     - fe9c58e
+     - final report; 31 clusters of two rows, reach to the outline (46.6 um2)
+     - +23.0
+     - 0
+     - +6.2
+     - 7 tiles
+     - 0
+     - 2,465.0 + 1,226
+     - release_2_2.rst
+   * - p31s
+     - rtr_port
+     - fe9c58e
+     - whole sign-off of p31: every check passed but record, which compared the area with release 2.1's
+     - +31.5
+     - 0
+     - +3.8
+     - 7 tiles
+     - 0
+     - 2,465.0 + 1,226
+     - release_2_2.rst
+   * - t31
+     - hutchel_rtr
+     - 142cae8
+     - final report and spare report; 71 clusters (99.7 um2); 10 spare flops and 46 gates within 12 um of the configuration's read data, against 19 and 58
+     - +18.0
+     - 0
+     - +8.9
+     - not read
+     - 0
+     - 4,083.9 + 1,226 and four partitions
+     - release_2_2.rst
+   * - t32
+     - hutchel_rtr
+     - 33dbc96
+     - final report and spare report in a second tree, six threads; read-data box 12.96 um wide, 21 flops and 75 gates
+     - +9.0
+     - 0
+     - +9.0
+     - not read
+     - 0
+     - 4,063.0 + 1,226 and four partitions
+     - release_2_2.rst
+   * - p32
+     - rtr_port
+     - 33dbc96
+     - p31 rebuilt from a clean clone, DEF byte for byte; signed off as p32s (SIGNOFF PASS, 28 checks, --record, power 33.6 mW, drop 0.505%)
+     - +31.5
+     - 0
+     - +3.8
+     - 7 tiles
+     - 0
+     - 2,465.0 + 1,226
+     - release_2_2.rst
+   * - t33
+     - hutchel_rtr
+     - 33dbc96
+     - whole sign-off SIGNOFF PASS (29 checks, +57.0 ps), flat timing failed: 11 weight-bus inputs of the north copy 1.1 ps over their 640 ps
+     - +9.0
+     - 0
+     - +9.0
+     - not read
+     - 0
+     - 4,063.0 + 1,226 and four partitions
+     - release_2_2.rst
+   * - t34
+     - hutchel_rtr
+     - 842b3c8
+     - balance buffer for every copy more than 5 ps early; SIGNOFF PASS (29 checks, +63.0 ps), flat timing passed; two registers 12.7 um from a core-clock spare flop
+     - +19.7
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 4,102.4 + 1,226 and four partitions
+     - release_2_2.rst
+   * - t35
+     - hutchel_rtr
+     - 369c40e
+     - axi clusters reach no row; 74 clusters (105.5 um2); final report
+     - +14.9
+     - 0
+     - +6.7
+     - 617 tiles
+     - 0
+     - 4,083.6 + 1,226 and four partitions
+     - release_2_2.rst
+   * - t35s
+     - hutchel_rtr
+     - 369c40e
+     - whole sign-off of t35 with p32s's report and --record: SIGNOFF PASS (29 checks), power 173.5 mW, drop 1.06%; every script of make signoff passed
+     - +48.8
+     - 0
+     - +6.0
+     - 617 tiles
+     - 0
+     - 4,083.6 + 1,226 and four partitions
+     - release_2_2.rst
+   * - e3
+     - both
+     - 369c40e
+     - metal-only ECO trial on p32 and t35: 6 nets rerouted, none other moved; partition frozen, equiv, routing, slack pass (+32.0 ps); top frozen refused by sign-off (tool row), the DEF equal; flat timing passed; both bad patches fail base_layers
+     - +32.0 and +48.8
+     - 0
+     - +3.8 and +6.0
+     - as p32 and t35
+     - 0
+     - as p32 and t35
+     - release_2_2.rst
