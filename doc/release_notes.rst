@@ -1,6 +1,91 @@
 Hutchel-RTR release notes
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 keeps spare cells in the base layers of both levels, so that a
+functional fix found after the masks are made can be made in the metal layers
+alone, and adds the scripted metal-only ECO stage that uses them. It has the
+function, outlines, partition placements, pins, pin order, budgets, loop
+split, modes, constraints and margins of release 2.1, and is a new build of
+both levels. The next release will be a metal-only ECO on 2.2's base layers.
+
+================  ==========================================================
+item              value
+================  ==========================================================
+release commit    7325deb (design, constraints and flow; later commits
+                  change documents and the pending list's figures)
+release run       r9, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+                  handoff`` from a clean checkout beside the reference lock
+                  (runs/release_2_2.rst)
+deciding runs     p32s (partition) and t35s (top), on the layouts p32 and t35
+RTL               release 2.1's, unchanged
+spare cells       31 clusters in each partition (372 cells, 46.6 um2), 74 at
+                  the top (849 cells, 105.5 um2)
+outline           unchanged: 253.26 x 124.2 um
+================  ==========================================================
+
+What changed from 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* After the taps, the floorplan step lays clusters of spare gates and scan
+  flops on a staggered lattice and wherever a row is still out of 12 um,
+  FIXED, the combinational ones ``dont_touch``. At the top they stand inside
+  the allocator band, the crossbar fences and the strips as members, the AXI
+  slave and the configuration's read-data registers get boxes of their own
+  under the AXI pins, and AXI-clock spare flops stand only in the AXI box
+  (specification, section Spare cells).
+* Every layout stage from the taps on compares its spare list with the taps
+  stage's and fails on a difference. Spare flops are sinks of their clock and
+  sit on the chains of their domain.
+* ``make spare-report-LEVEL`` measures the spares, the stage table has a row
+  for them, and the hand-off delivers each level's spare list.
+* The metal-only ECO stage applies a patch on a released routed level, routes
+  only the changed nets with every other net held, and writes a variant with
+  its views, GDS and sign-off files. A partition's ECO is carried to the top
+  (integration notes, section Spare cells and metal-only ECOs). It was tried
+  through both levels (e3) and is not released.
+* The top's clock balance gives a copy that is more than 5 ps early a buffer
+  even if that leaves it up to 15 ps late, since its inputs pay for what it
+  is early.
+* The limits raise the cell-area goals by the spare area, to 2,487 um2 in the
+  partition and 4,134 um2 at the top.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ====================  ====================
+item                                2.1 (p29s, t30s)      2.2 (p32s, t35s)
+==================================  ====================  ====================
+partition setup, hold (sign-off)    +25.8 ps, +4.1 ps     +31.5 ps, +3.8 ps
+partition setup, hold (router)      +21.8 ps, +3.6 ps     +25.6 ps, +4.3 ps
+top setup, hold (sign-off)          +54.1 ps, +5.2 ps     +48.8 ps, +6.0 ps
+top setup, hold (router)            +35.8 ps, +5.7 ps     +29.9 ps, +6.7 ps
+top setup (``shift``)               +1,245.6 ps           +1,229.5 ps
+flat timing setup, hold             +35.8 ps, +5.7 ps     +29.9 ps, +6.7 ps
+loop requests, grants (140, 295)    107.7 ps, 248.1 ps    109.7 ps, 235.8 ps
+loop registers' skew (30 ps)        24.6 ps               24.3 ps
+cell area, partition and top        2,397.3, 3,996.0 um2  2,465.0, 4,083.6 um2
+spare area, partition and top       none                  46.6, 105.5 um2
+power, partition and top            33.5, 173.0 mW        33.6, 173.5 mW
+drop, partition and top             0.526%, 1.06%         0.505%, 1.06%
+cells, partition and top            16,495 and 28,339     17,168 and 29,154
+SLVT over all levels                12.5%                 11.9%
+==================================  ====================  ====================
+
+Not changed, and what to know
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Ports, registers and their behaviour cycle for cycle, the interface
+  document, the budgets and port delays, the power grid and the constraints.
+* Sign-off's ``frozen`` cannot judge the top of a partition's ECO, whose DEF
+  stays the released one; ``make eco-top-unchanged`` compares the DEFs
+  instead (pending list, ``tool:``).
+* The top's repair after global route added 442 buffers in t35, and its
+  endpoint slacks over the loop read 15.3 ps low in the global route's
+  estimate; both stand in the pending list.
+
 Release 2.1
 -----------
 
