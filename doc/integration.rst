@@ -17,19 +17,19 @@ table (Runs):
 ======  ===========  ==================================================
 run     level        what these notes take from it
 ======  ===========  ==================================================
-t30     top          final layout and DEF (pins, grid, outline), flat
-                     timing of both levels, clock trees, scan shift,
-                     hand-off views
-t30s    top          whole sign-off of t30's layout (clocks, power, drop,
+t35     top          final layout and DEF, flat timing of both levels,
+                     clock trees, scan shift, spares, hand-off views
+t35s    top          whole sign-off of t35's layout (clocks, power, drop,
                      slack)
-p29     partition    final layout under t30, hand-off views
-p29s    partition    whole sign-off of p29 with the top's feed
+p32     partition    final layout under t35, hand-off views
+p32s    partition    whole sign-off of p32 with the top's feed
+e3      both         trial of the metal-only ECO stage on p32 and t35
 ======  ===========  ==================================================
 
-Release 2.1 delivers t30 and p29, a new build of both levels with the
-function of release 2.0. The delivered views are built in release run r7 (run
-record "Release 2.1: timing margin and an estimate correlated with
-extraction"). Every level now keeps at least 10 ps of setup slack in every
+Release 2.2 delivers t35 and p32, a new build of both levels with the
+function of release 2.1 and spare cells in their base layers. The delivered
+views are built in release run r9 (run record "Release 2.2: spare cells for
+metal-only ECOs"). Every level keeps at least 10 ps of setup slack in every
 mode and corner, read by sign-off and by the router from the constraints and
 from the delivered SDC (see Timing), so a tile that times our views reads no
 negative slack inside them. The ports, the registers and the behaviour cycle
@@ -40,11 +40,11 @@ register files through a read gate and a write gate, 40 gates in the block
 
 The outlines, the pins and the pin order are those of release 1.2.1. The
 hand-off's pins rule holds both abstracts to 1.2.1's pins and outlines, and
-``make check-pin-order`` holds t30's DEF to the pin order, so every pin, layer,
-outline and grid figure below, read from t23 of release 2.0, holds for t30 and
+``make check-pin-order`` holds t35's DEF to the pin order, so every pin, layer,
+outline and grid figure below, read from t23 of release 2.0, holds for t35 and
 1.2.1 too.
 
-The outline of t30 is 253.26 x 124.2 um. It holds the four copies of the
+The outline of t35 is 253.26 x 124.2 um. It holds the four copies of the
 partition, 90.612 x 59.94 um each, two on either side of a 63.396 um spine,
 with a 4.32 um channel between the two copies of a side and a 3.24 um strip of
 port buffers between each copy and the west or east edge.
@@ -122,29 +122,29 @@ Inside the block each clock has its own tree:
 
 * ``core_clk`` runs from its pin down the spine's centre line to the spine's
   sinks and to one clock pin on the inner edge of each copy. Each copy has its
-  own tree behind that pin, 176.4 ps at the slow corner (p29s).
+  own tree behind that pin, 172.9 ps at the slow corner (p32s).
 * ``axi_clk`` feeds only the AXI engine at the spine's north end. Clock
   buffers at its root bring its mean arrival near that of ``core_clk``,
-  because the tree builder balances each clock alone. In t30s it arrives
-  0.6 ps after ``core_clk`` at the slow corner and 1.3 ps before it at the
+  because the tree builder balances each clock alone. In t35s it arrives
+  4.6 ps before ``core_clk`` at the slow corner and 4.1 ps before it at the
   fast corner.
 
 =============================  ========  ========  ========  =====
 figure                         slow      typical   fast      run
 =============================  ========  ========  ========  =====
-``core_clk``, mean arrival     286.8 ps  210.5 ps  167.5 ps  t30s
+``core_clk``, mean arrival     323.6 ps  237.1 ps  188.2 ps  t35s
 at the registers
-``axi_clk``, mean arrival      287.4 ps  211.4 ps  166.2 ps  t30s
-clock skew                     19.3 ps                       t30s
-skew at port registers         9.2 ps    9.2 ps    8.9 ps    t30s
-(``core_clk``, 1,345 of them)
-clock slew                               31.1 ps             t30s
-copies' registers against the  -12.8 to            +8.8 to   t30
-spine's mean                   -1.0 ps             +12.1 ps
+``axi_clk``, mean arrival      319.0 ps  234.3 ps  184.1 ps  t35s
+clock skew                     24.0 ps                       t35s
+skew at port registers,        10.0 ps                       t35s
+worst of every corner
+clock slew                               25.8 ps             t35s
+copies' registers against the  -12.5 to            +10.3 to  t35
+spine's mean                   -5.0 ps             +17.1 ps
 =============================  ========  ========  ========  =====
 
 To the tile the block is one sink of each clock, with an insertion delay of
-about 287 ps (``core_clk`` and ``axi_clk``) at the slow corner. Every
+about 324 ps (``core_clk``) and 319 ps (``axi_clk``) at the slow corner. Every
 port budget below counts from the mean arrival at our registers, so the tile's
 own registers on our ports must be balanced to our clock pin plus that
 latency. Neighbouring routers have the same latency and must be balanced to
@@ -242,15 +242,14 @@ pin.
      - 1,250 ps to the synchronizers
      - 1,250 ps to the synchronizers
 
-Sign-off of t30's layout meets every budget in both modes (t30s). In ``func``
-setup is +54.1 ps at the slow corner and hold +5.2 ps at the fast corner. In
-``shift`` setup is +4,548.9 ps and hold +5.2 ps. The resets' paths to their
-synchronizers keep at least +1,245.6 ps in both modes. The router reads the
-block at +35.8 ps of setup and +5.7 ps of hold from our constraints and from
-the delivered SDC, and the partition at +21.8 and +3.6 ps (``make handoff``).
-Flat timing of t30 with the partition of p29 holds every partition pin to its
-budget as well, with setup +35.8 ps at the slow corner and hold +5.7 ps at the
-fast one.
+Sign-off of t35's layout meets every budget in both modes (t35s). In ``func``
+setup is +48.8 ps at the slow corner and hold +6.0 ps at the fast corner. In
+``shift`` the worst setup is +1,229.5 ps and hold +6.0 ps. The router reads
+the block at +29.9 ps of setup and +6.7 ps of hold from our constraints and
+from the delivered SDC, and the partition at +25.6 and +4.3 ps (``make
+handoff``). Flat timing of t35 with the partition of p32 holds every
+partition pin to its budget as well, with setup +29.9 ps at the slow corner
+and hold +6.7 ps at the fast one.
 
 A path from one router to the next has 1,250 - 40 = 1,210 ps. Each router
 keeps 1,210 - 680 = 530 ps inside for its half, so the tile's wire between the
@@ -363,14 +362,14 @@ bits                   in, west edge     through                             out
                                          ``u_port_south``
 =====================  ================  ==================================  ================
 
-The heights are those of t30. Bit 0 and bit 256 are nearest mid-height on
-both edges, and every bit leaves within 0.5 um of the height at which it
+The heights are those of t30 of release 2.1, and the pins are unchanged.
+Bit 0 and bit 256 are nearest mid-height on both edges, and every bit leaves within 0.5 um of the height at which it
 enters (0.47 um at most, bits 83 and 231), so a bus that runs on eastward
 keeps its order. The copies carry the bus as unregistered, buffered
 feedthroughs, and the stages are the only registers on it. Each ``wbus_in``
 pin drives a ``BUFx4_ASAP7_75t_R`` port buffer beside it. Each side has
-560 ps outside our pins. Inside, flat timing of t30 with p29 reads 636.6 ps
-before the west copies' ``ft_outer_in`` pins and 622.4 ps after the east
+560 ps outside our pins. Inside, flat timing of t35 with p32 reads 632.5 ps
+before the west copies' ``ft_outer_in`` pins and 616.0 ps after the east
 copies' ``ft_outer_out`` pins, against the 640 ps of the partition budgets,
 so both strips keep within their 80 ps.
 
@@ -400,18 +399,18 @@ Only the M9 straps are supply pins in the abstract (see the Hutchel-RTR
 hand-off views, section Abstract of the top). Sign-off takes each supply as
 ideal on every one of its 35 M9 pin shapes, and on nothing else, so the drop
 figures assume that the tile holds every M9 strap at the rail along its whole
-length (t30s). The partition's drop assumes the feed that the top gives it, at
-363 points a rail where the top's M7 straps reach its M6 straps (p29s).
+length (t35s). The partition's drop assumes the feed that the top gives it, at
+363 points a rail where the top's M7 straps reach its M6 straps (p32s).
 
 ==========================  ===============  ===============  =====
 figure                      value            limit            run
 ==========================  ===============  ===============  =====
-power on the workload,      173.0 mW         232 mW           t30s
+power on the workload,      173.5 mW         232 mW           t35s
 typical corner
-of which each copy          33.5 mW          44.4 mW          p29s
-static drop, top            1.06% (7.41 mV)  2%               t30s
-static drop, partition      0.526%           1%               p29s
-                            (3.68 mV)
+of which each copy          33.6 mW          44.4 mW          p32s
+static drop, top            1.06% (7.43 mV)  2%               t35s
+static drop, partition      0.505%           1%               p32s
+                            (3.54 mV)
 ==========================  ===============  ===============  =====
 
 With its clocks gated, a register file draws about 1.03 to 1.05 mW of
@@ -419,22 +418,22 @@ Liberty power on the workload. Sign-off adds the specification's estimate of
 1.2 mW to each of the 60 register files, for the power and the drop alike (see
 the specification, section IR drop), so the drop is judged at about 2.25 mW a
 macro. The power figures above hold these additions, 72 mW at the top and
-14.4 mW in each copy. Without them the block draws 101.0 mW and each copy
-19.1 mW (t30s, p29s). The macro's timing and power views are typical only, so
+14.4 mW in each copy. Without them the block draws 101.5 mW and each copy
+19.2 mW (t35s, p32s). The macro's timing and power views are typical only, so
 the power and the drop are estimates. The top's worst point is on ``VSS`` in
-``u_port_west`` (x 49.6, y 28.6 um), and ``VDD`` reads 1.01% (7.09 mV) in
-``u_port_south``. With the partition's own drop (0.526% on ``VSS`` and 0.475%
-on ``VDD`` in p29s) the block keeps each rail within the specification's 3%,
-at 1.58% on ``VSS`` and 1.49% on ``VDD``. The tile's own drop up to our M9
-straps comes on top. Both t30s and p29s end in SIGNOFF PASS.
+``u_port_west`` (x 49.6, y 28.6 um), and ``VDD`` reads 1.02% (7.11 mV) in
+``u_port_south``. With the partition's own drop (0.487% on ``VSS`` and 0.505%
+on ``VDD`` in p32s) the block keeps each rail within the specification's 3%,
+at 1.55% on ``VSS`` and 1.52% on ``VDD``. The tile's own drop up to our M9
+straps comes on top. Both t35s and p32s end in SIGNOFF PASS.
 
 Layers and keep-outs
 --------------------
 
 Signals route on M1 to M7 and the grid uses M8 and M9. ``make targets``
-finds signal wire up to M7 and supply up to M9 in t30's DEF, and sign-off
+finds signal wire up to M7 and supply up to M9 in t35's DEF, and sign-off
 found no net above M7, no supply above M9 and signal wire on M2 to M7 only
-(t30s).
+(t35s).
 
 * The whole outline (0, 0 to 253.26, 124.2 um in t23) is a keep-out for the
   tile's cells and wires on M1 to M9. No tile wire can cross the block, so
@@ -454,20 +453,21 @@ Scan and test
 -------------
 
 Every functional flop but the two synchronizer flops of each reset is in a
-chain. The chains are stitched by synthesis and shift through the routed
-netlist of t30 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
+chain, and so is every spare flop, on a chain of its own clock. The chains are
+stitched by the layout flow and shift through the routed netlist of t35
+(``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
 
 ==========  =================================  =========  ============  =========
 chains      registers                          clock      flops each    ports
 ==========  =================================  =========  ============  =========
-0 to 31     eight in each copy, partition      core_clk   373 or 374    bits 0-31
+0 to 31     eight in each copy, partition      core_clk   377 or 378    bits 0-31
             *p* on bits 8\ *p* to 8\ *p* + 7
-32 to 54    the top's core registers           core_clk   212 or 213    bits 32-54
-55          the AXI engine                     axi_clk    99            bit 55
+32 to 54    the top's core registers           core_clk   215 or 216    bits 32-54
+55          the AXI engine                     axi_clk    103           bit 55
 ==========  =================================  =========  ============  =========
 
-The chains hold 16,941 flops, at most 374 in one chain against the
-specification's limit of 400. ``scan_in[55:0]`` sit at the west end of the
+The chains hold 17,142 flops, 201 of them spares, at most 378 in one chain
+against the specification's limit of 400. ``scan_in[55:0]`` sit at the west end of the
 north edge's signal pins and ``scan_out[55:0]`` at its east end, with
 ``scan_en`` and ``test_mode`` beside ``scan_in``. In ``func`` both test
 controls must be held at 0. In ``shift`` both are 1, ``test_mode`` opens every
@@ -531,7 +531,7 @@ What the tile provides
 
 * ``core_clk`` and ``axi_clk`` at our north-edge pins, aligned within 10 ps,
   with its own registers on our ports balanced to our insertion delay (about
-  287 ps for ``core_clk`` at the slow corner, t30s).
+  324 ps for ``core_clk`` at the slow corner, t35s).
 * ``core_rst_n`` and ``axi_rst_n``, asserted while the clocks start.
 * Both supplies on every M9 strap, over its whole length.
 * A channel beside the west and east edges for the link and bus wires, with
@@ -551,7 +551,7 @@ Hand-off views
 ``make handoff`` builds the views below into the build area from the routed
 databases of both levels and checks them. The Hutchel-RTR hand-off views
 document gives each file, where it comes from and what was checked on it. The
-views of t30 and p29 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
+views of t35 and p32 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
 PASS, SDC CHECK PASS).
 
 ===================  ==========================================================
@@ -582,7 +582,8 @@ the clock gates' ``SE`` pins, whose checks are off, because OpenSTA passes no
 rising edge through an ASAP7 clock gate held open there. A timer that reads
 ``-reference_pin`` as OpenSTA 3.1.0 does finds up to 42 ps more slack at the
 ports whose delay is referred to a register's clock pin than our router does
-(views of t30 and p29, hand-off notes, section Checks).
+(views of t30 and p29 of release 2.1, hand-off notes, section Checks; not read
+again on t35 and p32).
 
 Timing through the register-file macros rests on a typical-only model, so
 every view's figures through them are estimates until a full set of corners is
