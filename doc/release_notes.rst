@@ -18,7 +18,8 @@ release commit    7325deb (design, constraints and flow; later commits
                   change documents and the pending list's figures)
 release run       r9, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
                   handoff`` from a clean checkout beside the reference lock
-                  (runs/release_2_2.rst)
+                  (runs/release_2_2.rst): SIGNOFF PASS for ``rtr_port`` and
+                  ``hutchel_rtr``, every script and the hand-off pass
 deciding runs     p32s (partition) and t35s (top), on the layouts p32 and t35
 RTL               release 2.1's, unchanged
 spare cells       31 clusters in each partition (372 cells, 46.6 um2), 74 at

@@ -1011,3 +1011,14 @@ each run is the file named in the last column.
      - 0
      - as p32 and t35
      - release_2_2.rst
+   * - r9
+     - both
+     - 7325deb
+     - make signoff SIGNOFF_FLAGS=--release (1,864 s) and make handoff (312 s) from a clean checkout beside the reference lock, release 2.2: SIGNOFF PASS for rtr_port and hutchel_rtr, lock and record compared, every script and the hand-off pass, DEFs byte for byte those of p32 and t35
+     - +31.5 and +48.8
+     - 0
+     - +3.8 and +6.0
+     - as p32 and t35
+     - 0
+     - as p32 and t35
+     - release_2_2.rst

@@ -239,6 +239,19 @@ reading the design back from DEF, because a database read from DEF is
 extracted with more resistance on unchanged wires, which took 4.7 ps off the
 top's clock in a first version (13.9 against 18.6 ps in flat timing).
 
+Release run (r9)
+----------------
+
+r9 is a clean clone of 7325deb beside the reference lock, with ``build/``
+empty. ``make signoff SIGNOFF_FLAGS=--release`` took 1,864 s and every step
+passed: SIGNOFF PASS for ``rtr_port`` (29 checks) and ``hutchel_rtr`` (30
+checks), with the lock and the record compared, and flat timing, both scan
+shifts, the bench, the gate check, the targets, the pin order and the
+four-state check. Both final DEFs are those of p32 and t35 byte for byte.
+``make handoff`` then took 312 s and passed (LIBERTY CHECK PASS, HANDOFF FILES
+PASS, SDC CHECK PASS). Release 2.1 builds from bde6ae3 and release 2.0 from
+6da480f, as the README says; neither was rebuilt for this release.
+
 What failed or went unchecked
 -----------------------------
 
