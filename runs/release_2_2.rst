@@ -252,6 +252,9 @@ four-state check. Both final DEFs are those of p32 and t35 byte for byte.
 PASS, SDC CHECK PASS). Release 2.1 builds from bde6ae3 and release 2.0 from
 6da480f, as the README says; neither was rebuilt for this release.
 
+CI on 0b9f08e, from a clean clone with an empty environment and HOME: 13
+passed, 0 failed in 676 s, the two spare-list bad inputs caught.
+
 What failed or went unchecked
 -----------------------------
 
