@@ -245,12 +245,14 @@ the combinational feedthroughs. Port numbers in ``sa_*`` fields are 3 bits
      - out
      - per input VC, normal candidate valid and port (``[3v+2:3v]`` for VC
        *v*), or the held output when it is a normal VC. A head without this
-       candidate shows port 7
+       candidate shows port 7. A body request on a held escape VC has this
+       valid bit 0
    * - ``sa_e_valid``, ``sa_e_port``
      - 4, 12
      - out
      - per input VC, escape candidate valid and port, or the held output when
-       it is an escape VC. A head without this candidate shows port 7
+       it is an escape VC. A head without this candidate shows port 7. A body
+       request on a held normal VC has this valid bit 0
    * - ``sa_out_free``, ``sa_out_credit``
      - 4, 4
      - out
@@ -370,9 +372,9 @@ Credits and the link-reset code
   *c* + 1 to *c* + 8 and then returns one credit per free entry, from cycle
   *c* + 9 at the earliest.
 * The router drives the one-cycle code in cycle *t* + 3 when the flit on its
-  ``rx`` pins in cycle *t* is uncorrectable. A further uncorrectable flit in
-  cycles *c* + 1 to *c* + 8 extends the quiet period to eight cycles after
-  that flit's own cycle *t* + 3, without a new code.
+  ``rx`` pins in cycle *t* is uncorrectable. A further uncorrectable flit
+  whose cycle *t* + 3 falls in *c* + 1 to *c* + 8 extends the quiet period to
+  eight cycles after that flit's own cycle *t* + 3, without a new code.
 * When the code lasts two cycles or more, the sender also frees its output VCs
   on that link, drops the rest of any packet it was sending there, returns no
   credits on the reverse direction after cycle *c* + 6 (the router stops at
@@ -436,9 +438,9 @@ Responses
 
 * OKAY is ``2'b00`` and SLVERR ``2'b10``.
 * An unmapped address, or a write to a read-only register, gives SLVERR and has
-  no effect. A read that gives SLVERR returns data 0.
-* A byte whose strobe is 0 keeps its value. A write with every strobe 0 gives
-  OKAY and changes nothing.
+  no effect, whatever the strobes. A read that gives SLVERR returns data 0.
+* A byte whose strobe is 0 keeps its value. A write with every strobe 0 to a
+  writable register gives OKAY and changes nothing.
 * Bits that no field uses read 0, and writes to them are ignored.
 * A transaction that has been accepted in part or in whole, and not yet
   acknowledged by the core, when the core domain enters reset ends with SLVERR
@@ -594,7 +596,9 @@ Core reset alone
   later than the second ``axi_clk`` edge after core edge 3. A write with only
   one half accepted gets its SLVERR after the other half has been accepted,
   once the core has left reset. A write that the core performed just before
-  the reset is cleared with the rest of the configuration.
+  the reset is cleared with the rest of the configuration. A handshake at the
+  ``axi_clk`` edge at which the slave first sees the core reset belongs to a
+  transaction that ends with SLVERR.
 * ``wbus_out`` keeps following ``wbus_in``.
 * After ``core_rst_n`` rises, registers keep their reset values up to and
   including edge 5, and edge 6 is the first normal update. Cycle 5 is the

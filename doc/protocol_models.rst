@@ -43,8 +43,8 @@ the counterexamples below show why.
    outputs count no credit pulses for the same QUIET cycles. The outputs still watch
    ``tx_credit`` for the code.
 9. From its own reset, and from link down on the same port, until the recount, the input
-   drops every arriving flit. The flit is counted as discarded, is not written, returns no
-   credit and starts no resync. Only flits sent before the sender saw the code, and false
+   drops every arriving flit. The flit is not counted, is not written, returns no credit and
+   starts no resync. Only flits sent before the sender saw the code, and false
    ones, can arrive then, because the sender gets no credit until the recount.
 
 Link model
@@ -192,7 +192,9 @@ states them.
   fifth cycle after the code. The model passes with QUIET at 6 and fails at 5, so 8 keeps two
   cycles of margin.
 * Closing writes one filler a cycle into each busy VC that has room, since every VC has its
-  own write port.
+  own write port. The router writes one filler a cycle per port (see the specification,
+  section Credits, resync and link reset), so its recount comes later than the model's. That
+  later recount is not modelled.
 * An uncorrectable flit stays on the VC it arrived on and the framing treats it by that VC's
   state.
 * The pulse register of the credit return is loaded before the link-down decision of the same

@@ -322,8 +322,8 @@ holds an output VC) or discarding. The request register is set as follows:
   ``e_valid``/``e_port``, and sets ``last`` when the length is 0.
 * An active VC with a body flit in the buffer sets ``req`` with ``head`` 0,
   gives the held output as ``n_valid``/``n_port`` (held normal VC) or
-  ``e_valid``/``e_port`` (held escape VC), and sets ``last`` on the final
-  body flit.
+  ``e_valid``/``e_port`` (held escape VC), with the other valid bit 0, and
+  sets ``last`` on the final body flit.
 * A VC that is discarding, or has nothing to send, does not request.
 
 The grant of a head records the held output port and whether the escape VC was
@@ -336,8 +336,10 @@ from the front of the buffer, flits of the same packet arriving later included,
 until the packet's last flit. Each dropped flit is counted as discarded and its
 credit is returned. The state is latched, so the VC stays in it until the last
 flit even if the link comes up again meanwhile, and then the next packet
-proceeds. The down flags are registered as ``sa_down`` enters the port, and the
-first flit is dropped three cycles after ``sa_down`` rises at the earliest.
+proceeds. The down flags are registered as ``sa_down`` enters the port. For
+``sa_down`` rising in cycle *k*, the cut VC requests no more from cycle *k* + 2
+and drops its first flit in *k* + 3 at the earliest. The other VCs of the port
+request normally in *k* + 2.
 
 A port frees at most one entry per cycle on the read side. A cycle in which a
 VC of the port can discard belongs to the discard. All four request registers
@@ -429,9 +431,12 @@ Receiver side
   (*c* + 1 to *c* + 8). While quiet, the owed counts are held at 0 and frees
   are not counted. The recount takes owed[*v*] = 32 - occupancy[*v*] from the
   occupancy at the end of cycle *c* + 7, including that cycle's write and
-  free, and returned credits may appear from cycle *c* + 9. Arriving flits
-  follow the framing rules throughout. A further uncorrectable flit while
-  quiet restarts the quiet period without a new code.
+  free, and returned credits may appear from cycle *c* + 9. The late credit
+  of a write-side discard in cycle *c* + 7 is not added, since the recount
+  covers it. Arriving flits follow the framing rules throughout. A further
+  uncorrectable flit whose cycle *t* + 3 falls in *c* + 1 to *c* + 8 restarts
+  the quiet period without a new code, and one whose cycle *t* + 3 is
+  *c* + 9 starts a new resync.
 * After this router's own reset the code is followed by the same quiet period
   (*r* + 1 to *r* + 8) and recount, and credits may appear from cycle
   *r* + 9. Until the recount, arriving flits are ignored as in reset, which
@@ -441,15 +446,22 @@ Receiver side
   held at 0. For a code that starts on ``tx_credit`` in cycle *c*, the last
   pulse leaves on the pins in cycle *c* + 3. Arriving flits are ignored from
   then until the recount, which covers flits on the pins from cycle *c* + 2.
+  An uncorrectable flit on the pins in cycle *c* + 1 drives no resync code,
+  since the link is down by its cycle *t* + 3. The recount after the link
+  comes up covers it.
 * When that link reset ends, every VC that is mid-packet is closed with
-  poisoned fillers until its count reaches zero. One filler per cycle enters
-  the port at the link input register, for the lowest-numbered VC that is
-  mid-packet and has room, and goes through DC and RC like an arriving flit.
-  Then the quiet period and the recount follow as above. Fillers are written
-  as body flits, are not counted by this router and start no resync. With no
-  packet to close, the recount falls in cycle *e* + 11, where *e* is the
-  first cycle without the code on ``tx_credit``, and credits may appear from
-  *e* + 13.
+  poisoned fillers until its count reaches zero. Let *e* be the first cycle
+  without the code on ``tx_credit``. The closing starts in cycle *e* + 3. In
+  each cycle one filler enters the port at the link input register, for the
+  lowest-numbered VC that RC shows mid-packet with room, and goes through DC
+  and RC like an arriving flit. RC shows each filler two cycles after it
+  enters, so a VC can be sent up to two fillers more than it needs, and RC
+  drops those without counting them. Fillers are written as body flits, are
+  not counted by this router and start no resync. The quiet period and the
+  recount follow as above, once RC shows no VC mid-packet. With no packet to
+  close, the recount falls in cycle *e* + 11 and credits may appear from
+  *e* + 13. With *F* fillers for one VC that has room, credits may appear
+  from *e* + 15 + *F*.
 
 Sender side
 ~~~~~~~~~~~
