@@ -12,3 +12,9 @@ scan_sim_command = poppy sim --seed 1 -nospecify --threads 4 --build-threads 4 -
 # $(1) file list, $(2) testbench, $(3) cache folder
 gate_sim_command = poppy sim --seed 1 -nospecify --x-initial 0 --threads 4 --build-threads 4 --cache $(3) \
   -f $(1) --top $(2)
+
+# The AXI reset edge test runs the slave engine alone in four states. The bench counts in
+# picoseconds, and the RTL files, which set no time unit, take the same.
+# $(1) file list, $(2) testbench
+axi_reset_edge_sim_command = poppy sim --seed 1 -nospecify --timescale 1ps/1ps --threads 4 --build-threads 4 \
+  -f $(1) --top $(2)
