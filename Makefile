@@ -364,6 +364,7 @@ include flow/checks/wire_rc.mk
 include flow/checks/stage_cells.mk
 include flow/checks/eco.mk
 include flow/checks/spares.mk
+include flow/checks/axi_reset_edge.mk
 
 # The partition's drop is judged with its grid fed where the top's M7 straps reach it. The feed
 # points come from the routed top and are committed, so that the partition's sign-off reads them
@@ -417,7 +418,8 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS_rtr_port := 6
 SIGNOFF_THREADS_hutchel_rtr := 8
-SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr bench gate-check targets check-pin-order \
+SIGNOFF_SCRIPTS := flat-timing scan-shift-rtr_port scan-shift-hutchel_rtr bench gate-check axi-reset-edge targets \
+  check-pin-order \
   xcheck
 
 .PHONY: signoff signoff-layout-rtr_port signoff-layout-hutchel_rtr signoff-run-%
@@ -475,7 +477,7 @@ CI_THREADS := 8
 CI_OUT := build/ci
 # The benches' bad inputs take about 15 minutes of builds, so make bench-cases runs outside CI.
 CI_STEPS := signoff-rtr_port signoff-hutchel_rtr flow-rtr_port equivalence-rtr_port early-rtr_port \
-  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck gate-check unit-equivalence
+  early-hutchel_rtr floorplan check-cases scan-cases mesh xcheck gate-check unit-equivalence axi-reset-edge
 
 .PHONY: ci check-cases ci-mesh ci-xcheck
 ci:
@@ -534,6 +536,12 @@ ci-xcheck:
 	tb/run.sh xcheck
 
 ci-gate-check: gate-check
+
+ci-axi-reset-edge:
+	@status=0; \
+	$(MAKE) --no-print-directory axi-reset-edge || status=1; \
+	$(MAKE) --no-print-directory check-axi-reset-edge-cases || status=1; \
+	exit $$status
 
 # The port logic against the release before: its bad inputs and those of the mutant proofs first,
 # then the proof itself, whose folder the bad inputs share.
