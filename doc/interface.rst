@@ -636,9 +636,15 @@ AXI reset alone
   ``BVALID`` and ``RVALID`` are 0, and a transaction in flight is abandoned
   with no response. From ``axi_clk`` edge 4 the slave is cleared and
   ``BRESP``, ``RRESP`` and ``RDATA`` are 0.
-* A write that had reached the core is still performed. Configuration,
-  counters, ``LINK_EVENT``, the flit ports and the weight bus are not
-  affected, and ``LINK_EVENT`` records rises during the AXI reset.
+* A write that had reached the core is still performed. So is a transaction
+  whose handshakes all completed before the fall and whose request to the core
+  was not yet raised: the request is raised at the next edge as usual. Neither
+  gets a response. Configuration, counters, ``LINK_EVENT``, the flit ports and
+  the weight bus are not affected, and ``LINK_EVENT`` records rises during the
+  AXI reset.
+* Nothing is accepted from the fall until the slave is out of reset, also
+  after a pulse that holds no ``axi_clk`` edge, and a response that was
+  waiting when ``axi_rst_n`` fell is not shown again.
 * After ``axi_rst_n`` rises, the slave keeps its reset values up to and
   including edge 5, so cycle 5 is the first cycle after the reset. It samples
   the core's reset state at edge 6, and the ready outputs are first 1 in

@@ -615,14 +615,24 @@ plain flops at the top feed the four partitions and the local port, whose port
 logic registers the reset once more (``rtr_reset_pipe`` with one stage). A
 third flop at the top feeds the allocator, the crossbar and the configuration,
 so every part leaves reset in the same cycle. In the AXI domain one pipe of
-three plain flops feeds the engine, the same depth. The engine also gates its
-ready and valid outputs with the synchronizer's output, so that they fall as
-soon as ``axi_rst_n`` is asserted. However short a reset pulse is, provided it
-meets the synchronizer flops' minimum pulse width, the logic behind it stays
-in reset for at least two cycles.
+three plain flops feeds the engine, the same depth. However short a reset
+pulse is, provided it meets the synchronizer flops' minimum pulse width, the
+logic behind it stays in reset for at least two cycles.
 
-Every register has a synchronous reset, except the synchronizer flops and the
-weight-bus stages, which have none. Every functional flop can then be a scan
+The AXI synchronizer's output gates only the engine's five ready and valid
+outputs, so that they fall as soon as ``axi_rst_n`` is asserted. Inside the
+engine one plain flop (``open_q``) samples it at every edge. The flop is 0 from
+the first edge after the fall until an edge at which the engine's own reset
+acts, and it holds off every capture, every request to the core and the
+response handshake. No other register of the engine takes its D input or
+enable from the synchronizer's output. A fall close to an edge therefore
+cannot take one part of a transfer and not another, and a pulse that ends
+before the engine's reset has acted lets no transfer in. In the core domain
+the synchronizer's output feeds only the first flop of its pipe.
+
+Every register has a synchronous reset, except the synchronizer flops, the
+reset pipes, ``open_q`` (which the synchronizer's output clears at the next
+edge) and the weight-bus stages. Every functional flop can then be a scan
 flop.
 
 * A core reset alone empties every buffer, frees every VC, sets the output
@@ -641,7 +651,10 @@ flop.
   cleared with the rest of the configuration.
 * An AXI reset alone clears the AXI engine. A transaction in flight is
   abandoned with no response. A request that has already been raised is always
-  performed by the core, and configuration and traffic are not affected.
+  performed by the core. A transaction whose handshakes all completed before
+  the fall, and whose request was not yet raised, is raised at the next edge
+  as usual and performed, since ``open_q`` still held the value sampled before
+  the fall. Configuration and traffic are not affected.
 
 ``LINK_EVENT`` must not report the neighbours that were in reset with the
 router, since their link resets follow from the shared reset. The output
