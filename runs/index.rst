@@ -1022,3 +1022,36 @@ each run is the file named in the last column.
      - 0
      - as p32 and t35
      - release_2_2.rst
+   * - t36
+     - hutchel_rtr
+     - c8632af
+     - the AXI slave with one sampler of its reset synchronizer; final report: every endpoint +9.7 ps or more but the four ``scan_en`` paths into the copies (-35.8 to -4.4 ps), which the flow times at ``core_clk`` with the test controls free and neither mode times
+     - -35.8
+     - -65.2
+     - +9.0
+     - 221 tiles
+     - 0
+     - 4,070.8 + 1,226 and four partitions
+     - axi_reset_sampler.rst
+   * - p33s
+     - rtr_port
+     - c8632af
+     - p32's partition built again from the same netlist and scripts (same figures), whole sign-off with the locked bench of test=axi_reset and --record: SIGNOFF PASS (28 checks), power 33.6 mW, drop 0.505%
+     - +31.5
+     - 0
+     - +3.8
+     - 7 tiles
+     - 0
+     - 2,465.0 + 1,226
+     - axi_reset_sampler.rst
+   * - t36s
+     - hutchel_rtr
+     - c8632af
+     - whole sign-off of t36 with p33s's report and --record: SIGNOFF PASS (29 checks), power 173.4 mW, drop 1.06%; every script of make signoff passed
+     - +44.2
+     - 0
+     - +8.7
+     - 221 tiles
+     - 0
+     - 4,070.8 + 1,226 and four partitions
+     - axi_reset_sampler.rst

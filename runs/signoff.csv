@@ -3,20 +3,20 @@ hutchel_rtr,bench_head_latency_cycles,5
 hutchel_rtr,bench_throughput_pct,100
 hutchel_rtr,bench_workload_end_ns,1618.1
 hutchel_rtr,bench_workload_start_ns,368.1
-hutchel_rtr,cell_area_um2,4083.57
+hutchel_rtr,cell_area_um2,4070.75
 hutchel_rtr,core_area_um2,31186.6
 hutchel_rtr,die_area_um2,31454.9
 hutchel_rtr,die_aspect_ratio,2.03913
 hutchel_rtr,excepted_endpoints,16
 hutchel_rtr,exceptions,8
-hutchel_rtr,hold_slack_ns,0.006001
+hutchel_rtr,hold_slack_ns,0.008716
 hutchel_rtr,max_delays_ns,1.25
 hutchel_rtr,period_ns,1.25
-hutchel_rtr,power_mw,173.515
-hutchel_rtr,setup_slack_ns,0.048766
-hutchel_rtr,synth_cells,19127
-hutchel_rtr,timed_endpoints,27354
-hutchel_rtr,wire_length_um,409278
+hutchel_rtr,power_mw,173.438
+hutchel_rtr,setup_slack_ns,0.044242
+hutchel_rtr,synth_cells,19196
+hutchel_rtr,timed_endpoints,27358
+hutchel_rtr,wire_length_um,404362
 rtr_port,bench_head_latency_cycles,5
 rtr_port,bench_throughput_pct,100
 rtr_port,bench_workload_end_ns,1618.1
