@@ -17,34 +17,40 @@ table (Runs):
 ======  ===========  ==================================================
 run     level        what these notes take from it
 ======  ===========  ==================================================
-t35     top          final layout and DEF, flat timing of both levels,
+t36     top          final layout and DEF, flat timing of both levels,
                      clock trees, scan shift, spares, hand-off views
-t35s    top          whole sign-off of t35's layout (clocks, power, drop,
+t36s    top          whole sign-off of t36's layout (clocks, power, drop,
                      slack)
-p32     partition    final layout under t35, hand-off views
-p32s    partition    whole sign-off of p32 with the top's feed
+p32     partition    final layout under t36 (built again for p33s with
+                     the same figures), spares, hand-off views
+p33s    partition    whole sign-off of p32 with the top's feed
 e3      both         trial of the metal-only ECO stage on p32 and t35
 ======  ===========  ==================================================
 
-Release 2.2 delivers t35 and p32, a new build of both levels with the
-function of release 2.1 and spare cells in their base layers. The delivered
-views are built in release run r9 (run record "Release 2.2: spare cells for
-metal-only ECOs"). Every level keeps at least 10 ps of setup slack in every
-mode and corner, read by sign-off and by the router from the constraints and
-from the delivered SDC (see Timing), so a tile that times our views reads no
-negative slack inside them. The ports, the registers and the behaviour cycle
-for cycle are those of release 2.0 and 1.2; ``LINK_EVENT`` is at ``0x014``
-(interface document, section Registers), and each VC buffer clocks its three
-register files through a read gate and a write gate, 40 gates in the block
-(specification, section Register-file clock gating).
+These notes describe the layout t36, the top laid out again with the mended
+AXI slave on release 2.2's floorplan, pins and partition. It is signed off as
+t36s, and the partition as p33s (run record "AXI reset: one sampler in the
+slave"). The views come from ``make handoff`` on that layout. Release 2.2
+itself (t35 and its release run r9) is described in the release notes and in
+the run record "Release 2.2: spare cells for metal-only ECOs".
+
+Every level keeps at least 10 ps of setup slack in every mode and corner, read
+by sign-off and by the router from the constraints and from the delivered SDC
+(see Boundary timing), so a tile that times our views reads no negative slack
+inside them. The ports and the registers are those of release 2.0 and 1.2, and
+so is the behaviour cycle for cycle except after an AXI reset (see Resets).
+``LINK_EVENT`` is at ``0x014`` (interface document, section Registers), and
+each VC buffer clocks its three register files through a read gate and a
+write gate, 40 gates in the block (specification, section Register-file clock
+gating).
 
 The outlines, the pins and the pin order are those of release 1.2.1. The
 hand-off's pins rule holds both abstracts to 1.2.1's pins and outlines, and
-``make check-pin-order`` holds t35's DEF to the pin order, so every pin, layer,
-outline and grid figure below, read from t23 of release 2.0, holds for t35 and
+``make check-pin-order`` holds t36's DEF to the pin order, so every pin, layer,
+outline and grid figure below, read from t23 of release 2.0, holds for t36 and
 1.2.1 too.
 
-The outline of t35 is 253.26 x 124.2 um. It holds the four copies of the
+The outline of t36 is 253.26 x 124.2 um. It holds the four copies of the
 partition, 90.612 x 59.94 um each, two on either side of a 63.396 um spine,
 with a 4.32 um channel between the two copies of a side and a 3.24 um strip of
 port buffers between each copy and the west or east edge.
@@ -122,29 +128,29 @@ Inside the block each clock has its own tree:
 
 * ``core_clk`` runs from its pin down the spine's centre line to the spine's
   sinks and to one clock pin on the inner edge of each copy. Each copy has its
-  own tree behind that pin, 172.9 ps at the slow corner (p32s).
+  own tree behind that pin, 172.9 ps at the slow corner (p33s).
 * ``axi_clk`` feeds only the AXI engine at the spine's north end. Clock
   buffers at its root bring its mean arrival near that of ``core_clk``,
-  because the tree builder balances each clock alone. In t35s it arrives
-  4.6 ps before ``core_clk`` at the slow corner and 4.1 ps before it at the
+  because the tree builder balances each clock alone. In t36s it arrives
+  9.7 ps before ``core_clk`` at the slow corner and 9.8 ps before it at the
   fast corner.
 
 =============================  ========  ========  ========  =====
 figure                         slow      typical   fast      run
 =============================  ========  ========  ========  =====
-``core_clk``, mean arrival     323.6 ps  237.1 ps  188.2 ps  t35s
+``core_clk``, mean arrival     304.2 ps  224.0 ps  179.1 ps  t36s
 at the registers
-``axi_clk``, mean arrival      319.0 ps  234.3 ps  184.1 ps  t35s
-clock skew                     24.0 ps                       t35s
-skew at port registers,        10.0 ps                       t35s
+``axi_clk``, mean arrival      294.5 ps  215.8 ps  169.4 ps  t36s
+clock skew                     22.0 ps                       t36s
+skew at port registers,        10.8 ps                       t36s
 worst of every corner
-clock slew                               25.8 ps             t35s
-copies' registers against the  -12.5 to            +10.3 to  t35
-spine's mean                   -5.0 ps             +17.1 ps
+clock slew                               33.9 ps             t36s
+copies' registers against the  -1.1 to             +13.4 to  t36
+spine's mean                   +3.9 ps             +18.3 ps
 =============================  ========  ========  ========  =====
 
 To the tile the block is one sink of each clock, with an insertion delay of
-about 324 ps (``core_clk``) and 319 ps (``axi_clk``) at the slow corner. Every
+about 304 ps (``core_clk``) and 294 ps (``axi_clk``) at the slow corner. Every
 port budget below counts from the mean arrival at our registers, so the tile's
 own registers on our ports must be balanced to our clock pin plus that
 latency. Neighbouring routers have the same latency and must be balanced to
@@ -175,7 +181,9 @@ Resets
   until then every head for another tile is discarded.
 * An AXI transaction that meets a core reset ends with SLVERR. An AXI reset
   alone abandons the transaction in flight without a response and leaves
-  traffic and configuration as they are.
+  traffic and configuration as they are. A transaction whose handshakes all
+  completed before the fall is still performed, with no response, and nothing
+  is accepted until the slave is out of reset.
 * The weight bus is not reset and keeps its two-cycle timing through both
   resets.
 * In shift mode the tester holds both resets high.
@@ -242,14 +250,14 @@ pin.
      - 1,250 ps to the synchronizers
      - 1,250 ps to the synchronizers
 
-Sign-off of t35's layout meets every budget in both modes (t35s). In ``func``
-setup is +48.8 ps at the slow corner and hold +6.0 ps at the fast corner. In
-``shift`` the worst setup is +1,229.5 ps and hold +6.0 ps. The router reads
-the block at +29.9 ps of setup and +6.7 ps of hold from our constraints and
+Sign-off of t36's layout meets every budget in both modes (t36s). In ``func``
+setup is +44.2 ps at the slow corner and hold +8.7 ps at the fast corner. In
+``shift`` the worst setup is +1,241.4 ps and hold +8.7 ps. The router reads
+the block at +25.2 ps of setup and +9.0 ps of hold from our constraints and
 from the delivered SDC, and the partition at +25.6 and +4.3 ps (``make
-handoff``). Flat timing of t35 with the partition of p32 holds every
-partition pin to its budget as well, with setup +29.9 ps at the slow corner
-and hold +6.7 ps at the fast one.
+handoff`` on t36 and p32). Flat timing of t36 with the partition of p32 holds
+every partition pin to its budget as well, with setup +25.2 ps at the slow
+corner and hold +9.0 ps at the fast one.
 
 A path from one router to the next has 1,250 - 40 = 1,210 ps. Each router
 keeps 1,210 - 680 = 530 ps inside for its half, so the tile's wire between the
@@ -368,8 +376,8 @@ enters (0.47 um at most, bits 83 and 231), so a bus that runs on eastward
 keeps its order. The copies carry the bus as unregistered, buffered
 feedthroughs, and the stages are the only registers on it. Each ``wbus_in``
 pin drives a ``BUFx4_ASAP7_75t_R`` port buffer beside it. Each side has
-560 ps outside our pins. Inside, flat timing of t35 with p32 reads 632.5 ps
-before the west copies' ``ft_outer_in`` pins and 616.0 ps after the east
+560 ps outside our pins. Inside, flat timing of t36 with p32 reads 633.1 ps
+before the west copies' ``ft_outer_in`` pins and 620.1 ps after the east
 copies' ``ft_outer_out`` pins, against the 640 ps of the partition budgets,
 so both strips keep within their 80 ps.
 
@@ -399,17 +407,17 @@ Only the M9 straps are supply pins in the abstract (see the Hutchel-RTR
 hand-off views, section Abstract of the top). Sign-off takes each supply as
 ideal on every one of its 35 M9 pin shapes, and on nothing else, so the drop
 figures assume that the tile holds every M9 strap at the rail along its whole
-length (t35s). The partition's drop assumes the feed that the top gives it, at
-363 points a rail where the top's M7 straps reach its M6 straps (p32s).
+length (t36s). The partition's drop assumes the feed that the top gives it, at
+363 points a rail where the top's M7 straps reach its M6 straps (p33s).
 
 ==========================  ===============  ===============  =====
 figure                      value            limit            run
 ==========================  ===============  ===============  =====
-power on the workload,      173.5 mW         232 mW           t35s
+power on the workload,      173.4 mW         232 mW           t36s
 typical corner
-of which each copy          33.6 mW          44.4 mW          p32s
-static drop, top            1.06% (7.43 mV)  2%               t35s
-static drop, partition      0.505%           1%               p32s
+of which each copy          33.6 mW          44.4 mW          p33s
+static drop, top            1.06% (7.43 mV)  2%               t36s
+static drop, partition      0.505%           1%               p33s
                             (3.54 mV)
 ==========================  ===============  ===============  =====
 
@@ -418,22 +426,23 @@ Liberty power on the workload. Sign-off adds the specification's estimate of
 1.2 mW to each of the 60 register files, for the power and the drop alike (see
 the specification, section IR drop), so the drop is judged at about 2.25 mW a
 macro. The power figures above hold these additions, 72 mW at the top and
-14.4 mW in each copy. Without them the block draws 101.5 mW and each copy
-19.2 mW (t35s, p32s). The macro's timing and power views are typical only, so
+14.4 mW in each copy. Without them the block draws 101.4 mW and each copy
+19.2 mW (t36s, p33s). The macro's timing and power views are typical only, so
 the power and the drop are estimates. The top's worst point is on ``VSS`` in
-``u_port_west`` (x 49.6, y 28.6 um), and ``VDD`` reads 1.02% (7.11 mV) in
-``u_port_south``. With the partition's own drop (0.487% on ``VSS`` and 0.505%
-on ``VDD`` in p32s) the block keeps each rail within the specification's 3%,
-at 1.55% on ``VSS`` and 1.52% on ``VDD``. The tile's own drop up to our M9
-straps comes on top. Both t35s and p32s end in SIGNOFF PASS.
+``u_port_west`` (x 49.6, y 28.6 um), and ``VDD`` reads 1.04% (7.26 mV) at a
+cell of the spine (x 109.35, y 13.23 um). With the partition's own drop
+(0.487% on ``VSS`` and 0.505% on ``VDD`` in p33s) the block keeps each rail
+within the specification's 3%, at most 1.55% on ``VSS`` and 1.54% on
+``VDD``. The tile's own drop up to our M9 straps comes on top. Both t36s and
+p33s end in SIGNOFF PASS.
 
 Layers and keep-outs
 --------------------
 
 Signals route on M1 to M7 and the grid uses M8 and M9. ``make targets``
-finds signal wire up to M7 and supply up to M9 in t35's DEF, and sign-off
+finds signal wire up to M7 and supply up to M9 in t36's DEF, and sign-off
 found no net above M7, no supply above M9 and signal wire on M2 to M7 only
-(t35s).
+(t36s).
 
 * The whole outline (0, 0 to 253.26, 124.2 um in t23) is a keep-out for the
   tile's cells and wires on M1 to M9. No tile wire can cross the block, so
@@ -454,7 +463,7 @@ Scan and test
 
 Every functional flop but the two synchronizer flops of each reset is in a
 chain, and so is every spare flop, on a chain of its own clock. The chains are
-stitched by the layout flow and shift through the routed netlist of t35
+stitched by the layout flow and shift through the routed netlist of t36
 (``make scan-shift-hutchel_rtr``, SCAN SHIFT PASS):
 
 ==========  =================================  =========  ============  =========
@@ -463,10 +472,10 @@ chains      registers                          clock      flops each    ports
 0 to 31     eight in each copy, partition      core_clk   377 or 378    bits 0-31
             *p* on bits 8\ *p* to 8\ *p* + 7
 32 to 54    the top's core registers           core_clk   215 or 216    bits 32-54
-55          the AXI engine                     axi_clk    103           bit 55
+55          the AXI engine                     axi_clk    104           bit 55
 ==========  =================================  =========  ============  =========
 
-The chains hold 17,142 flops, 201 of them spares, at most 378 in one chain
+The chains hold 17,143 flops, 201 of them spares, at most 378 in one chain
 against the specification's limit of 400. ``scan_in[55:0]`` sit at the west end of the
 north edge's signal pins and ``scan_out[55:0]`` at its east end, with
 ``scan_en`` and ``test_mode`` beside ``scan_in``. In ``func`` both test
@@ -478,12 +487,12 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 From release 2.2 both levels hold spare clusters in their base layers: 31 in
-each copy of the partition (372 cells, 46.6 um2) and 74 in the top's own area
-(849 cells, 105.5 um2), every standard cell within 12 um of a cluster with
-the functions it may need (specification, section Spare cells). Their names
-are ``spare_rRRR_cCCCC_FUNCTION_N``, and the hand-off's spare list gives each
-one's cell, function and place. Spare flops sit on the scan chains of their
-own clock, so they shift with the rest.
+each copy of the partition (372 cells, 46.6 um2 in p32) and 74 in the top's
+own area (849 cells, 105.5 um2 in t36), every standard cell within 12 um of a
+cluster with the functions it may need (specification, section Spare cells).
+Their names are ``spare_rRRR_cCCCC_FUNCTION_N``, and the hand-off's spare list
+gives each one's cell, function and place. Spare flops sit on the scan chains
+of their own clock, so they shift with the rest.
 
 A fix after the base layers are made is a metal-only ECO on the released
 routed database, written as a patch of one edit a line:
@@ -531,7 +540,7 @@ What the tile provides
 
 * ``core_clk`` and ``axi_clk`` at our north-edge pins, aligned within 10 ps,
   with its own registers on our ports balanced to our insertion delay (about
-  324 ps for ``core_clk`` at the slow corner, t35s).
+  304 ps for ``core_clk`` at the slow corner, t36s).
 * ``core_rst_n`` and ``axi_rst_n``, asserted while the clocks start.
 * Both supplies on every M9 strap, over its whole length.
 * A channel beside the west and east edges for the link and bus wires, with
@@ -551,7 +560,7 @@ Hand-off views
 ``make handoff`` builds the views below into the build area from the routed
 databases of both levels and checks them. The Hutchel-RTR hand-off views
 document gives each file, where it comes from and what was checked on it. The
-views of t35 and p32 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
+views of t36 and p32 pass all three checks (LIBERTY CHECK PASS, HANDOFF FILES
 PASS, SDC CHECK PASS).
 
 ===================  ==========================================================
@@ -580,10 +589,12 @@ spare lists          each level's spare cells (instance, cell, function,
 In the ``shift`` files, ``test_mode``'s constant sits on its loads other than
 the clock gates' ``SE`` pins, whose checks are off, because OpenSTA passes no
 rising edge through an ASAP7 clock gate held open there. A timer that reads
-``-reference_pin`` as OpenSTA 3.1.0 does finds up to 42 ps more slack at the
-ports whose delay is referred to a register's clock pin than our router does
-(views of t30 and p29 of release 2.1, hand-off notes, section Checks; not read
-again on t35 and p32).
+``-reference_pin`` as OpenSTA 3.1.0 does finds more slack at the ports whose
+delay is referred to a register's clock pin than our router does, up to 42 ps
+in the views of t30 and p29 of release 2.1 (hand-off notes, section Checks).
+On the views of t36 and p32 the hand-off's SDC check reads OpenSTA up to
+34.2 ps above the router at one port of the top (``scan_out[24]``) and
+31.0 ps above it in the partition (``ft_outer_out[110]``).
 
 Timing through the register-file macros rests on a typical-only model, so
 every view's figures through them are estimates until a full set of corners is

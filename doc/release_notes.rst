@@ -1,6 +1,32 @@
 Hutchel-RTR release notes
 =========================
 
+Since release 2.2
+-----------------
+
+Not released. The AXI slave's reset is mended, and the top is laid out again
+with it (t36) on release 2.2's floorplan, pins, pin order, budgets, spare plan
+and partition, so the next release takes t36's base layers rather than a
+metal-only ECO on 2.2's. Signed off as p33s and t36s (run record "AXI reset:
+one sampler in the slave").
+
+* The AXI synchronizer's output gates only the five ready and valid outputs.
+  One flop of the engine samples it and holds off every capture, request to
+  the core and response until the engine's own reset has acted, so a reset
+  pulse that holds no ``axi_clk`` edge lets no transfer in and shows no old
+  response, and a fall close to an edge cannot take part of a transfer
+  (specification and interface, section Resets).
+* A transaction whose handshakes completed before the fall is still passed
+  to the core and performed, with no response.
+* The top-level bench is the reference copy with the pulse that holds no
+  clock edge in run ``test=axi_reset``, and ``make axi-reset-edge`` tests the
+  slave alone with the reset falling just before and just after a capture
+  edge.
+* The partition is unchanged. At the top, sign-off gives +44.2 ps of setup
+  and +8.7 ps of hold (+48.8 and +6.0 in 2.2), flat timing +25.2 and +9.0 ps,
+  loop skew 16.0 ps, 4,070.8 um2 of cells and 173.4 mW. The block's
+  ``core_clk`` insertion is 304.2 ps at the slow corner (323.6 ps in 2.2).
+
 Release 2.2
 -----------
 

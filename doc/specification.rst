@@ -1335,6 +1335,19 @@ and gated edges (``make gate-duty``). Bad inputs that tie a read or write
 enable high, hold the read enable low, or swap two VCs' write enables are
 caught (``make check-gate-cases``).
 
+A zero-delay simulation gives every register the same view of a reset that
+falls at an edge, so it cannot show a capture split by the fall. The AXI reset
+edge test (``make axi-reset-edge``) runs the slave alone behind its
+synchronizer and pipe, and lets ``axi_rst_n`` fall 10 ps before and 10 ps after
+the edge at which AW with W, W with a held AW, or AR is offered. Every engine
+register but ``open_q`` must hold the same values after the edge in both
+runs, every request raised must carry exactly the offered transfer (none after
+a fall before the edge, one at the next edge after a fall after it), and the
+five outputs must stay 0 from the fall until the engine's reset. Its bad
+inputs put the synchronizer's output back into the capture gate, raise a
+request without ``open_q`` and gate the outputs without the synchronizer's
+output (``make check-axi-reset-edge-cases``).
+
 Sign-off draws mutants at both levels. The mutants below survive every run.
 Each was applied by hand to a copy of the RTL and simulated, and by reading
 the RTL we found no input sequence that changes an output of the design, for
