@@ -160,6 +160,11 @@ Sign-off of the variants was not run again. Sign-off 1.6d still refuses the
 top variant's ``frozen`` with "frozen.start is the final layout itself", so
 that pending row stays.
 
+CI on c59c9ba, from a clean clone with an empty environment and HOME: 14
+passed, 0 failed in 1,327 s, with the new step ``axi-reset-edge`` (2 s). The
+benches' bad inputs ran on 4 of the 15 cores beside it, and the two sign-off
+steps took 231 and 404 s.
+
 What failed or went unchecked
 -----------------------------
 
