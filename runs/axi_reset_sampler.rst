@@ -160,6 +160,13 @@ Sign-off of the variants was not run again. Sign-off 1.6d still refuses the
 top variant's ``frozen`` with "frozen.start is the final layout itself", so
 that pending row stays.
 
+r10 is a clean clone of c59c9ba beside the reference lock, with ``build/``
+empty. ``make signoff SIGNOFF_FLAGS=--release`` took 3,430 s and every step
+passed: SIGNOFF PASS for ``rtr_port`` (29 checks) and ``hutchel_rtr`` (30
+checks) with the lock and the record compared, and every script, the AXI reset
+edge test among them. Both final DEFs are those of the work tree's p32 and t36
+byte for byte. ``make handoff`` was not run again there.
+
 CI on c59c9ba, from a clean clone with an empty environment and HOME: 14
 passed, 0 failed in 1,327 s, with the new step ``axi-reset-edge`` (2 s). The
 benches' bad inputs ran on 4 of the 15 cores beside it, and the two sign-off
@@ -178,5 +185,9 @@ What failed or went unchecked
 * Of the benches' own bad inputs (``make bench-cases``) only the three that
   edit the slave were run on the new RTL; every one of them that edits the
   top-level bench still changes the new copy.
-* No release run was made of this layout, and the ECO variants on t36 were
-  not signed off.
+* Sign-off's ``rtl`` check proves 4,053 of the top's 5,054 registers' next
+  states against the RTL and rests 1,001 of 21,108 compare points on 64
+  random runs of 20,000 cycles with no difference, as the earlier tops did
+  (997 of 21,037 in release 1.2).
+* r10 rebuilt and signed off this state under the release bars, but no
+  release was made of it, and the ECO variants on t36 were not signed off.

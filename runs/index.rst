@@ -1055,3 +1055,14 @@ each run is the file named in the last column.
      - 0
      - 4,070.8 + 1,226 and four partitions
      - axi_reset_sampler.rst
+   * - r10
+     - both
+     - c59c9ba
+     - make signoff SIGNOFF_FLAGS=--release (3,430 s) from a clean checkout beside the reference lock: SIGNOFF PASS for rtr_port (29 checks) and hutchel_rtr (30 checks), lock and record compared, every script passed; DEFs byte for byte those of p32 and t36
+     - +31.5 and +44.2
+     - 0
+     - +3.8 and +8.7
+     - as p32 and t36
+     - 0
+     - as p32 and t36
+     - axi_reset_sampler.rst
