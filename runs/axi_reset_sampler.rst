@@ -167,10 +167,11 @@ checks) with the lock and the record compared, and every script, the AXI reset
 edge test among them. Both final DEFs are those of the work tree's p32 and t36
 byte for byte. ``make handoff`` was not run again there.
 
-CI on c59c9ba, from a clean clone with an empty environment and HOME: 14
-passed, 0 failed in 1,327 s, with the new step ``axi-reset-edge`` (2 s). The
-benches' bad inputs ran on 4 of the 15 cores beside it, and the two sign-off
-steps took 231 and 404 s.
+CI from a clean clone with an empty environment and HOME: on c59c9ba 14
+passed, 0 failed in 1,327 s, with the benches' bad inputs on 4 of the 15
+cores beside it, and on f6f8959 on an idle machine 14 passed, 0 failed in
+1,111 s (sign-off steps 202 and 363 s, the new step ``axi-reset-edge`` 2 s),
+within the 20 minutes that CI aims at.
 
 What failed or went unchecked
 -----------------------------
