@@ -8,7 +8,8 @@ Not released. The AXI slave's reset is mended, and the top is laid out again
 with it (t36) on release 2.2's floorplan, pins, pin order, budgets, spare plan
 and partition, so the next release takes t36's base layers rather than a
 metal-only ECO on 2.2's. Signed off as p33s and t36s (run record "AXI reset:
-one sampler in the slave").
+one sampler in the slave"). A clean checkout of c59c9ba rebuilt the same DEFs
+and passed ``make signoff SIGNOFF_FLAGS=--release`` (r10).
 
 * The AXI synchronizer's output gates only the five ready and valid outputs.
   One flop of the engine samples it and holds off every capture, request to
