@@ -70,8 +70,9 @@ The new test's five bad inputs are caught (``make check-axi-reset-edge-cases``):
 the synchronizer output back in ``accept``, a write or a read raised without
 ``open_q``, the outputs without the synchronizer output, and ``BVALID``
 without ``open_q``. The three older bad inputs of the slave
-(``tests/cases/eco_bench.link_event.*``, run by ``make bench-cases``) still
-apply to the new RTL and are caught.
+(``tests/cases/eco_bench.link_event.*``) still apply to the new RTL and are
+caught, and so are all 31 bad inputs of the benches (``make bench-cases`` at
+3394eb8: 31 bad inputs, 0 not caught, in 48 minutes).
 
 Layout
 ------
@@ -183,9 +184,6 @@ What failed or went unchecked
 * The case of a fall inside the capture window is covered by a zero-delay
   comparison of the two sides of the edge, not by a simulation with delays or
   a check of the netlist.
-* Of the benches' own bad inputs (``make bench-cases``) only the three that
-  edit the slave were run on the new RTL; every one of them that edits the
-  top-level bench still changes the new copy.
 * Sign-off's ``rtl`` check proves 4,053 of the top's 5,054 registers' next
   states against the RTL and rests 1,001 of 21,108 compare points on 64
   random runs of 20,000 cycles with no difference, as the earlier tops did
