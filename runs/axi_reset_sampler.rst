@@ -55,7 +55,7 @@ readies return in cycle 6.
 run                             slave before (ed8b60f)         slave after
 ==============================  =============================  ===============
 ``test=axi_reset`` (bench)      FAIL                           PASS
-all 12 bench runs               11 pass                        12 pass
+the other 11 bench runs         not run                        PASS
 ``make axi-reset-edge``         FAIL, 23 errors                PASS
 ==============================  =============================  ===============
 
